@@ -1,0 +1,230 @@
+.. ==========================================================================
+.. interface.rst   Ports, registers and behaviour seen from outside the ccu
+.. ==========================================================================
+
+===========================
+CCU interface specification
+===========================
+
+1 Ports
+=======
+
+The block ``ccu`` has the following ports. Every AXI4-Stream and AXI4-Lite
+interface follows the AMBA rules for valid and ready, and a transfer happens
+at a rising edge with both high.
+
+=====================  ===  =====  =========  =================================
+Port                   Dir  Width  Clock      Function
+=====================  ===  =====  =========  =================================
+core_clk               in   1                 Core clock, 0.937 ns
+core_rst_n             in   1      core_clk   Core reset, active low
+reg_clk                in   1                 Register clock, 1.874 ns
+reg_rst_n              in   1      reg_clk    Register reset, active low
+s_disp_tdata           in   64     core_clk   Eight pixels, leftmost in [7:0]
+s_disp_tuser           in   1      core_clk   Start of frame (first beat)
+s_disp_tlast           in   1      core_clk   End of line
+s_disp_tvalid          in   1      core_clk
+s_disp_tready          out  1      core_clk
+s_prim_tdata           in   128    core_clk   Two spheres a beat
+s_prim_tuser           in   16     core_clk   Primitive ID
+s_prim_tlast           in   1      core_clk   Fourth beat
+s_prim_tvalid          in   1      core_clk
+s_prim_tready          out  1      core_clk
+m_verdict_tdata        out  32     core_clk   Verdict word
+m_verdict_tvalid       out  1      core_clk
+m_verdict_tready       in   1      core_clk
+s_axil_awaddr          in   8      reg_clk
+s_axil_awvalid         in   1      reg_clk
+s_axil_awready         out  1      reg_clk
+s_axil_wdata           in   32     reg_clk
+s_axil_wstrb           in   4      reg_clk
+s_axil_wvalid          in   1      reg_clk
+s_axil_wready          out  1      reg_clk
+s_axil_bresp           out  2      reg_clk    Always OKAY (0)
+s_axil_bvalid          out  1      reg_clk
+s_axil_bready          in   1      reg_clk
+s_axil_araddr          in   8      reg_clk
+s_axil_arvalid         in   1      reg_clk
+s_axil_arready         out  1      reg_clk
+s_axil_rdata           out  32     reg_clk
+s_axil_rresp           out  2      reg_clk    Always OKAY (0)
+s_axil_rvalid          out  1      reg_clk
+s_axil_rready          in   1      reg_clk
+scan_en                in   1                 Scan shift enable, 0 in function
+scan_in                in   8                 Scan chain inputs
+scan_out               out  8                 Scan chain outputs (0 in the RTL)
+=====================  ===  =====  =========  =================================
+
+2 Disparity input
+=================
+
+A frame is 800 lines of 160 beats. A beat holds eight 8-bit pixels of one
+line, the leftmost in bits 7:0. ``s_disp_tuser`` marks the first beat of a
+frame and ``s_disp_tlast`` the 160th beat of every line. A pixel equal to the
+INVALID register counts as 255. INVALID is sampled at each start of frame and
+holds for that frame.
+
+- A frame is complete at the ``s_disp_tlast`` of its 800th line. It is then
+  counted in FRAMES_DONE and given the next frame number (1 for the first
+  complete frame after a core reset).
+- A line whose ``s_disp_tlast`` is not on its 160th beat aborts the frame.
+  A beat with ``s_disp_tuser`` before the frame is complete aborts the frame
+  in progress and starts a new one. An aborted frame is counted in
+  FRAMES_DROPPED and never becomes readable.
+- A beat without ``s_disp_tuser`` outside a frame (after a complete or aborted
+  frame, or after a core reset) is dropped and counted in BEATS_DROPPED. A
+  complete frame stays readable.
+- ``s_disp_tready`` is high except during a core reset, and on a beat with
+  ``s_disp_tuser`` while no pyramid copy is free for writing.
+
+3 Pyramid copies
+================
+
+The pyramid is held in two copies. A copy is free for writing when it is not
+the read copy, holds no complete frame that is waiting to become the read
+copy, and no undecided primitive is bound to it. A complete frame becomes the
+read copy in the first cycle in which no primitive is partway through
+admission (sphere 0 admitted and sphere 7 not yet). A primitive binds to the
+read copy when its sphere 0 is admitted and keeps it until it is decided, so
+every sphere of a primitive is tested against one frame.
+
+4 Primitive input and verdicts
+==============================
+
+A primitive is four beats. Beat k holds sphere 2k in bits 63:0 and sphere
+2k+1 in bits 127:64. Each sphere is x [15:0], y [31:16], z [47:32] and r
+[63:48], two's complement with 8 fraction bits, in metres, camera
+coordinates with z forward. ``s_prim_tlast`` marks the fourth beat and
+``s_prim_tuser`` carries the same ID on all four.
+
+Beats are gathered up to each ``s_prim_tlast``. A group of exactly four beats
+with one ID is accepted. Any other group (fewer beats, more beats, or a
+changed ID) is discarded without a verdict and counted in PRIMS_DISCARDED, and
+framing restarts with the beat after its ``s_prim_tlast``.
+
+``s_prim_tready`` is low during a core reset, during a register reset, and
+while the primitive buffer is full.
+
+Every accepted primitive gets one verdict word, in the order of acceptance:
+
+=======  ===========================================================
+Bits     Field
+=======  ===========================================================
+15:0     primitive ID
+16       blocked
+19:17    index of the first blocked sphere (0 when clear)
+20       no-frame: blocked because no complete frame was readable
+23:21    0
+31:24    low 8 bits of the number of the frame used (0 with no-frame)
+=======  ===========================================================
+
+The block holds up to four accepted primitives between the buffer and the
+verdict port. A decided primitive releases its copy, so back-pressure on
+``m_verdict_tready`` never stops the disparity input.
+
+5 Sphere test
+=============
+
+The camera model is u = cx + fx*X/Z, v = cy + fy*Y/Z and d = fb/Z. Pixel
+column i covers u in [i, i+1), and row j covers v in [j, j+1).
+
+A sphere is blocked without descent when r < 0, when z - r <= max(NEAR,
+2^-8), or when its rectangle leaves the image. The rectangle bounds the
+sphere's box:
+
+- u_lo = cx + fx*(x-r)/Z, with Z = z-r if x-r < 0, else z+r
+- u_hi = cx + fx*(x+r)/Z, with Z = z-r if x+r > 0, else z+r
+- v_lo and v_hi alike with y, fy and cy
+
+It leaves the image when u_lo < 0, u_hi >= 1280, v_lo < 0 or v_hi >= 800.
+Its tiles are cols floor(u_lo/8) to floor(u_hi/8) and rows floor(v_lo/8) to
+floor(v_hi/8). The threshold is t = fb/(z+r). A tile is in front of the sphere
+when its maximum disparity d satisfies d >= t. The sphere is blocked when a
+tile in its rectangle is in front of it, and clear otherwise.
+
+The hardware computes with fixed-width arithmetic, and differs from the exact
+model only in the direction that blocks more:
+
+- D1, rectangle rounding: each hardware edge lies outside the exact one, by
+  less than one tile.
+- D2, threshold rounding: the hardware threshold T satisfies ceil(t) - 2 <= T
+  <= ceil(t).
+- D3, threshold saturation: T is at most 255, so invalid pixels block every
+  sphere whose exact threshold is above 255.
+- D4, near limit floor: a NEAR of 0 acts as 2^-8 m.
+
+A primitive is blocked at index i when sphere i is blocked and spheres 0 to
+i-1 are clear, and clear when all eight are clear. Before the first complete
+frame, and after a core reset until a frame completes, every primitive is
+blocked with no-frame set.
+
+6 Registers
+===========
+
+The registers are 32 bits wide on ``reg_clk``, at byte addresses with bits 1:0
+ignored. Writes honour ``s_axil_wstrb``. Unmapped addresses read 0 and ignore
+writes. Every response is OKAY.
+
+=======  ===============  ====  ===========  =====================================
+Address  Name             Type  Reset        Function
+=======  ===============  ====  ===========  =====================================
+0x00     ID               RO    0x0CC00001   Block identifier
+0x04     INVALID          RW    0x00         [7:0] invalid pixel code
+0x10     FX               RW    0x2800       [15:0] fx, 4 fraction bits (640.0)
+0x14     FY               RW    0x2800       [15:0] fy, 4 fraction bits
+0x18     CX               RW    0x2800       [15:0] cx, 4 fraction bits
+0x1C     CY               RW    0x1900       [15:0] cy, 4 fraction bits (400.0)
+0x20     FB               RW    0x0400       [15:0] fb, 4 fraction bits (64.0)
+0x24     NEAR             RW    0x0040       [15:0] near limit, 8 fraction bits
+0x28     COMMIT           WO    0            bit 0: commit the staging set
+0x2C     STATUS           RO    0            bit 0 frame readable, bit 1 commit
+                                             pending, [15:8] read frame number
+0x30     FRAMES_DONE      RO    0            [15:0] complete frames
+0x34     FRAMES_DROPPED   RO    0            [15:0] aborted frames
+0x38     BEATS_DROPPED    RO    0            [15:0] beats outside a frame
+0x3C     PRIMS_DISCARDED  RO    0            [15:0] discarded primitives
+0x40     VERDICTS         RO    0            [15:0] verdict words sent
+=======  ===============  ====  ===========  =====================================
+
+FX to NEAR form the staging set. A write of 1 to COMMIT bit 0 copies the whole
+staging set into the committed set at one reg_clk edge. The core loads the
+committed set at the start of the next primitive, and after a core reset
+before its first primitive, so every sphere of a primitive uses one committed
+set, and later writes to the staging set never reach a commit that was
+already made. STATUS bit 1 is high while the core has not yet loaded the
+committed set. The counters wrap at 16 bits and are cleared by a core reset.
+
+The write channel accepts an address and data together, raises both ready
+signals for one cycle, and returns BVALID the next cycle. One write and one
+read may be outstanding. A read in the same cycle as a write to the same
+address returns the value before the write.
+
+7 Resets
+========
+
+Each reset pin is synchronized to its own clock, so a domain enters reset at
+the second rising edge after its pin falls and leaves it at the second rising
+edge after the pin rises. The minimum pulse is four cycles of the domain's
+clock. While a domain is in reset its ready and valid outputs are 0.
+
+============  ==================================================================
+Reset         Effect
+============  ==================================================================
+core_rst_n    The pyramid is emptied (no frame readable, no-frame verdicts until
+              a frame completes), primitives in the buffer and in flight are
+              dropped without verdicts, a frame in progress is dropped without
+              a count, counters are cleared, primitive framing restarts. The
+              registers keep their values, and the committed set is loaded
+              before the next primitive.
+reg_rst_n     The registers and the committed set return to their reset values,
+              and an AXI4-Lite transaction in progress is dropped without a
+              response. The core accepts no primitive while it lasts, and goes
+              on with frames and with primitives already accepted.
+============  ==================================================================
+
+8 Scan
+======
+
+In shift mode both clock ports carry the 100 MHz shift clock, ``scan_en`` is
+1 and both resets are held released. The flops form eight chains from
+``scan_in[k]`` to ``scan_out[k]``. The reset synchronizers are not scanned.
