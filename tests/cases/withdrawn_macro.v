@@ -1,0 +1,25 @@
+// ============================================================================
+// withdrawn_macro.v   Netlist with a withdrawn SRAM, must fail
+// ============================================================================
+
+module ccu (
+  input  wire         core_clk,
+  input  wire [7:0]   addr,
+  input  wire [63:0]  data,
+  output wire [127:0] word
+);
+
+  fakeram_256x64 u_bank_lo (
+    .clk     (core_clk),
+    .addr_in (addr),
+    .wd_in   (data),
+    .rd_out  (word[63:0])
+  );
+
+  fakeram_256x128 u_bank_wide (
+    .clk     (core_clk),
+    .addr_in (addr),
+    .rd_out  (word)
+  );
+
+endmodule
