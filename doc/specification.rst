@@ -1,0 +1,459 @@
+.. ==========================================================================
+.. specification.rst   Function, clocking, budgets and floorplan of the ccu
+.. ==========================================================================
+
+======================
+CCU specification
+======================
+
+1 Design
+========
+
+The clearance checker ``ccu`` tests the flight planner's candidate velocity
+primitives against the latest disparity frame of the stereo engine. A pyramid
+builder reduces each 1280x800 frame into a maximum pyramid held in two copies,
+a projection pipeline turns each swept-volume sphere into a tile rectangle and
+a disparity threshold, a descent engine tests one 64-entry window of the
+pyramid per cycle against that threshold, and a verdict unit returns one word
+per primitive in arrival order. The block is one flat ASAP7 partition of about
+50,000 standard cells (estimate) and 22 single-port ``fakeram_256x64`` macros,
+clocked at 1.067 GHz. The withdrawn ``fakeram_256x128`` must not appear in
+a netlist. The ports and registers are specified in CCU interface
+specification, and the units and the signals between them in CCU
+microarchitecture.
+
+2 Function
+==========
+
+2.1 Pyramid
+-----------
+
+Each disparity beat carries eight pixels of one line, which is one row segment
+of one 8x8 tile. The builder takes the maximum of the beat, with a pixel equal
+to the INVALID code counted as 255, and accumulates the 160 tile maxima of a
+tile row over eight lines. A finished tile row is written as ten 16-entry base
+words, and each level above is the maximum of 2x2 entries of the level below,
+up to level 5. A frame is 128,000 beats, or 120 us at one beat a cycle, so the
+builder keeps pace with the stereo engine's 120 frames/s with a wide margin.
+The frame rules and the copy states are given in CCU interface specification,
+sections 2 and 3.
+
+2.2 Projection
+--------------
+
+The projection pipeline accepts one sphere a cycle. It blocks a sphere without
+descent when its radius is negative, when it is too near, or when its
+rectangle leaves the image, and otherwise produces the rectangle in base
+tiles, the threshold and the start level. Each point at which the fixed-width
+arithmetic parts from the exact camera model is named (D1 to D4 in CCU
+interface specification, section 5), in the manner of Fixed-width dataflow
+fabric, Divergence. Each divergence may only widen the rectangle or lower the
+threshold, so rounding can turn a clear sphere into a blocked one but not
+the reverse. The projection is checked against an exact-arithmetic model that
+reports each divergence by name.
+
+2.3 Descent
+-----------
+
+Each sphere starts with one window at the lowest level whose single window
+holds its rectangle. A tested window marks as hot each entry that lies inside
+the rectangle and is at or above the threshold. A hot base entry blocks the
+sphere. Otherwise the children of the hot groups are tested in turn, the first
+directly from the select stage and the rest from the descent queue. A sphere
+with nothing left queued or in flight is clear. The windows, start levels and
+children are given in CCU microarchitecture, sections 3 and 4.
+
+2.4 Verdicts
+------------
+
+The verdict unit holds four primitives in order. A primitive is decided as
+soon as its lowest blocked sphere is known and all lower spheres are clear, or
+when all eight are clear. It then releases its pyramid copy, and its word
+waits for the verdict port with the number of the frame it used.
+
+2.5 Throughput
+--------------
+
+The following table gives the throughput and latency figures that the
+testbench measures.
+
+====================================  ==========  ==================================
+Figure                                Limit       Condition
+====================================  ==========  ==================================
+Cycles per primitive                  8           back-to-back primitives that all
+                                                  clear at first look
+SRAM read                             1 cycle     macro address edge to data flop,
+                                                  copy select included
+Descent step                          4 cycles    window address to its first
+                                                  child's address at the macro pins,
+                                                  without contention
+====================================  ==========  ==================================
+
+3 Clocks and modes
+==================
+
+The block has two functional clocks and one test clock, as the following
+table gives. ``reg_clk`` is divided outside the block from the same source as
+``core_clk``, so every reg_clk rising edge coincides with a core_clk rising
+edge and the paths between the two are timed as ordinary synchronous paths.
+The AXI4-Lite port is timed on reg_clk at the boundary.
+
+==========  ===========  ==========  ======================================
+Clock       Period       Frequency   Use
+==========  ===========  ==========  ======================================
+core_clk    0.937 ns     1.067 GHz   all units except the register file,
+                                     and all macros
+reg_clk     1.874 ns     533 MHz     register file and AXI4-Lite port
+shift       10 ns        100 MHz     scan shift, on both clock ports
+==========  ===========  ==========  ======================================
+
+The modes are ``func``, in which both clocks run at their periods, and
+``shift``, in which both clock ports carry the shift clock, ``scan_en`` is 1
+and both resets are held released.
+
+The timing conditions are given in the following table.
+
+===================================  ==========================================
+Condition                            Value
+===================================  ==========================================
+Setup corner                         SS, 0.63 V, 100 C
+Hold corners                         SS, and FF at 0.77 V, 0 C
+On-chip variation                    5% on cells and wires
+Macro variation                      10%, because its view is typical only
+Clock uncertainty                    28 ps setup, 8 ps hold
+Insertion delay, core_clk, reg_clk   350 ps at most at SS, 300 ps target
+===================================  ==========================================
+
+Insertion delay is counted to flop and macro clock pins alike, and the two
+trees are balanced against each other. The 50 ps between the target and the
+cap is kept for the balance with the stereo engine and the fabric ports.
+
+4 Resets
+========
+
+Each reset pin passes through a two-flop synchronizer of its own clock, with
+the pin as data and no asynchronous clear, so both the assertion and the
+release are synchronous. Every ready and valid output is gated by the clocked
+synchronizer output only, so the outputs change only after a clock edge. A
+transfer at an edge at which the synchronizer output is still high is an
+ordinary complete transfer, and none completes while it is low. A falling
+reset can therefore never complete a handshake. The effect of each reset
+alone is given in CCU interface specification, section 7.
+
+The minimum reset length is the time from the fall of the pin to the first
+edge at which all registers of the domain have taken their reset, as the
+following table gives.
+
+=====  ===============================================================
+Edge   Event
+=====  ===============================================================
+1      margin, because an asynchronous pin may miss the first edge
+2      first synchronizer stage samples the pin low
+3      second stage, the synchronizer output falls, ready and valid
+       fall
+4      the registers with a reset take it
+=====  ===============================================================
+
+The minimum is therefore four cycles of the domain's own clock, as the
+following table gives.
+
+============  ==========  ==========  ===========
+Reset         Clock       Cycles      Length
+============  ==========  ==========  ===========
+core_rst_n    core_clk    4           3.748 ns
+reg_rst_n     reg_clk     4           7.496 ns
+============  ==========  ==========  ===========
+
+The minimum register reset spans eight core cycles.
+
+The release passes the same two stages, so a domain leaves reset at the
+second rising edge after its pin rises. Each reset may come alone, in any
+order and at any point of a transfer.
+
+The camera constants cross from the register domain as a committed set. A
+commit copies the whole staging set into the committed set at one reg_clk
+edge. The core loads only the committed set, at a primitive boundary and
+after each core reset, so later staging writes cannot reach a sphere and a
+commit survives a core reset. Core events are counted in the core domain and
+read by the register file as levels, because a pulse of one core cycle can
+fall between reg_clk edges.
+
+5 Pyramid memory
+================
+
+5.1 Rebank
+----------
+
+The architecture placed each base bank in one 256x128 macro, one 16-entry word
+of 128 bits per address. That shape is withdrawn, and the kit set-up script
+``flow/setup_kit.sh`` removes its views. Each base word is now split over two
+``fakeram_256x64`` macros at one address, with entries 0 to 7 in the lo macro
+and 8 to 15 in the hi macro. Both halves share the address, enable and write
+enable, so the word address and the window are unchanged. The macro count is
+derived in the following table.
+
+=====================  ===============  ============
+Storage                Macros per copy  Both copies
+=====================  ===============  ============
+Level 0, 4 banks       8 (lo and hi)    16
+Level 1, 2 banks       2                4
+Levels 2 and 3         1                2
+Total                  11               22
+=====================  ===============  ============
+
+The 22 macros are the specification's limit, so no further macro can be
+added. The logical bank of each macro instance, its content and its place in
+the array are given in CCU macro map.
+
+5.2 Level sizes
+---------------
+
+The word counts of each level in one copy follow from the word formats of CCU
+microarchitecture, section 3, as the following table gives.
+
+=====  =========  ===============  =============  ===================  =========
+Level  Entries    Entries a word   Words a row    Words a bank         Addresses
+=====  =========  ===============  =============  ===================  =========
+0      160 x 100  16 (lo and hi)   10             25 rows x 10 = 250   0..249
+1      80 x 50    8                10             25 rows x 10 = 250   0..249
+2      40 x 25    8                5              25 rows x 5 = 125    0..124
+3      20 x 13    8                3              13 rows x 3 = 39     128..166
+=====  =========  ===============  =============  ===================  =========
+
+Every macro has 256 words. Levels 2 and 3 together use 164 words of their
+shared macro. Level 4 (70 entries) and level 5 (20 entries) are flops, 720
+bits a copy and 1,440 in all. Levels 6 to 8 (3x2, 2x1 and 1x1) are not
+stored, because the level-5 window covers the whole image and no window ever
+starts above level 5.
+
+5.3 Access
+----------
+
+The builder's write copy drives the port selects, and each copy has its own
+address, enable and write enable. A copy is free for writing only when it is
+not the read copy, holds no complete frame waiting to become the read copy,
+and has no undecided primitive bound to it. Descent therefore does not read a
+copy that the builder writes, and no macro is asked for two accesses in one
+cycle. Every sphere slot, queue entry and window in flight carries the copy
+bit of its primitive, and that bit drives the copy select of its read.
+
+6 Descent loop timing
+=====================
+
+6.1 Stages
+----------
+
+A different window may enter the loop every cycle, and the four stages are
+given in the following table.
+
+=====  =========  ========================================================  ==============
+Cycle  Stage      Work                                                      Register
+=====  =========  ========================================================  ==============
+t      issue      the issue register drives the bank addresses of the       macro address
+                  read copy through the port selects
+t+1    read       the macro words pass the copy select                      data flop
+t+2    compare    each lane is compared with the threshold, the hit bits    hit flop
+                  are rotated into window row order and masked with the
+                  rectangle
+t+3    select     the first child is found and its bank addresses formed,   issue register
+                  the rest is pushed to the queue, the next issue chosen
+=====  =========  ========================================================  ==============
+
+The SRAM read is one cycle from the macro address edge at the end of t to the
+data flop at the end of t+1. The first child's addresses reach the macro pins
+in cycle t+4, so a descent step is exactly four cycles. Issue takes, in
+order, the first child from select, the next child of the newest queue entry,
+and the root window of a new sphere.
+
+The compare does not mask with the parent's hot entries. An entry is the
+maximum of the 2x2 entries below it, and the bounds of the rectangle at a
+level are those below it shifted right by one bit, so a hot child entry always
+has a hot parent entry in the same copy. The mask would therefore remove no
+hit.
+
+6.2 Read stage
+--------------
+
+The read stage runs from the macro clock pin to the data flop. The following
+table gives its budget at SS. The macro figures rest on its typical-only view
+and are estimates.
+
+=================================================  =========
+Item                                               ps
+=================================================  =========
+Period                                             937
+Setup uncertainty                                  -28
+Clock variation, 5% of 300 ps at launch and        -30
+capture
+Macro clock-to-output, 218 typical plus 10%        -240
+(estimate)
+Left for copy select, wire and data flop setup     639
+=================================================  =========
+
+The macro's 10% stands in place of the 5% variation, because its view is
+typical only. The 639 ps allows about 609 ps of logic and wire before the 5%
+derate, which keeps over 500 ps for the copy select and the channel wire.
+The copy select and the data flops stand in the bank's channel for this
+reason.
+
+6.3 Issue and select stages
+---------------------------
+
+The issue register drives the addresses across the array to the macro pins.
+The budget is 937 ps less 28 ps uncertainty, 30 ps clock variation and 50 ps
+macro setup (estimate), or 829 ps, which allows about 790 ps of logic and
+wire before the 5% derate.
+
+The select stage is the critical one. It runs from the hit flop through the
+priority search over the child groups, the child address, the queue push and
+the issue choice to the issue register. It must fit 937 ps less 28 ps
+uncertainty and 30 ps clock variation, or 879 ps, which allows about 837 ps
+of flop, logic, wire and setup delay before the 5% derate. The placed timing
+decides whether it holds.
+
+7 Descent queue
+===============
+
+The loop holds at most four windows, and a window pushes at most one queue
+entry, only when it has two or more children. Windows at levels 0 and 1 do not
+push. The entries of one sphere at one level were pushed by windows that were
+in flight together, so there are at most four per level from level 2 to the
+start level S (CCU microarchitecture, section 5). The worst case of one sphere
+is therefore B(S) = 4(S-1) for S of 2 or more, and 0 below, as the following
+table gives.
+
+===========  =====  =====  =====  =====  =====
+Start level  0, 1   2      3      4      5
+B(S)         0      4      8      12     16
+===========  =====  =====  =====  =====  =====
+
+A sphere is admitted only while the depth, less the reservations of the
+spheres that hold a slot, covers its B(S). Its reservation returns when its
+slot frees, and an assertion fails if a push ever finds the queue full.
+
+The depth is the main size parameter. It starts at 32 entries and is chosen
+within 24 to 48 after the first synthesis, as the depth whose cell count comes
+nearest 50,000. It is never below 16, which is B(5), so a sphere of any start
+level can always be admitted once the queue drains. An entry holds about 89
+bits (hot mask, cursor, window, level, slot and copy bit), about 48 um2, so
+the accepted range moves the cell area by about 1,150 um2, or 2.8% of the
+core. The outline is therefore taken from the synthesis that follows the
+choice of depth.
+
+8 Area and outline
+==================
+
+The macro area is 22 x 16.72 x 42.0 um = 15,449 um2. The cells are about
+7,000 um2 at the 50,000-cell estimate. At the specification's 54% starting
+utilization, counted as cells plus macros over the core, the core is derived
+as follows.
+
+========================================  ===================
+Quantity                                  Value
+========================================  ===================
+Cells plus macros                         22,449 um2
+Core area at 54%                          41,600 um2
+Core, 1.6:1                               258 x 161 um
+Die                                       about 262 x 163 um
+========================================  ===================
+
+These are estimates. The final outline is set from the synthesis after the
+queue depth is chosen, and is frozen with the RTL.
+
+9 Power and threshold voltage
+=============================
+
+The static IR drop limit is 2% on each rail, or 12.6 mV at 0.63 V, measured
+from the block's supply pins. Each macro is counted at 3 mW, 66 mW for the
+22 macros, or about 105 mA at 0.63 V before any standard cell. In the SoC the
+drop of the grid above the block adds to the block's own, so the 2% is shared
+between the levels (CCU integration notes, section 6).
+
+SLVT cells are at most 25% of the cells, for the battery leakage budget. LVT
+cells are free. Flops, clock buffers and clock gates are LVT, and SLVT is
+used only where timing repair needs it.
+
+10 Floorplan
+============
+
+10.1 Macro array
+----------------
+
+The macros form one array of four column pairs and three rows, about 185 x
+128 um, west of the core centre. A pair is two macros around a 12 um channel.
+The west macro is mirrored so that both pin edges face the channel, which
+holds that bank's port selects, copy select, data flops and compare lanes.
+Pair p holds base bank p, copy 0 in the top row and copy 1 in the middle row,
+lo on the west and hi on the east. The bottom row holds level-1 bank 0,
+level-1 bank 1 and the shared level-2/3 macro in pairs 0 to 2, copy 0 on the
+west, and pair 3's bottom place is left to logic.
+
+10.2 Strips
+-----------
+
+The pyramid builder fills the strip between the array and the west edge. The
+projection pipeline, descent control and verdict unit fill the wider east
+strip, and the hit bits and issue addresses cross the macros on M6. The
+register file sits in the north strip with the reg_clk tree.
+
+10.3 Pins and layers
+--------------------
+
+The pins are placed by interface as the following table gives.
+
+==========  ==============================================  =====
+Edge        Interface                                       Layer
+==========  ==============================================  =====
+West        disparity                                       M4
+East        primitives and verdicts                         M4
+North       AXI4-Lite, and the clocks and resets at centre  M5
+South       scan                                            M5
+==========  ==============================================  =====
+
+Signals route on M2 to M7. The grid has rails on M1 and M2, straps on M5 to
+M7 across the core and over the macros (whose supply pins are M4 stripes),
+and straps on M8 and M9, which are the block's supply pins.
+
+10.4 Clock trees
+----------------
+
+The core_clk trunk runs from its pin at the north centre to the top of the
+channels, where the rows can hold its buffers, and a tree of bounded skew
+goes below it. The 22 macro clock pins are sinks of that tree from the start,
+with a leaf for each macro row in each channel, because one macro clock pin
+loads a leaf like about 54 flops. The reg_clk tree stays in the north strip,
+with only the delay that balances it to the core tree.
+
+11 Test
+=======
+
+The block is fully scanned in eight chains from ``scan_in[k]`` to
+``scan_out[k]``. The reg_clk flops take chain 7 alone, and the core_clk flops
+are balanced over chains 0 to 6. Flops are swapped for scan flops after the
+floorplan and stitched by location after the first global placement. Every
+clock gate takes ``scan_en`` on its test enable. The four reset synchronizer
+flops are not scanned.
+
+12 Changes from the architecture
+================================
+
+The implementation departs from Clearance Checker Unit (CCU) Architecture
+in the points of the following table.
+
+=======================================  ==================================================
+Change                                   Reason
+=======================================  ==================================================
+Levels 6 to 8 are not stored             the level-5 window covers the whole image, so no
+                                         window ever starts above level 5
+The compare does not mask with the       a hot child entry inside the rectangle implies a
+parent's hot entries                     hot parent in the same copy
+The reset synchronizer samples both      ready and valid change only at a clock edge, and
+edges                                    no flop has an asynchronous clear
+A primitive is buffered until its        no sphere of a primitive that is later discarded
+fourth beat passes the framing checks    is admitted, and a stalled primitive cannot hold
+                                         off the frame switch
+A commit copies the staging set into a   later staging writes cannot mix with a commit, and
+committed set in the register domain     the core reloads it after a core reset
+The write copy excludes a copy holding   the builder cannot overwrite a complete frame
+a complete frame not yet read            before it is read
+=======================================  ==================================================
