@@ -74,8 +74,9 @@ holds for that frame.
 - A beat without ``s_disp_tuser`` outside a frame (after a complete or aborted
   frame, or after a core reset) is dropped and counted in BEATS_DROPPED. A
   complete frame stays readable.
-- ``s_disp_tready`` is high except during a core reset, and on a beat with
-  ``s_disp_tuser`` while no pyramid copy is free for writing.
+- ``s_disp_tready`` is high within a frame. Outside a frame it is high while
+  a pyramid copy is free for writing, and low during a core reset. It comes
+  from a register and never depends on the current beat.
 
 3 Pyramid copies
 ================
@@ -188,11 +189,12 @@ Address  Name             Type  Reset        Function
 
 FX to NEAR form the staging set. A write of 1 to COMMIT bit 0 copies the whole
 staging set into the committed set at one reg_clk edge. The core loads the
-committed set at the start of the next primitive, and after a core reset
-before its first primitive, so every sphere of a primitive uses one committed
+committed set at the start of a primitive, the first one for which its spare
+active set is no longer used by spheres in flight, and after a core reset
+before its first primitive. Every sphere of a primitive uses one committed
 set, and later writes to the staging set never reach a commit that was
 already made. STATUS bit 1 is high while the core has not yet loaded the
-committed set. The counters wrap at 16 bits and are cleared by a core reset.
+committed set, and a primitive accepted after it falls uses that set. The counters wrap at 16 bits and are cleared by a core reset.
 
 The write channel accepts an address and data together, raises both ready
 signals for one cycle, and returns BVALID the next cycle. One write and one
@@ -204,7 +206,8 @@ address returns the value before the write.
 
 Each reset pin is synchronized to its own clock, so a domain enters reset at
 the second rising edge after its pin falls and leaves it at the second rising
-edge after the pin rises. The minimum pulse is four cycles of the domain's
+edge after the pin rises (the third, when the pin changes within the setup
+window of an edge). The minimum pulse is four cycles of the domain's
 clock. While a domain is in reset its ready and valid outputs are 0.
 
 ============  ==================================================================
