@@ -1,0 +1,47 @@
+# ============================================================================
+# kit.tcl   ASAP7 views and run settings for every layout stage
+# ============================================================================
+
+set kit_dir   $::env(KIT_DIR)
+set build_dir $::env(BUILD_DIR)
+set netlist   $::env(NETLIST)
+set sdc_file  $::env(SDC)
+file mkdir $build_dir
+set_thread_count $::env(THREADS)
+
+# ----------------------------------------------------------------------------
+# Timing views at SS
+# ----------------------------------------------------------------------------
+
+# LVT is always read. Other flavours are read only where the netlist uses
+# them, so that repair cannot reach for SLVT on its own.
+set netlist_text [read [set handle [open $netlist]]]
+close $handle
+set vt_flavours {L}
+foreach vt {R SL} {
+  if {[regexp "_ASAP7_75t_${vt}\\M" $netlist_text]} {
+    lappend vt_flavours $vt
+  }
+}
+unset netlist_text
+
+set lib_dir $kit_dir/lib/NLDM
+foreach vt $vt_flavours {
+  foreach file [list \
+      asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz \
+      asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
+      asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz \
+      asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
+      asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib] {
+    read_liberty $lib_dir/$file
+  }
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+
+# ----------------------------------------------------------------------------
+# Cell and layer choices
+# ----------------------------------------------------------------------------
+
+set tap_master      TAPCELL_ASAP7_75t_R
+set signal_layers   M2-M7
+set clock_layers    M4-M7

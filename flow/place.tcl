@@ -1,0 +1,81 @@
+# ============================================================================
+# place.tcl   Global placement, scan stitching and detailed placement
+# ============================================================================
+
+source [file join [file dirname [info script]] kit.tcl]
+
+read_db $build_dir/2_scan.odb
+read_sdc $sdc_file
+source $kit_dir/setRC.tcl
+
+# Clock wires are estimated on M5, whose resistance is far below the
+# platform's clock wire value.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+set place_density 0.60
+
+global_placement -timing_driven -routability_driven -density $place_density
+write_db $build_dir/3_1_global.odb
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# ----------------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement
+
+# The scan enable must reach the flops through a buffer tree
+set max_fanout 0
+set pending [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+set scan_buffers 0
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    incr loads
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      incr scan_buffers
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+  set max_fanout [expr {max($max_fanout, $loads)}]
+}
+puts "place: scan enable tree of $scan_buffers buffers, largest fanout $max_fanout"
+if {$scan_buffers == 0} {
+  error "place: scan enable drives its loads without a buffer tree"
+}
+
+# ----------------------------------------------------------------------------
+# Timing at SS
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 \
+  > $build_dir/3_place_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/3_place_electrical.rpt
+report_design_area
+
+write_db  $build_dir/3_place.odb
+write_def $build_dir/3_place.def
