@@ -25,8 +25,8 @@ SPHERE_ONE = 256
 CAMERA_ONE = 16
 
 # Datapath widths
-RECIP_STEPS = 15
-RECIP_FRACTION = 14
+SEED_INDEX_BITS = 7
+RECIP_MARGIN = 2
 EDGE_LIMIT = (1 << 17) - 1
 
 
@@ -174,17 +174,28 @@ def _normalize16(value: int) -> tuple:
     return (value << (15 - exponent)) & 0xFFFF, exponent
 
 
+def _seed(index: int) -> int:
+    # 256/m at the middle of the interval, rounded to 8 bits
+    divisor = 257 + 2 * index
+    return (131072 + divisor) // (2 * divisor)
+
+
+SEEDS = tuple(_seed(index) for index in range(1 << SEED_INDEX_BITS))
+
+
+def _signed(value: int, width: int) -> int:
+    value &= (1 << width) - 1
+    return value - (1 << width) if value >> (width - 1) else value
+
+
 def reciprocal(mantissa: int) -> int:
-    remainder = 1 << 15
-    quotient = 0
-    for _ in range(RECIP_STEPS):
-        difference = remainder - mantissa
-        bit = difference >= 0
-        quotient = (quotient << 1) | int(bit)
-        if bit:
-            remainder = difference
-        remainder = (remainder << 1) & 0x1FFFF
-    return quotient
+    """Lower bound of 2^29/mantissa for a mantissa in [2^15, 2^16).
+
+    A table seed and one Newton step give Q with Q <= 2^29/M < Q + 2.
+    """
+    seed = SEEDS[(mantissa >> 8) & 0x7F]
+    error = _signed(~((mantissa * seed) >> 6), 11)
+    return ((seed << 6) + ((seed * error) >> 11)) & 0x7FFF
 
 
 def _edge(coord: int, radius: int, low: bool, focal: int, centre: int,
@@ -203,7 +214,7 @@ def _edge(coord: int, radius: int, low: bool, focal: int, centre: int,
 
     q = near_q if up else far_q
     e = near_e if up else far_e
-    scaled = (normal + up) * (q + up)
+    scaled = (normal + up) * (q + RECIP_MARGIN * up)
     exponent = shift + e - 14
 
     if exponent < 0:

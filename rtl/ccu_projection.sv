@@ -38,12 +38,12 @@ module ccu_projection (
   output logic [7:0]       proj_threshold
 );
 
-  localparam int STAGES          = 15;
-  localparam int DIVIDE_FIRST    = 3;
-  localparam int DIVIDE_STAGES   = 8;
-  localparam int EDGE_FIRST      = 8;
+  localparam int STAGES          = 10;
+  localparam int RECIP_FIRST     = 3;
+  localparam int RECIP_STAGES    = 3;
+  localparam int EDGE_FIRST      = 3;
   localparam int EDGE_STAGES     = 7;
-  localparam int THRESHOLD_STAGE = 11;
+  localparam int THRESHOLD_STAGE = RECIP_FIRST + RECIP_STAGES;
 
   localparam logic signed [18:0] WIDTH_SIXTEENTHS  = 19'sd20480;
   localparam logic signed [18:0] HEIGHT_SIXTEENTHS = 19'sd12800;
@@ -95,27 +95,24 @@ module ccu_projection (
   // Sphere tags and camera set use
   // ==========================================================================
 
-  logic [1:0] prim_pipe  [0:STAGES];
-  logic [2:0] index_pipe [0:STAGES];
-  logic       set_pipe   [0:STAGES];
+  logic [STAGES:1][5:0] tag_taps;
+  logic [STAGES:1]      set_tap;
 
-  assign prim_pipe[0]  = sph_prim;
-  assign index_pipe[0] = sph_index;
-  assign set_pipe[0]   = sph_set;
-
-  for (genvar k = 1; k <= STAGES; k++) begin : g_tag
-    always_ff @(posedge stage_clk[k]) begin
-      prim_pipe[k]  <= prim_pipe[k-1];
-      index_pipe[k] <= index_pipe[k-1];
-      set_pipe[k]   <= set_pipe[k-1];
-    end
-  end
+  ccu_projection_pipe #(
+    .WIDTH (6),
+    .DEPTH (STAGES)
+  ) u_tag_pipe (
+    .stage_clk (stage_clk),
+    .data_in   ({sph_set, sph_index, sph_prim}),
+    .taps      (tag_taps)
+  );
 
   always_comb begin
     set_in_use = '0;
     for (int k = 1; k <= STAGES; k++) begin
+      set_tap[k] = tag_taps[k][5];
       if (valid[k]) begin
-        set_in_use[set_pipe[k]] = 1'b1;
+        set_in_use[set_tap[k]] = 1'b1;
       end
     end
   end
@@ -124,99 +121,99 @@ module ccu_projection (
   // Stage 1: depths
   // ==========================================================================
 
-  logic signed [16:0] near_depth;
-  logic signed [16:0] far_depth;
-  logic [15:0]        x_pipe [1:EDGE_FIRST-1];
-  logic [15:0]        y_pipe [1:EDGE_FIRST-1];
-  logic [15:0]        r_pipe [1:EDGE_FIRST-1];
+  logic signed [16:0]            near_depth;
+  logic [15:0]                   far_depth;
+  logic [EDGE_FIRST-1:1][47:0]   coord_taps;
+  logic [15:0]                   x_coord;
+  logic [15:0]                   y_coord;
+  logic [15:0]                   radius;
 
   always_ff @(posedge stage_clk[1]) begin
     near_depth <= $signed({sph_z[15], sph_z}) - $signed({sph_r[15], sph_r});
-    far_depth  <= $signed({sph_z[15], sph_z}) + $signed({sph_r[15], sph_r});
-    x_pipe[1]  <= sph_x;
-    y_pipe[1]  <= sph_y;
-    r_pipe[1]  <= sph_r;
+    far_depth  <= sph_z + sph_r;
   end
 
-  for (genvar k = 2; k < EDGE_FIRST; k++) begin : g_coord
-    always_ff @(posedge stage_clk[k]) begin
-      x_pipe[k] <= x_pipe[k-1];
-      y_pipe[k] <= y_pipe[k-1];
-      r_pipe[k] <= r_pipe[k-1];
-    end
-  end
+  ccu_projection_pipe #(
+    .WIDTH (48),
+    .DEPTH (EDGE_FIRST - 1)
+  ) u_coord_pipe (
+    .stage_clk (stage_clk[EDGE_FIRST-1:1]),
+    .data_in   ({sph_r, sph_y, sph_x}),
+    .taps      (coord_taps)
+  );
+
+  assign x_coord = coord_taps[EDGE_FIRST-1][15:0];
+  assign y_coord = coord_taps[EDGE_FIRST-1][31:16];
+  assign radius  = coord_taps[EDGE_FIRST-1][47:32];
 
   // ==========================================================================
   // Stage 2: early block and depth mantissas
   // ==========================================================================
 
-  logic [15:0] near_limit;
-  logic        too_near;
-  logic [3:0]  near_top;
-  logic [3:0]  far_top;
-  logic [15:0] near_mantissa;
-  logic [15:0] far_mantissa;
-  logic        early_pipe     [2:STAGES-1];
-  logic [3:0]  near_exponent  [2:DIVIDE_FIRST+DIVIDE_STAGES-1];
-  logic [3:0]  far_exponent   [2:DIVIDE_FIRST+DIVIDE_STAGES-1];
+  logic [15:0]                           near_limit;
+  logic                                  too_near;
+  logic [3:0]                            near_top;
+  logic [3:0]                            far_top;
+  logic [15:0]                           near_mantissa;
+  logic [15:0]                           far_mantissa;
+  logic [STAGES-1:2]                     early_taps;
+  logic [RECIP_FIRST+RECIP_STAGES-1:2][7:0] exponent_taps;
+  logic [3:0]                            near_exponent;
+  logic [3:0]                            far_exponent;
 
   // A near limit of 0 is raised to one LSB so that no depth reaches zero
-  assign near_limit = (set_near[set_pipe[1]] == '0) ? 16'd1 : set_near[set_pipe[1]];
+  assign near_limit = (set_near[set_tap[1]] == '0) ? 16'd1 : set_near[set_tap[1]];
   assign too_near   = near_depth <= $signed({1'b0, near_limit});
   assign near_top   = top_bit(near_depth[15:0]);
   assign far_top    = top_bit(far_depth[15:0]);
 
   always_ff @(posedge stage_clk[2]) begin
-    early_pipe[2]    <= r_pipe[1][15] || too_near;
-    near_exponent[2] <= near_top;
-    far_exponent[2]  <= far_top;
-    near_mantissa    <= near_depth[15:0] << (4'd15 - near_top);
-    far_mantissa     <= far_depth[15:0] << (4'd15 - far_top);
+    near_mantissa <= near_depth[15:0] << (4'd15 - near_top);
+    far_mantissa  <= far_depth[15:0] << (4'd15 - far_top);
   end
 
-  for (genvar k = 3; k < STAGES; k++) begin : g_early
-    always_ff @(posedge stage_clk[k]) begin
-      early_pipe[k] <= early_pipe[k-1];
-    end
-  end
+  ccu_projection_pipe #(
+    .WIDTH (1),
+    .DEPTH (STAGES - 2)
+  ) u_early_pipe (
+    .stage_clk (stage_clk[STAGES-1:2]),
+    .data_in   (coord_taps[1][47] || too_near),
+    .taps      (early_taps)
+  );
 
-  for (genvar k = 3; k < DIVIDE_FIRST + DIVIDE_STAGES; k++) begin : g_near_exponent
-    always_ff @(posedge stage_clk[k]) begin
-      near_exponent[k] <= near_exponent[k-1];
-    end
-  end
+  ccu_projection_pipe #(
+    .WIDTH (8),
+    .DEPTH (RECIP_FIRST + RECIP_STAGES - 2)
+  ) u_exponent_pipe (
+    .stage_clk (stage_clk[RECIP_FIRST+RECIP_STAGES-1:2]),
+    .data_in   ({far_top, near_top}),
+    .taps      (exponent_taps)
+  );
 
-  for (genvar k = 3; k < DIVIDE_FIRST + DIVIDE_STAGES; k++) begin : g_far_exponent
-    always_ff @(posedge stage_clk[k]) begin
-      far_exponent[k] <= far_exponent[k-1];
-    end
-  end
+  assign near_exponent = exponent_taps[RECIP_FIRST+RECIP_STAGES-1][3:0];
+  assign far_exponent  = exponent_taps[RECIP_FIRST+RECIP_STAGES-1][7:4];
 
   // ==========================================================================
-  // Stages 3 to 10: reciprocals of both depths
+  // Stages 3 to 5: reciprocals of both depths
   // ==========================================================================
 
   logic [14:0] near_q;
   logic [14:0] far_q;
 
-  ccu_projection_divider #(
-    .STAGES (DIVIDE_STAGES)
-  ) u_near_divider (
-    .stage_clk (stage_clk[DIVIDE_FIRST+DIVIDE_STAGES-1:DIVIDE_FIRST]),
+  ccu_projection_reciprocal u_near_reciprocal (
+    .stage_clk (stage_clk[RECIP_FIRST+RECIP_STAGES-1:RECIP_FIRST]),
     .mantissa  (near_mantissa),
     .quotient  (near_q)
   );
 
-  ccu_projection_divider #(
-    .STAGES (DIVIDE_STAGES)
-  ) u_far_divider (
-    .stage_clk (stage_clk[DIVIDE_FIRST+DIVIDE_STAGES-1:DIVIDE_FIRST]),
+  ccu_projection_reciprocal u_far_reciprocal (
+    .stage_clk (stage_clk[RECIP_FIRST+RECIP_STAGES-1:RECIP_FIRST]),
     .mantissa  (far_mantissa),
     .quotient  (far_q)
   );
 
   // ==========================================================================
-  // Stages 8 to 14: edges
+  // Stages 3 to 9: edges
   // ==========================================================================
 
   localparam int FOCAL_SET  = EDGE_FIRST + 1;
@@ -231,14 +228,14 @@ module ccu_projection (
     .LOW (1'b1)
   ) u_edge_u_low (
     .stage_clk     (stage_clk[EDGE_FIRST+EDGE_STAGES-1:EDGE_FIRST]),
-    .coord         (x_pipe[EDGE_FIRST-1]),
-    .radius        (r_pipe[EDGE_FIRST-1]),
-    .focal         (set_fx[set_pipe[FOCAL_SET]]),
-    .centre        (set_cx[set_pipe[CENTRE_SET]]),
+    .coord         (x_coord),
+    .radius        (radius),
+    .focal         (set_fx[set_tap[FOCAL_SET]]),
+    .centre        (set_cx[set_tap[CENTRE_SET]]),
     .near_q        (near_q),
-    .near_e        (near_exponent[DIVIDE_FIRST+DIVIDE_STAGES-1]),
+    .near_e        (near_exponent),
     .far_q         (far_q),
-    .far_e         (far_exponent[DIVIDE_FIRST+DIVIDE_STAGES-1]),
+    .far_e         (far_exponent),
     .edge_position (u_low)
   );
 
@@ -246,14 +243,14 @@ module ccu_projection (
     .LOW (1'b0)
   ) u_edge_u_high (
     .stage_clk     (stage_clk[EDGE_FIRST+EDGE_STAGES-1:EDGE_FIRST]),
-    .coord         (x_pipe[EDGE_FIRST-1]),
-    .radius        (r_pipe[EDGE_FIRST-1]),
-    .focal         (set_fx[set_pipe[FOCAL_SET]]),
-    .centre        (set_cx[set_pipe[CENTRE_SET]]),
+    .coord         (x_coord),
+    .radius        (radius),
+    .focal         (set_fx[set_tap[FOCAL_SET]]),
+    .centre        (set_cx[set_tap[CENTRE_SET]]),
     .near_q        (near_q),
-    .near_e        (near_exponent[DIVIDE_FIRST+DIVIDE_STAGES-1]),
+    .near_e        (near_exponent),
     .far_q         (far_q),
-    .far_e         (far_exponent[DIVIDE_FIRST+DIVIDE_STAGES-1]),
+    .far_e         (far_exponent),
     .edge_position (u_high)
   );
 
@@ -261,14 +258,14 @@ module ccu_projection (
     .LOW (1'b1)
   ) u_edge_v_low (
     .stage_clk     (stage_clk[EDGE_FIRST+EDGE_STAGES-1:EDGE_FIRST]),
-    .coord         (y_pipe[EDGE_FIRST-1]),
-    .radius        (r_pipe[EDGE_FIRST-1]),
-    .focal         (set_fy[set_pipe[FOCAL_SET]]),
-    .centre        (set_cy[set_pipe[CENTRE_SET]]),
+    .coord         (y_coord),
+    .radius        (radius),
+    .focal         (set_fy[set_tap[FOCAL_SET]]),
+    .centre        (set_cy[set_tap[CENTRE_SET]]),
     .near_q        (near_q),
-    .near_e        (near_exponent[DIVIDE_FIRST+DIVIDE_STAGES-1]),
+    .near_e        (near_exponent),
     .far_q         (far_q),
-    .far_e         (far_exponent[DIVIDE_FIRST+DIVIDE_STAGES-1]),
+    .far_e         (far_exponent),
     .edge_position (v_low)
   );
 
@@ -276,54 +273,51 @@ module ccu_projection (
     .LOW (1'b0)
   ) u_edge_v_high (
     .stage_clk     (stage_clk[EDGE_FIRST+EDGE_STAGES-1:EDGE_FIRST]),
-    .coord         (y_pipe[EDGE_FIRST-1]),
-    .radius        (r_pipe[EDGE_FIRST-1]),
-    .focal         (set_fy[set_pipe[FOCAL_SET]]),
-    .centre        (set_cy[set_pipe[CENTRE_SET]]),
+    .coord         (y_coord),
+    .radius        (radius),
+    .focal         (set_fy[set_tap[FOCAL_SET]]),
+    .centre        (set_cy[set_tap[CENTRE_SET]]),
     .near_q        (near_q),
-    .near_e        (near_exponent[DIVIDE_FIRST+DIVIDE_STAGES-1]),
+    .near_e        (near_exponent),
     .far_q         (far_q),
-    .far_e         (far_exponent[DIVIDE_FIRST+DIVIDE_STAGES-1]),
+    .far_e         (far_exponent),
     .edge_position (v_high)
   );
 
   // ==========================================================================
-  // Stages 11 and 12: threshold
+  // Stages 6 and 7: threshold
   // ==========================================================================
 
-  logic [30:0] threshold_product;
-  logic [3:0]  threshold_exponent;
-  logic [4:0]  threshold_shift;
-  logic [20:0] threshold_whole;
-  logic        threshold_sticky;
-  logic [7:0]  threshold_pipe [THRESHOLD_STAGE+1:STAGES-1];
+  logic [30:0]                                threshold_product;
+  logic [3:0]                                 threshold_exponent;
+  logic [4:0]                                 threshold_shift;
+  logic [20:0]                                threshold_whole;
+  logic                                       threshold_sticky;
+  logic [7:0]                                 threshold;
+  logic [STAGES-1:THRESHOLD_STAGE+1][7:0]     threshold_taps;
 
   always_ff @(posedge stage_clk[THRESHOLD_STAGE]) begin
-    threshold_product  <= set_fb[set_pipe[THRESHOLD_STAGE-1]] * far_q;
-    threshold_exponent <= far_exponent[THRESHOLD_STAGE-1];
+    threshold_product  <= set_fb[set_tap[THRESHOLD_STAGE-1]] * far_q;
+    threshold_exponent <= far_exponent;
   end
 
   // Round the lower bound of fb/(z+r) up, then clamp at 255
   assign threshold_shift  = 5'd10 + 5'(threshold_exponent);
   assign threshold_whole  = 21'(threshold_product >> threshold_shift);
   assign threshold_sticky = (threshold_product & ~(31'h7FFFFFFF << threshold_shift)) != '0;
+  assign threshold        = (threshold_whole >= 21'd255) ? 8'd255 : threshold_whole[7:0] + 8'(threshold_sticky);
 
-  always_ff @(posedge stage_clk[THRESHOLD_STAGE+1]) begin
-    if (threshold_whole >= 21'd255) begin
-      threshold_pipe[THRESHOLD_STAGE+1] <= 8'd255;
-    end else begin
-      threshold_pipe[THRESHOLD_STAGE+1] <= threshold_whole[7:0] + 8'(threshold_sticky);
-    end
-  end
-
-  for (genvar k = THRESHOLD_STAGE + 2; k < STAGES; k++) begin : g_threshold
-    always_ff @(posedge stage_clk[k]) begin
-      threshold_pipe[k] <= threshold_pipe[k-1];
-    end
-  end
+  ccu_projection_pipe #(
+    .WIDTH (8),
+    .DEPTH (STAGES - 1 - THRESHOLD_STAGE)
+  ) u_threshold_pipe (
+    .stage_clk (stage_clk[STAGES-1:THRESHOLD_STAGE+1]),
+    .data_in   (threshold),
+    .taps      (threshold_taps)
+  );
 
   // ==========================================================================
-  // Stage 15: tiles, start level and output
+  // Stage 10: tiles, start level and output
   // ==========================================================================
 
   logic       off_image;
@@ -362,16 +356,16 @@ module ccu_projection (
   end
 
   always_ff @(posedge stage_clk[STAGES]) begin
-    proj_blocked   <= early_pipe[STAGES-1] || off_image;
+    proj_blocked   <= early_taps[STAGES-1] || off_image;
     proj_level     <= level;
     proj_x0        <= x0;
     proj_x1        <= x1;
     proj_y0        <= y0;
     proj_y1        <= y1;
-    proj_threshold <= threshold_pipe[STAGES-1];
+    proj_threshold <= threshold_taps[STAGES-1];
   end
 
-  assign proj_prim  = prim_pipe[STAGES];
-  assign proj_index = index_pipe[STAGES];
+  assign proj_prim  = tag_taps[STAGES][1:0];
+  assign proj_index = tag_taps[STAGES][4:2];
 
 endmodule

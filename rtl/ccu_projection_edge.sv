@@ -86,49 +86,52 @@ module ccu_projection_edge #(
 
   logic               negative_s3;
   logic               up_s3;
-  logic [16:0]        normal;
-  logic [15:0]        recip;
+  logic [15:0]        normal;
+  logic [14:0]        recip;
   logic signed [6:0]  exponent;
   logic [5:0]         shift;
   logic [31:0]        product_shifted;
-  logic [14:0]        recip_pick;
-  logic [3:0]         exponent_pick;
 
   assign shift           = leading_zeros(product);
   assign product_shifted = product << shift;
-  assign recip_pick      = up_s2 ? near_q : far_q;
-  assign exponent_pick   = up_s2 ? near_e : far_e;
 
   always_ff @(posedge stage_clk[3]) begin
     negative_s3 <= negative_s2;
     up_s3       <= up_s2;
-    normal      <= {1'b0, product_shifted[31:16]} + 17'(up_s2);
-    recip       <= {1'b0, recip_pick} + 16'(up_s2);
-    exponent    <= $signed({1'b0, shift}) + $signed({3'b000, exponent_pick}) - 7'sd14;
+    normal      <= product_shifted[31:16];
+    recip       <= up_s2 ? near_q : far_q;
+    exponent    <= $signed({1'b0, shift}) + $signed({3'b000, up_s2 ? near_e : far_e}) - 7'sd14;
   end
 
   // --------------------------------------------------------------------------
   // Scaled magnitude
   // --------------------------------------------------------------------------
 
+  // Rounding up takes (normal + 1) * (recip + 2), summed in one product tree,
+  // because the reciprocal may lie up to 2 LSB below 1/depth.
   logic               negative_s4;
   logic               up_s4;
   logic signed [6:0]  exponent_s4;
   logic [32:0]        scaled;
+  logic [32:0]        scaled_next;
+
+  assign scaled_next = 33'(normal) * 33'(recip) + (up_s3 ? {16'h0000, normal, 1'b0} + 33'(recip) + 33'd2 : 33'd0);
 
   always_ff @(posedge stage_clk[4]) begin
     negative_s4 <= negative_s3;
     up_s4       <= up_s3;
     exponent_s4 <= exponent;
-    scaled      <= normal * recip;
+    scaled      <= scaled_next;
   end
 
   // --------------------------------------------------------------------------
   // Shift to sixteenths of a pixel and saturate
   // --------------------------------------------------------------------------
 
+  // The round-up LSB and the negation both enter the edge sum as its carry
   logic        negative_s5;
-  logic [17:0] magnitude_px;
+  logic        carry_s5;
+  logic [16:0] magnitude_px;
   logic [20:0] shifted;
   logic        saturated;
 
@@ -137,19 +140,20 @@ module ccu_projection_edge #(
 
   always_ff @(posedge stage_clk[5]) begin
     negative_s5  <= negative_s4;
-    magnitude_px <= saturated ? {1'b0, EDGE_LIMIT} : {1'b0, shifted[16:0]} + 18'(up_s4);
+    carry_s5     <= saturated ? negative_s4 : (negative_s4 ^ up_s4);
+    magnitude_px <= saturated ? EDGE_LIMIT : shifted[16:0];
   end
 
   // --------------------------------------------------------------------------
   // Edge position
   // --------------------------------------------------------------------------
 
+  logic [18:0] addend;
+
+  assign addend = negative_s5 ? ~{2'b00, magnitude_px} : {2'b00, magnitude_px};
+
   always_ff @(posedge stage_clk[6]) begin
-    if (negative_s5) begin
-      edge_position <= $signed({3'b000, centre}) - $signed({1'b0, magnitude_px});
-    end else begin
-      edge_position <= $signed({3'b000, centre}) + $signed({1'b0, magnitude_px});
-    end
+    edge_position <= $signed({3'b000, centre} + addend + 19'(carry_s5));
   end
 
 endmodule

@@ -14,8 +14,8 @@ sys.path.insert(0, str(ROOT / "model"))
 sys.path.insert(0, str(ROOT / "tests"))
 
 from ccu_model import (  # noqa: E402
-    Camera, DIVERGENCES, TILE, build_pyramid, primitive_verdict,
-    project_exact, project_fixed, sphere_blocked, start_level)
+    Camera, DIVERGENCES, RECIP_MARGIN, TILE, build_pyramid, primitive_verdict,
+    project_exact, project_fixed, reciprocal, sphere_blocked, start_level)
 import sphere_cases  # noqa: E402
 
 RANDOM_CASES = 12000
@@ -173,3 +173,13 @@ def test_pyramid_and_verdicts():
     word = primitive_verdict(spheres, camera, pyramid, 3, 0x0042)
     assert word == 0x03000042 | 1 << 16 | 3 << 17
     assert primitive_verdict(spheres, camera, None, 3, 0x0042) == 0x00110042
+
+
+# ----------------------------------------------------------------------------
+# Reciprocal
+# ----------------------------------------------------------------------------
+
+def test_reciprocal_bounds_every_mantissa():
+    for mantissa in range(1 << 15, 1 << 16):
+        q = reciprocal(mantissa)
+        assert q * mantissa <= 1 << 29 < (q + RECIP_MARGIN) * mantissa, mantissa

@@ -21,7 +21,8 @@ BUILD = ROOT / "build" / "projection"
 SOURCES = [
     ROOT / "tb" / "cells" / "ICGx1_ASAP7_75t_L.sv",
     ROOT / "rtl" / "ccu_clock_gate.sv",
-    ROOT / "rtl" / "ccu_projection_divider.sv",
+    ROOT / "rtl" / "ccu_projection_pipe.sv",
+    ROOT / "rtl" / "ccu_projection_reciprocal.sv",
     ROOT / "rtl" / "ccu_projection_edge.sv",
     ROOT / "rtl" / "ccu_projection.sv",
     ROOT / "tests" / "projection_tb.sv",
