@@ -1,0 +1,135 @@
+# ============================================================================
+# Makefile   Build and check flow of the clearance checker
+# ============================================================================
+# Every layout stage runs as $(PNR) flow/STAGE.tcl from the project root, with
+# these variables in its environment:
+#
+#   BUILD_DIR   build/ccu                   layout databases and reports
+#   KIT_DIR     build/kit/asap7             run-time kit, no withdrawn views
+#   NETLIST     build/synth/ccu.v           synthesized netlist
+#   SDC         constraints/ccu_func.sdc    functional constraints
+#   SHIFT_SDC   constraints/ccu_shift.sdc   scan shift constraints
+#   THREADS     4                           threads for each stage
+#
+# A stage runs again only when the content of its inputs or scripts changes.
+# Its stamp in its output folder records the sha256 of those files.
+
+SHELL       := /bin/bash
+.DELETE_ON_ERROR:
+
+BUILD_DIR   := build/ccu
+KIT_DIR     := build/kit/asap7
+SYNTH_DIR   := build/synth
+NETLIST     := $(SYNTH_DIR)/ccu.v
+SDC         := constraints/ccu_func.sdc
+SHIFT_SDC   := constraints/ccu_shift.sdc
+EQUIV_DIR   := build/equiv
+THREADS     ?= 4
+
+export BUILD_DIR KIT_DIR NETLIST SDC SHIFT_SDC THREADS
+
+# RTL in the order of design.json, the package first and the top last
+RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# $(call stage,STAMP,INPUTS,OUTPUTS,COMMANDS) runs COMMANDS unless STAMP holds
+# the hash of INPUTS and every one of OUTPUTS is present.
+define stage
+	@mkdir -p $(dir $(1))
+	@sums=$$(sha256sum $(2)) || { echo "$(1): an input is missing"; exit 1; }; \
+	hash=$$(echo "$$sums" | sha256sum | cut -c1-64); \
+	fresh=1; \
+	[[ -f $(1) && $$(cat $(1)) == $$hash ]] || fresh=0; \
+	for output in $(3); do [[ -e $$output ]] || fresh=0; done; \
+	if (( fresh )); then \
+	  echo "$(notdir $(patsubst %/,%,$(dir $(1)))): inputs unchanged"; \
+	else \
+	  rm -f $(1); \
+	  ( $(4) ) && echo "$$hash" > $(1); \
+	fi
+endef
+
+.PHONY: all kit synth floorplan pdn scan place equiv check-withdrawn test-cases early ci clean
+
+all: synth
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+KIT_STAMP   := build/kit/stamp
+
+kit:
+	$(call stage,$(KIT_STAMP),flow/setup_kit.sh,$(KIT_DIR)/lef/fakeram_256x64.lef,flow/setup_kit.sh)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_STAMP := $(SYNTH_DIR)/stamp
+
+synth: kit
+	$(call stage,$(SYNTH_STAMP),$(KIT_STAMP) $(SYNTH_SCRIPTS) design.json $(RTL_FILES) $(SDC) /opt/signoff/sdc.tcl,$(NETLIST),$(SYNTH_RUN) && scripts/check_withdrawn.sh $(NETLIST))
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# Each stage takes the stamp of the one before, so a change upstream reaches it.
+floorplan: synth
+	$(call stage,$(BUILD_DIR)/floorplan.stamp,$(SYNTH_STAMP) $(SDC) flow/kit.tcl flow/floorplan.tcl,$(BUILD_DIR)/1_floorplan.odb,$(PNR) -log $(BUILD_DIR)/floorplan.log flow/floorplan.tcl)
+
+pdn: floorplan
+	$(call stage,$(BUILD_DIR)/pdn.stamp,$(BUILD_DIR)/floorplan.stamp flow/kit.tcl flow/pdn.tcl,$(BUILD_DIR)/2_pdn.odb,$(PNR) -log $(BUILD_DIR)/pdn.log flow/pdn.tcl)
+
+scan: pdn
+	$(call stage,$(BUILD_DIR)/scan.stamp,$(BUILD_DIR)/pdn.stamp flow/kit.tcl flow/scan_swap.tcl,$(BUILD_DIR)/2_scan.odb,$(PNR) -log $(BUILD_DIR)/scan.log flow/scan_swap.tcl)
+
+place: scan
+	$(call stage,$(BUILD_DIR)/place.stamp,$(BUILD_DIR)/scan.stamp $(SHIFT_SDC) flow/kit.tcl flow/place.tcl flow/scan_stitch.tcl,$(BUILD_DIR)/3_place.odb,$(PNR) -log $(BUILD_DIR)/place.log flow/place.tcl)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The last netlist of the flow: the placed one once it exists
+EQUIV_NETLIST ?= $(firstword $(wildcard $(BUILD_DIR)/3_place.v) $(NETLIST))
+
+equiv: synth
+	$(call stage,$(EQUIV_DIR)/stamp,$(EQUIV_SCRIPTS) $(EQUIV_NETLIST) $(RTL_FILES) $(SYNTH_STAMP),,$(EQUIV_RUN))
+
+# ----------------------------------------------------------------------------
+# Withdrawn macro
+# ----------------------------------------------------------------------------
+
+check-withdrawn: synth
+	scripts/check_withdrawn.sh $(NETLIST) $(wildcard $(BUILD_DIR)/*.v)
+
+# The check must fail on both bad netlists and pass the good one.
+test-cases:
+	@for bad in tests/cases/withdrawn_macro.v tests/cases/no_macro.v; do \
+	  if scripts/check_withdrawn.sh $$bad 2>/dev/null; then \
+	    echo "test-cases: $$bad was not refused"; exit 1; \
+	  fi; \
+	  echo "test-cases: $$bad refused as expected"; \
+	done
+	scripts/check_withdrawn.sh tests/cases/good_macro.v
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+EARLY_INPUT ?= $(firstword $(wildcard $(BUILD_DIR)/3_place.def) $(NETLIST))
+
+early: synth
+	signoff run signoff/ccu.toml --early $(EARLY_INPUT)
+
+ci: test-cases synth equiv early
+
+clean:
+	rm -rf $(SYNTH_DIR) $(BUILD_DIR) $(EQUIV_DIR) build/kit
