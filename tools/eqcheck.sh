@@ -17,7 +17,7 @@ rtl_files=()
 for file in "$@"; do
   rtl_files+=("$(realpath "$file")")
 done
-kit_dir=${KIT_DIR:-build/kit/asap7}
+kit_dir=$(realpath "${KIT_DIR:-build/kit/asap7}")
 threads=${THREADS:-4}
 
 for input in "$netlist" "$synth_dir/stages" "$kit_dir/lib/NLDM/fakeram_256x64.lib"; do
@@ -39,7 +39,7 @@ rm -rf "$work_dir/in" "$work_dir/report.json" "$work_dir/eqcheck.log"
 mkdir -p "$work_dir/in"
 cd "$work_dir"
 
-lib_dir=$(realpath "$kit_dir/lib/NLDM")
+lib_dir=$kit_dir/lib/NLDM
 libs=()
 for group in INVBUF_LVT_SS_nldm_220122 SIMPLE_LVT_SS_nldm_211120 AO_LVT_SS_nldm_211120 \
              OA_LVT_SS_nldm_211120 INVBUF_SLVT_SS_nldm_220122 SIMPLE_SLVT_SS_nldm_211120 \

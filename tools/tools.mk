@@ -21,7 +21,7 @@ SYNTH_SCRIPTS := tools/synth.tcl tools/tools.mk
 
 # Arguments: kit folder, output folder, SDC, threads, then the RTL in order.
 SYNTH_RUN = nice $(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
-              $(KIT_DIR) $(SYNTH_DIR) $(SDC_FILE) $(SYNTH_THREADS) $(RTL_FILES) \
+              $(KIT_DIR) $(SYNTH_DIR) $(SDC) $(SYNTH_THREADS) $(RTL_FILES) \
               > $(SYNTH_DIR)/synth.log 2>&1 \
             || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 
