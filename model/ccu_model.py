@@ -66,6 +66,7 @@ def _camera(camera) -> Camera:
 @dataclass
 class ExactResult:
     reasons: list
+    near_depth: int = 0
     u_lo: Optional[Fraction] = None
     u_hi: Optional[Fraction] = None
     v_lo: Optional[Fraction] = None
@@ -82,7 +83,7 @@ class ExactResult:
 def project_exact(sphere, camera) -> ExactResult:
     s = _sphere(sphere)
     cam = _camera(camera)
-    result = ExactResult(reasons=[])
+    result = ExactResult(reasons=[], near_depth=s.z - s.r)
 
     if s.r < 0:
         result.reasons.append("negative_radius")
@@ -299,7 +300,8 @@ def divergences(exact: ExactResult, fixed: FixedResult, camera) -> list:
     if exact.blocked_early and "off_image" not in exact.reasons:
         if not fixed.blocked:
             names.append("unsafe")
-        if "too_near" in exact.reasons and cam.near == 0:
+        # Only a depth of exactly one LSB is blocked by the raised limit
+        if "too_near" in exact.reasons and cam.near == 0 and exact.near_depth == 1:
             names.append("D4")
         return names
 
