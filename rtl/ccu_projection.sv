@@ -61,8 +61,8 @@ module ccu_projection (
   // Stall and stage clocks
   // ==========================================================================
 
-  // Every stage moves together, so one enable serves all stage clocks and a
-  // stage only loads when a valid sphere enters it.
+  // Every stage moves on the one advance, and a stage clock only runs when a
+  // valid sphere enters it, so stalls and bubbles need no hold mux.
   logic              advance;
   logic [STAGES:0]   valid;
   logic [STAGES:1]   stage_clk;
