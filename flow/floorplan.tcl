@@ -119,10 +119,11 @@ set pair_width   [expr {2 * $macro_width + $channel}]
 set array_width  [expr {4 * $pair_width + 3 * $pair_gap}]
 set array_height [expr {3 * $macro_height + 2 * $row_gap}]
 
-# The builder strip west of the array takes a quarter of the spare width, the
-# projection, descent and verdict strip east of it the rest. The north strip
-# holds the register file and the clock trunk.
-set array_x [expr {$core_lx + 0.25 * ($core_width - $array_width)}]
+# The builder strip west of the array takes 30 % of the spare width, which
+# keeps its rows over 14 um beside the halo. The projection, descent and
+# verdict strip east of it takes the rest. The north strip holds the register
+# file and the clock trunk.
+set array_x [expr {$core_lx + 0.30 * ($core_width - $array_width)}]
 set array_y [expr {$core_ly + 0.40 * ($core_height - $array_height)}]
 
 # Rows from the top: copy 0 of the base banks, copy 1 of the base banks, then

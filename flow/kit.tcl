@@ -13,15 +13,13 @@ set_thread_count $::env(THREADS)
 # Timing views at SS
 # ----------------------------------------------------------------------------
 
-# LVT is always read. Other flavours are read only where the netlist uses
-# them, so that repair cannot reach for SLVT on its own.
+# LVT is the flavour of synthesis and SLVT is kept for repair. Any other
+# flavour that the netlist uses is read as well.
 set netlist_text [read [set handle [open $netlist]]]
 close $handle
-set vt_flavours {L}
-foreach vt {R SL} {
-  if {[regexp "_ASAP7_75t_${vt}\\M" $netlist_text]} {
-    lappend vt_flavours $vt
-  }
+set vt_flavours {L SL}
+if {[regexp {_ASAP7_75t_R\M} $netlist_text]} {
+  lappend vt_flavours R
 }
 unset netlist_text
 
@@ -37,6 +35,11 @@ foreach vt $vt_flavours {
   }
 }
 read_liberty $lib_dir/fakeram_256x64.lib
+
+# The constraints model the port driver with an RVT buffer
+if {"R" ni $vt_flavours} {
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+}
 
 # ----------------------------------------------------------------------------
 # Cell and layer choices

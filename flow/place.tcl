@@ -12,7 +12,7 @@ source $kit_dir/setRC.tcl
 # platform's clock wire value.
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* ICG* DFFHQx4* DFFLQx4*}
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -76,6 +76,21 @@ report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -di
   > $build_dir/3_place_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/3_place_electrical.rpt
 report_design_area
+
+# SLVT share of the standard cells
+set cells 0
+set slvt  0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+puts [format "place: %d cells, %d SLVT (%.1f %%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
 
 write_db  $build_dir/3_place.odb
 write_def $build_dir/3_place.def

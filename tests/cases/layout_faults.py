@@ -1,0 +1,67 @@
+#!/usr/bin/env python3
+# ============================================================================
+# layout_faults.py   Placed DEF with one seeded floorplan fault
+# ============================================================================
+
+import argparse
+import re
+import sys
+
+
+def flip_macro(lines):
+    # The west macro of pair 0 in the top row turns R0, its pins away from the channel
+    for index, line in enumerate(lines):
+        if re.search(r"u_sram_c0_l0b0_lo[./\\]+u_macro fakeram_256x64 .* FN ;", line):
+            lines[index] = line.replace(") FN ;", ") N ;")
+            return True
+    return False
+
+
+def cell_in_halo(lines):
+    # One scan flop moves onto the lower left corner of the first macro's halo
+    macro = None
+    for line in lines:
+        match = re.search(r"u_macro fakeram_256x64 \+ \w+ \( (\d+) (\d+) \)", line)
+        if match:
+            macro = (int(match.group(1)), int(match.group(2)))
+            break
+    if macro is None:
+        return False
+    for index, line in enumerate(lines):
+        match = re.match(r"(\s+- \S+ SDFH\S+ \+ PLACED \( )(\d+) (\d+)( \) \S+ ;)", line)
+        if match:
+            lines[index] = f"{match.group(1)}{macro[0] - 500} {macro[1]}{match.group(4)}\n"
+            return True
+    return False
+
+
+def break_chain(lines):
+    # scan_in[3] loses its first flop
+    for index, line in enumerate(lines):
+        if re.match(r"\s+- scan_in\\?\[3\\?\] \( PIN ", line):
+            lines[index] = re.sub(r" \( (?!PIN)\S+ \S+ \)", "", line)
+            return True
+    return False
+
+
+FAULTS = {"flipped_macro": flip_macro, "cell_in_halo": cell_in_halo, "broken_chain": break_chain}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("fault", choices=sorted(FAULTS))
+    parser.add_argument("placed")
+    parser.add_argument("output")
+    args = parser.parse_args()
+    with open(args.placed) as handle:
+        lines = handle.readlines()
+    if not FAULTS[args.fault](lines):
+        print(f"layout_faults: no place for {args.fault} in {args.placed}", file=sys.stderr)
+        return 1
+    with open(args.output, "w") as handle:
+        handle.writelines(lines)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

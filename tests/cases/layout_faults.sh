@@ -1,0 +1,25 @@
+#!/usr/bin/env bash
+# ============================================================================
+# layout_faults.sh   Layout check refuses each seeded fault
+# ============================================================================
+set -euo pipefail
+
+placed=${1:-build/ccu/3_place.def}
+work=${2:-build/cases}
+mkdir -p "$work"
+
+# The untouched layout must pass first, or a refusal below proves nothing
+scripts/check_layout.py --placed "$placed" > "$work/good.log" || {
+  cat "$work/good.log"
+  echo "layout_faults: the placed layout itself fails"
+  exit 1
+}
+
+for fault in flipped_macro cell_in_halo broken_chain; do
+  tests/cases/layout_faults.py "$fault" "$placed" "$work/$fault.def"
+  if scripts/check_layout.py --placed "$work/$fault.def" > "$work/$fault.log"; then
+    echo "layout_faults: $fault was not refused"
+    exit 1
+  fi
+  echo "layout_faults: $fault refused: $(grep '^FAIL' "$work/$fault.log" | cut -c1-100 | paste -sd ' ')"
+done
