@@ -7,9 +7,13 @@
     "rtl/ccu_sram_256x64.sv",
     "rtl/ccu_regs.sv",
     "rtl/ccu_frame_ctrl.sv",
+    "rtl/ccu_pyramid_builder_level.sv",
     "rtl/ccu_pyramid_builder.sv",
     "rtl/ccu_pyramid_mem.sv",
     "rtl/ccu_prim_in.sv",
+    "rtl/ccu_projection_reciprocal.sv",
+    "rtl/ccu_projection_edge.sv",
+    "rtl/ccu_projection_pipe.sv",
     "rtl/ccu_projection.sv",
     "rtl/ccu_descent.sv",
     "rtl/ccu_verdict.sv",
