@@ -99,18 +99,16 @@ set_output_delay {*}$reg_outside -min 0   $axil_out
 # Scan ports (south)
 # ----------------------------------------------------------------------------
 
-# The scan ports carry no data while scan_en is low, and their budgets are
-# set in the shift mode. Here they get delays only so that every port is
-# constrained, and the case analysis above already turns off the scan inputs
-# of the flops.
+# The tester does not use the scan ports in this mode. They keep the fabric
+# port's budget, so that every port stays timed, and the case analysis above
+# turns off the scan inputs of the flops.
 set scan_in  [get_ports scan_in*]
 set scan_out [get_ports scan_out*]
 
-set_input_delay  {*}$core_outside 0 $scan_in
-set_output_delay {*}$core_outside 0 $scan_out
-# The last flop of each chain also drives scan_out in this mode, where the
-# tester does not read it, so that output is not timed here.
-set_false_path -to $scan_out
+set_input_delay  {*}$core_outside -max 470 $scan_in
+set_input_delay  {*}$core_outside -min 0   $scan_in
+set_output_delay {*}$core_outside -max 470 $scan_out
+set_output_delay {*}$core_outside -min 0   $scan_out
 
 # ----------------------------------------------------------------------------
 # Resets
@@ -118,17 +116,18 @@ set_false_path -to $scan_out
 
 # Each reset pin is asynchronous to both clocks and reaches only the first
 # stage of its own two-flop synchronizer. The input delay only anchors the
-# port, and the wire is bounded to one period of that clock with the tree
-# left out, since no clock edge launches the reset.
+# port for the bound below.
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$reg_outside  0 [get_ports reg_rst_n]
 
+# The core reset wire is bounded to one core period with the tree left out,
+# since no clock edge launches the reset.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # Hold is not checked because the second stage takes any value that the first
 # stage resolves late.
 set_false_path -hold -from [get_ports core_rst_n]
 
-# The register reset is bounded the same way, by the register clock's period.
+# The register reset wire is bounded to one register clock period.
 set_max_delay $reg_period -ignore_clock_latency -from [get_ports reg_rst_n]
 # Hold is covered by the register domain's second synchronizer stage.
 set_false_path -hold -from [get_ports reg_rst_n]

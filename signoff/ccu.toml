@@ -57,3 +57,22 @@ reason = "outside reset pins, both edges taken through a two-flop synchronizer o
 
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Port budgets set by the project
+# ----------------------------------------------------------------------------
+
+# The tester leaves the scan ports idle in the functional mode, where they
+# keep the fabric port's budget.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+# In shift every port has a fifth of the 10 ns shift period outside.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*", "s_disp_*", "s_prim_*", "m_verdict_*", "s_axil_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
