@@ -1,0 +1,58 @@
+# ============================================================================
+# corners.tcl   Slow and fast views for the stages after placement
+# ============================================================================
+
+set kit_dir       $::env(KIT_DIR)
+set build_dir     $::env(BUILD_DIR)
+set sdc_file      $::env(SDC)
+set tap_master    TAPCELL_ASAP7_75t_R
+set signal_layers M2-M7
+set clock_layers  M4-M7
+set_thread_count  $::env(THREADS)
+
+# A stage sets timing_corners before it sources this file. The default loads
+# both corners into one session, as repair needs them together.
+if {![info exists timing_corners]} {
+  set timing_corners {ss ff}
+}
+
+# ----------------------------------------------------------------------------
+# Flavours in the database
+# ----------------------------------------------------------------------------
+
+# LVT and RVT are always read, RVT for the port driver that the SDC names.
+# SLVT is read only where the database already holds it, so that repair
+# cannot reach for it on its own.
+set vt_flavours {L R}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE" &&
+      [regexp {_ASAP7_75t_(SL)$} [$master getName] -> vt] && $vt ni $vt_flavours} {
+    lappend vt_flavours $vt
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Liberty by corner
+# ----------------------------------------------------------------------------
+
+define_corners {*}$timing_corners
+
+set lib_dir $kit_dir/lib/NLDM
+foreach corner $timing_corners {
+  set process [string toupper $corner]
+  foreach vt $vt_flavours {
+    foreach file [list \
+        asap7sc7p5t_AO_${vt}VT_${process}_nldm_211120.lib.gz \
+        asap7sc7p5t_INVBUF_${vt}VT_${process}_nldm_220122.lib.gz \
+        asap7sc7p5t_OA_${vt}VT_${process}_nldm_211120.lib.gz \
+        asap7sc7p5t_SIMPLE_${vt}VT_${process}_nldm_211120.lib.gz \
+        asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib] {
+      read_liberty -corner $corner $lib_dir/$file
+    }
+  }
+  # The macro has a typical view only, read at every corner. The SDC gives it
+  # the wider derate that this calls for.
+  read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+}
+puts "corners: $timing_corners with flavours $vt_flavours"
