@@ -1,5 +1,5 @@
 # ============================================================================
-# pdn.tcl   Power grid from rails to the M8 and M9 pins
+# pdn.tcl   Power grid and supply pins of ccu
 # ============================================================================
 
 source [file join [file dirname [info script]] kit.tcl]
@@ -20,14 +20,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 
 # M5 to M7 straps run over the macros, whose own pins are M4 stripes. M8 and
-# M9 carry the supply alone and become the block's supply pins.
+# M9 carry the supply alone and become the block's supply pins. M5 straps
+# are three times as dense as the platform's and M7 twice, to hold the static
+# drop under 2 %.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9} -starts_with GROUND
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 1.800 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.800 -offset 2.000
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 5.400  -offset 2.000
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 10.800 -offset 2.000
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 10.800 -offset 2.000
 
@@ -53,11 +55,6 @@ pdngen
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-
-# The platform leaves M8 and M9 without resistance, which stops the grid
-# analysis. Values are those of the extraction rules.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47030E-01
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47030E-01
 
 set unconnected {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -92,5 +92,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "place: %d cells, %d SLVT (%.1f %%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
 
+# ----------------------------------------------------------------------------
+# Grid drop estimate
+# ----------------------------------------------------------------------------
+
+# The platform leaves M8 and M9 without resistance, which stops the grid
+# analysis. Values are those of the extraction rules. Activity is the
+# default one, so this is only an estimate ahead of the workload's.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47030E-01
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47030E-01
+report_power
+analyze_power_grid -net VDD
+analyze_power_grid -net VSS
+
+write_verilog $build_dir/3_place.v
 write_db  $build_dir/3_place.odb
 write_def $build_dir/3_place.def
