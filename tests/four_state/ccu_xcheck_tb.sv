@@ -255,13 +255,13 @@ module ccu_xcheck_tb;
       begin
         repeat (RESET_CYCLES) @(posedge core_clk);
         #(CORE_PERIOD / 4);
-        core_rst_n = 1'b1;
+        core_rst_n    = 1'b1;
         core_checking = 1'b1;
       end
       begin
         repeat (RESET_CYCLES) @(posedge reg_clk);
         #(CORE_PERIOD / 4);
-        reg_rst_n = 1'b1;
+        reg_rst_n    = 1'b1;
         reg_checking = 1'b1;
       end
     join
