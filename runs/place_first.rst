@@ -1,0 +1,139 @@
+.. ==========================================================================
+.. place_first.rst   First floorplan and placement of the full netlist
+.. ==========================================================================
+
+==================================
+Run record: first placement
+==================================
+
+1 What ran
+==========
+
+The floorplan, power grid, scan swap and placement stages ran on the first
+full netlist (35,654 cells, 10,423 registers) with the functional
+constraints at SS, the router on 8 threads. Each stage took seconds, as the
+following table gives.
+
+==========  ========  ========
+Stage       Wall s    Peak MB
+==========  ========  ========
+floorplan       8.7       235
+pdn             1.0       247
+scan_swap       0.6       230
+place          10.5       675
+==========  ========  ========
+
+The layout check passed on the placed DEF, and refused the three seeded
+faults (a flipped macro, a cell in a halo, a broken chain). The channel-tap
+check of the floorplan stage was seen to stop the stage on a floorplan with
+the taps of one channel row removed.
+
+2 Floorplan
+===========
+
+The outline follows from the netlist's 5,698 um2 of cells and 15,449 um2 of
+macros at 54 % of a 1.6:1 core, as the following table gives.
+
+=========================  =====================
+Figure                     Value
+=========================  =====================
+Core                       250.128 x 156.330 um
+Die                        254.448 x 159.030 um
+Utilization at floorplan   54.08 %
+Channel between a pair     11.984 um
+Macro halo                 1.0 um
+Utilization after place    57.4 %
+=========================  =====================
+
+Every channel row holds a tap, placed by the tap step as a row end. The
+placer put most of the builder's cells (4,663 of 6,593) into the channels of
+the macro array, next to the write ports, and only 871 into the builder
+strip west of the array, which stays sparse. A trial with the builder's
+cells held to the west strip by a region met timing as well (8.3 ps against
+9.2 ps) but raised the VSS drop estimate to 2.23 %, so the placement is
+left free.
+
+3 Power grid
+============
+
+With the platform's strap pitches (M5 at 5.4 um, M7 at 10.8 um) the drop
+estimate after placement missed the 2 % limit. The estimate uses the
+default activity, with 3 mW for each macro from its view (66 mW of 113 mW).
+
+.. code-block:: text
+
+   Net              : VDD
+   Worstcase IR drop: 3.01e-02 V
+   Percentage drop  : 4.78 %
+
+The worst points lay in the dense projection logic of the east strip, at
+the M1 rails. Denser M5 straps shortened the rail runs between vias, and
+denser M7 straps eased the step down from M8, as the following table gives.
+
+=======================  ========  ========  ===========
+Straps                   VDD %     VSS %     Setup ps
+=======================  ========  ========  ===========
+M5 5.4, M7 10.8           4.78      6.07       50.7
+M5 2.7, M7 10.8           2.71      2.33       52.2
+M5 2.7, M7 5.4            2.26      2.27       48.0
+M5 1.8, M7 5.4            1.60      1.61       41.2
+=======================  ========  ========  ===========
+
+The last row was kept. Global routing of its placement at the platform's
+capacity adjustment overflowed on 3 edges, against 4 before. On the netlist
+that synthesis gave next, the same grid read 1.84 % on VDD and 1.69 % on
+VSS.
+
+4 Timing after placement
+========================
+
+Placement is timing-driven and routability-driven. Without the routability
+mode the first netlist missed by 35.7 ps (TNS 290.9 ps), and with it met by
+50.7 ps. On the current netlist the worst setup slack is 9.2 ps with no
+negative slack, with ideal clocks and wires estimated from placement. The
+worst paths all run from the read data flops of the memory unit through
+the compare and child select logic of the descent engine:
+
+.. code-block:: text
+
+   9.2  u_mem.rd_data[433]  ->  u_descent.select_child[10]
+  11.8  u_mem.rd_data[433]  ->  u_descent.select_child[9]
+  18.9  u_mem.rd_data[433]  ->  u_descent.select_has_rest
+
+SLVT cells are 8.9 % of the 37,574 standard cells, and no slew,
+capacitance or fanout limit is broken. The SRAM has a typical view only, so
+these figures are estimates.
+
+5 Congestion
+============
+
+A trial global route of the placed design (M2 to M7, adjustment 0.25)
+overflowed 22 tracks on 21 edges, all within the raw capacity, with 16 % of
+the resources used and M6 the busiest layer at 27 %. The tightest spot is
+at the pin edge of the east macro of pair 1, in the middle row. With an
+adjustment of 0.5 the overflow rose to 3,800 tracks, almost all on M6.
+
+6 Scan chains
+=============
+
+The following table gives the chains, stitched by location after global
+placement. The reg_clk flops fill one chain of their own.
+
+=======  =========  ======
+Chains   Clock      Flops
+=======  =========  ======
+0 to 6   core_clk   1,454 or 1,455
+7        reg_clk    236
+=======  =========  ======
+
+The reg_clk domain has 236 flops against 10,419 in all, so its chain cannot
+come within 10 % of the others while it holds only reg_clk flops. The layout
+check holds chains of one clock to within 10 % of each other. Shift time is
+set by the longest chain, so the short chain costs no test time.
+
+7 Not checked
+=============
+
+The clock tree, hold, routing and the early sign-off run on the placed
+DEF were not run in this record. The drop figures use default activity, not
+the workload's.
