@@ -33,8 +33,12 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
+# Setup is repaired ahead of the clock tree as well. Global placement left
+# the first full netlist 300 ps short in the builder's level-1 reduction,
+# and repair_design alone recovered only half of that.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 improve_placement
 check_placement
@@ -68,6 +72,15 @@ if {$scan_buffers == 0} {
 # ----------------------------------------------------------------------------
 # Timing at SS
 # ----------------------------------------------------------------------------
+
+# Every endpoint and every clocked register must be constrained
+with_output_to_variable setup_report {
+  check_setup -unconstrained_endpoints -no_clock
+}
+if {$setup_report ne ""} {
+  puts $setup_report
+  error "place: constraints leave endpoints or registers untimed"
+}
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

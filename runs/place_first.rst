@@ -9,18 +9,19 @@ Run record: first placement
 1 What ran
 ==========
 
-The floorplan, power grid, scan swap and placement stages ran on the first
-full netlist (35,654 cells, 10,423 registers) with the functional
-constraints at SS, the router on 8 threads. Each stage took seconds, as the
-following table gives.
+The floorplan, power grid, scan swap and placement stages ran on the full
+netlist with the functional constraints at SS, the router on 8 threads. The
+netlist was synthesized three times during the work. The figures below are
+from the last one (35,860 cells, 10,527 registers) unless a section says
+otherwise. Each stage took seconds, as the following table gives.
 
 ==========  ========  ========
 Stage       Wall s    Peak MB
 ==========  ========  ========
-floorplan       8.7       235
-pdn             1.0       247
+floorplan      11.9       238
+pdn             1.1       247
 scan_swap       0.6       230
-place          10.5       675
+place          14.5       701
 ==========  ========  ========
 
 The layout check passed on the placed DEF, and refused the three seeded
@@ -31,18 +32,18 @@ the taps of one channel row removed.
 2 Floorplan
 ===========
 
-The outline follows from the netlist's 5,698 um2 of cells and 15,449 um2 of
+The outline follows from the netlist's 5,737 um2 of cells and 15,449 um2 of
 macros at 54 % of a 1.6:1 core, as the following table gives.
 
 =========================  =====================
 Figure                     Value
 =========================  =====================
-Core                       250.128 x 156.330 um
-Die                        254.448 x 159.030 um
-Utilization at floorplan   54.08 %
+Core                       250.560 x 156.600 um
+Die                        254.880 x 159.300 um
+Utilization at floorplan   53.99 %
 Channel between a pair     11.984 um
 Macro halo                 1.0 um
-Utilization after place    57.4 %
+Utilization after place    57.3 %
 =========================  =====================
 
 Every channel row holds a tap, placed by the tap step as a row end. The
@@ -79,39 +80,63 @@ M5 2.7, M7 5.4            2.26      2.27       48.0
 M5 1.8, M7 5.4            1.60      1.61       41.2
 =======================  ========  ========  ===========
 
-The last row was kept. Global routing of its placement at the platform's
-capacity adjustment overflowed on 3 edges, against 4 before. On the netlist
-that synthesis gave next, the same grid read 1.84 % on VDD and 1.69 % on
-VSS.
+These trials ran on the second netlist. The last row was kept, and global
+routing of its placement at the platform's capacity adjustment overflowed
+on 3 edges, against 4 before. On the last netlist the same grid reads
+1.95 % on VDD and 1.76 % on VSS, which leaves little margin.
 
 4 Timing after placement
 ========================
 
 Placement is timing-driven and routability-driven. Without the routability
 mode the first netlist missed by 35.7 ps (TNS 290.9 ps), and with it met by
-50.7 ps. On the current netlist the worst setup slack is 9.2 ps with no
-negative slack, with ideal clocks and wires estimated from placement. The
-worst paths all run from the read data flops of the memory unit through
-the compare and child select logic of the descent engine:
+50.7 ps.
+
+The last netlist came from synthesis 154 ps short, in the level-1
+reduction of the pyramid builder. Global placement left it 300 ps short,
+and repair_design with detailed placement brought that back only to a miss
+of 167.5 ps (TNS 1,158.6 ps):
 
 .. code-block:: text
 
-   9.2  u_mem.rd_data[433]  ->  u_descent.select_child[10]
-  11.8  u_mem.rd_data[433]  ->  u_descent.select_child[9]
-  18.9  u_mem.rd_data[433]  ->  u_descent.select_has_rest
+  -167.5  u_builder.tile_max[1273]  ->  u_builder.u_level1.row_data[634]
+  -166.5  u_builder.tile_max[1273]  ->  u_builder.u_level1.row_data[632]
 
-SLVT cells are 8.9 % of the 37,574 standard cells, and no slew,
-capacitance or fanout limit is broken. The SRAM has a typical view only, so
-these figures are estimates.
+A setup repair after repair_design was then added to the stage. It resized
+6,425 cells (4,179 of them to another threshold flavour), swapped pins on
+38 and replaced 132 buffers by 126, in 3 s. Slower annealing in detailed
+placement (effort 4) gained only 5 ps in 42 s. The following table gives
+the result, with ideal clocks and wires estimated from placement.
+
+=========================  ===========  ===========
+Figure                     Before       After
+=========================  ===========  ===========
+Worst setup slack          -167.5 ps    84.3 ps
+Total negative slack       -1,158.6 ps  0
+SLVT share of cells        6.5 %        3.9 %
+Standard cells             37,702       37,670
+=========================  ===========  ===========
+
+The worst paths now run through the multipliers and reciprocals of the
+projection pipeline:
+
+.. code-block:: text
+
+   84.3  u_proj.u_edge_u_high.magnitude[4]  ->  u_proj.u_edge_u_high.product[23]
+   89.0  u_proj.u_near_reciprocal.seed[2]   ->  u_proj.u_near_reciprocal.residual[10]
+   89.8  u_proj.u_tag_pipe.g_stage[3].data[5]  ->  u_proj.u_edge_v_low.product[19]
+
+No slew, capacitance or fanout limit is broken. The SRAM has a typical view
+only, so these figures are estimates.
 
 5 Congestion
 ============
 
 A trial global route of the placed design (M2 to M7, adjustment 0.25)
-overflowed 22 tracks on 21 edges, all within the raw capacity, with 16 % of
-the resources used and M6 the busiest layer at 27 %. The tightest spot is
-at the pin edge of the east macro of pair 1, in the middle row. With an
-adjustment of 0.5 the overflow rose to 3,800 tracks, almost all on M6.
+overflowed 16 tracks on 16 edges, all within the raw capacity, with 16 % of
+the resources used and M6 the busiest layer at 25 %. On the second netlist
+the tightest spot was at the pin edge of the east macro of pair 1, and with
+an adjustment of 0.5 the overflow rose to 3,800 tracks, almost all on M6.
 
 6 Scan chains
 =============
@@ -122,11 +147,11 @@ placement. The reg_clk flops fill one chain of their own.
 =======  =========  ======
 Chains   Clock      Flops
 =======  =========  ======
-0 to 6   core_clk   1,454 or 1,455
+0 to 6   core_clk   1,469 or 1,470
 7        reg_clk    236
 =======  =========  ======
 
-The reg_clk domain has 236 flops against 10,419 in all, so its chain cannot
+The reg_clk domain has 236 flops against 10,525 in all, so its chain cannot
 come within 10 % of the others while it holds only reg_clk flops. The layout
 check holds chains of one clock to within 10 % of each other. Shift time is
 set by the longest chain, so the short chain costs no test time.
