@@ -151,7 +151,7 @@ Chains   Clock      Flops
 7        reg_clk    236
 =======  =========  ======
 
-The reg_clk domain has 236 flops against 10,525 in all, so its chain cannot
+The reg_clk domain has 236 flops against 10,523 in all, so its chain cannot
 come within 10 % of the others while it holds only reg_clk flops. The layout
 check holds chains of one clock to within 10 % of each other. Shift time is
 set by the longest chain, so the short chain costs no test time.
