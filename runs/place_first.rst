@@ -24,8 +24,9 @@ scan_swap       0.6       230
 place          14.5       701
 ==========  ========  ========
 
-The layout check passed on the placed DEF, and refused the three seeded
-faults (a flipped macro, a cell in a halo, a broken chain). The channel-tap
+The layout check passed on the placed DEF, and refused each of five seeded
+faults (a flipped macro, a cell in a halo, a broken chain, a channel without
+taps and a macro off the track grid). The channel-tap
 check of the floorplan stage was seen to stop the stage on a floorplan with
 the taps of one channel row removed.
 

@@ -278,6 +278,10 @@ def check_macros(report, layout, lef):
                 faults.append(f"{west_name} {west['place'][2]}, {east_name} {east['place'][2]}")
             if west["place"][3] not in ("FIXED", "FIRM") or east["place"][3] not in ("FIXED", "FIRM"):
                 faults.append(f"{west_name} or {east_name} not fixed")
+            # Pins on M4 tracks need the origin on the 0.048 um grid of the die
+            for name, macro in ((west_name, west), (east_name, east)):
+                if any(round(value * 1000 / dbu) % 48 for value in macro["place"][:2]):
+                    faults.append(f"{name} off the M4 track grid")
             west_box = outline(west, lef, dbu)
             east_box = outline(east, lef, dbu)
             channel = east_box[0] - west_box[2]
@@ -302,12 +306,15 @@ def check_channel_taps(report, layout, lef):
     dbu = layout["dbu"]
     macros = dict(sram_macros(layout, lef, dbu))
     channels = []
-    for row in ARRAY_ROWS[:2]:
+    for row in ARRAY_ROWS:
         for west_name, east_name in row:
-            west = [box for name, box in macros.items() if f"u_sram_{west_name}" in name]
-            east = [box for name, box in macros.items() if f"u_sram_{east_name}" in name]
+            west = [box for name, box in macros.items() if re.search(rf"u_sram_{west_name}\W", name)]
+            east = [box for name, box in macros.items() if re.search(rf"u_sram_{east_name}\W", name)]
             if west and east:
                 channels.append((west[0][2], min(west[0][1], east[0][1]), east[0][0], max(west[0][3], east[0][3])))
+    if len(channels) != 11:
+        report.result("channel taps", False, f"{len(channels)} macro pairs found, 11 expected")
+        return
     taps = defaultdict(list)
     for component in layout["components"].values():
         if "WELLTAP" in lef[component["master"]]["class"] and component["place"]:

@@ -44,7 +44,43 @@ def break_chain(lines):
     return False
 
 
-FAULTS = {"flipped_macro": flip_macro, "cell_in_halo": cell_in_halo, "broken_chain": break_chain}
+def off_grid_macro(lines):
+    # The level-1 macro of copy 0 moves 10 nm east, off the M4 track grid
+    for index, line in enumerate(lines):
+        match = re.search(r"(u_sram_c0_l1b0[./\\]+u_macro fakeram_256x64 \+ \w+ \( )(\d+)", line)
+        if match:
+            lines[index] = line.replace(match.group(0), f"{match.group(1)}{int(match.group(2)) + 10}")
+            return True
+    return False
+
+
+def untapped_channel(lines):
+    # Every tap between the two top macros of pair 0 goes
+    edges = {}
+    for line in lines:
+        match = re.search(r"u_sram_c0_l0b0_(lo|hi)[./\\]+u_macro fakeram_256x64 \+ \w+ \( (\d+) (\d+) \)", line)
+        if match:
+            edges[match.group(1)] = int(match.group(2))
+    if len(edges) != 2:
+        return False
+    channel = (edges["lo"] + 16720, edges["hi"])
+    kept = []
+    for line in lines:
+        tap = re.search(r" TAPCELL_\S+ .*\+ (FIXED|PLACED) \( (\d+) ", line)
+        if not tap or not channel[0] <= int(tap.group(2)) < channel[1]:
+            kept.append(line)
+    removed = len(lines) - len(kept)
+    lines[:] = kept
+    return removed > 0
+
+
+FAULTS = {
+    "flipped_macro": flip_macro,
+    "cell_in_halo": cell_in_halo,
+    "broken_chain": break_chain,
+    "untapped_channel": untapped_channel,
+    "off_grid_macro": off_grid_macro,
+}
 
 
 def main():
