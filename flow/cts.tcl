@@ -96,11 +96,12 @@ if {$leaf_count != 11} {
 # Trees
 # ----------------------------------------------------------------------------
 
-# Skew is bounded so that the builder does not spend it on timing, and the
-# slew aim at the slow corner keeps the typical slew under 60 ps.
+# Skew is bounded so that the builder does not spend it on timing. The slew
+# is aimed at 50 ps at SS, because routing added up to 1 ps over a 60 ps aim
+# and the clock pin limit is 60 ps.
 set tree_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set max_skew     40
-set max_slew     60
+set max_slew     50
 
 clock_tree_synthesis \
   -buf_list    $tree_buffers \
