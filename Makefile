@@ -94,6 +94,45 @@ place: scan
 	$(call stage,$(BUILD_DIR)/place.stamp,$(BUILD_DIR)/scan.stamp $(SHIFT_SDC) flow/kit.tcl flow/place.tcl flow/scan_stitch.tcl,$(BUILD_DIR)/3_place.odb,$(PNR) -log $(BUILD_DIR)/place.log flow/place.tcl)
 
 # ----------------------------------------------------------------------------
+# Clock tree, routing and hand-off views
+# ----------------------------------------------------------------------------
+
+BACKEND_SCRIPTS := flow/corners.tcl
+VIEW_FILES      := $(BUILD_DIR)/ccu.lef $(BUILD_DIR)/ccu_ss.lib $(BUILD_DIR)/ccu_ff.lib \
+                   $(BUILD_DIR)/6_final_func.sdc $(BUILD_DIR)/6_final_shift.sdc
+
+.PHONY: cts route finish views check-clock check-vt test-vt-share
+
+cts: place
+	$(call stage,$(BUILD_DIR)/cts.stamp,$(BUILD_DIR)/place.stamp $(BACKEND_SCRIPTS) flow/cts.tcl,$(BUILD_DIR)/4_cts.odb,$(PNR) -log $(BUILD_DIR)/cts.log flow/cts.tcl)
+
+# One routing run at a time may take eight threads.
+route: private THREADS := 8
+route: cts
+	$(call stage,$(BUILD_DIR)/route.stamp,$(BUILD_DIR)/cts.stamp $(BACKEND_SCRIPTS) flow/route.tcl,$(BUILD_DIR)/5_route.odb,$(PNR) -log $(BUILD_DIR)/route.log flow/route.tcl)
+
+finish: route
+	$(call stage,$(BUILD_DIR)/finish.stamp,$(BUILD_DIR)/route.stamp $(BACKEND_SCRIPTS) flow/finish.tcl flow/merge_gds.py,$(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/6_final.gds,$(PNR) -log $(BUILD_DIR)/finish.log flow/finish.tcl)
+
+# Each corner is timed in a session of its own. The model mode writes the
+# Liberty and LEF views, the others the timing reports and SDC of the mode.
+views: finish
+	$(call stage,$(BUILD_DIR)/views.stamp,$(BUILD_DIR)/finish.stamp $(BACKEND_SCRIPTS) flow/views.tcl $(SDC) $(SHIFT_SDC),$(VIEW_FILES),for corner in ss ff; do for mode in func shift model; do CORNER=$$corner MODE=$$mode $(PNR) -log $(BUILD_DIR)/views_$${mode}_$$corner.log flow/views.tcl || exit 1; done; done)
+
+check-clock: finish
+	openroad -exit -no_init -no_splash scripts/report_clock.tcl
+
+check-vt: finish
+	scripts/check_vt_share.py $(BUILD_DIR)/6_final.v
+
+# The share check must refuse the netlist over the limit and pass the other.
+test-vt-share:
+	@if scripts/check_vt_share.py tests/cases/vt_share_over.v; then \
+	  echo "test-vt-share: tests/cases/vt_share_over.v was not refused"; exit 1; \
+	fi
+	scripts/check_vt_share.py tests/cases/vt_share_within.v
+
+# ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 
