@@ -161,8 +161,8 @@ set halo_x         1.0
 set halo_y         1.0
 set tap_distance   25
 set short_row      14.0
-set channel_bottom $array_y
-set channel_top    [expr {$array_y + $array_height}]
+set channel_bottom [expr {$array_y - $halo_y}]
+set channel_top    [expr {$array_y + $array_height + $halo_y}]
 
 tapcell \
   -distance       $tap_distance \

@@ -18,10 +18,10 @@ otherwise. Each stage took seconds, as the following table gives.
 ==========  ========  ========
 Stage       Wall s    Peak MB
 ==========  ========  ========
-floorplan      11.9       238
-pdn             1.1       247
-scan_swap       0.6       230
-place          14.5       701
+floorplan      11.2       238
+pdn             1.1       250
+scan_swap       0.8       230
+place          21.5       711
 ==========  ========  ========
 
 The layout check passed on the placed DEF, and refused each of five seeded
@@ -84,7 +84,8 @@ M5 1.8, M7 5.4            1.60      1.61       41.2
 These trials ran on the second netlist. The last row was kept, and global
 routing of its placement at the platform's capacity adjustment overflowed
 on 3 edges, against 4 before. On the last netlist the same grid reads
-1.95 % on VDD and 1.76 % on VSS, which leaves little margin.
+between 1.55 % and 1.95 % on VDD and 1.61 % to 1.76 % on VSS, as the
+placement varies.
 
 4 Timing after placement
 ========================
@@ -103,29 +104,34 @@ of 167.5 ps (TNS 1,158.6 ps):
   -167.5  u_builder.tile_max[1273]  ->  u_builder.u_level1.row_data[634]
   -166.5  u_builder.tile_max[1273]  ->  u_builder.u_level1.row_data[632]
 
-A setup repair after repair_design was then added to the stage. It resized
-6,425 cells (4,179 of them to another threshold flavour), swapped pins on
-38 and replaced 132 buffers by 126, in 3 s. Slower annealing in detailed
-placement (effort 4) gained only 5 ps in 42 s. The following table gives
-the result, with ideal clocks and wires estimated from placement.
+A setup repair after repair_design was then added to the stage. Aimed at
+zero slack it reached 84.3 ps on one floorplan and missed by 5.5 ps on one
+with three more rows, since legalization takes some of the gain back, so it
+aims at 20 ps. It resized 8,350 cells (5,828 of them to another threshold
+flavour), swapped pins on 34 and rebuilt 128 cones of logic, which the
+equivalence check has to prove. Slower annealing in detailed placement
+(effort 4) gained only 5 ps in 42 s. The following table gives the result,
+with ideal clocks and wires estimated from placement.
 
 =========================  ===========  ===========
 Figure                     Before       After
 =========================  ===========  ===========
-Worst setup slack          -167.5 ps    84.3 ps
+Worst setup slack          -167.5 ps    43.6 ps
 Total negative slack       -1,158.6 ps  0
-SLVT share of cells        6.5 %        3.9 %
-Standard cells             37,702       37,670
+SLVT share of cells        6.5 %        1.5 %
+Standard cells             37,702       37,652
 =========================  ===========  ===========
 
-The worst paths now run through the multipliers and reciprocals of the
-projection pipeline:
+The worst path now enters on the disparity port, and the next ones run
+through the compare and child select of the descent engine and the
+reciprocal of the projection pipeline:
 
 .. code-block:: text
 
-   84.3  u_proj.u_edge_u_high.magnitude[4]  ->  u_proj.u_edge_u_high.product[23]
-   89.0  u_proj.u_near_reciprocal.seed[2]   ->  u_proj.u_near_reciprocal.residual[10]
-   89.8  u_proj.u_tag_pipe.g_stage[3].data[5]  ->  u_proj.u_edge_v_low.product[19]
+   43.6  s_disp_tuser                       ->  u_builder.frame_abort
+   64.0  u_descent.compare_threshold[17]    ->  u_descent.select_child[9]
+   73.4  u_descent.compare_threshold[17]    ->  u_descent.select_has_rest
+   73.6  u_proj.u_near_reciprocal.seed[2]   ->  u_proj.u_near_reciprocal.residual[10]
 
 No slew, capacitance or fanout limit is broken. The SRAM has a typical view
 only, so these figures are estimates.
@@ -134,8 +140,9 @@ only, so these figures are estimates.
 ============
 
 A trial global route of the placed design (M2 to M7, adjustment 0.25)
-overflowed 16 tracks on 16 edges, all within the raw capacity, with 16 % of
-the resources used and M6 the busiest layer at 25 %. On the second netlist
+overflowed 11 tracks on 11 edges, all within the raw capacity, with 16 % of
+the resources used and M6 the busiest layer at 25 %. The tightest spot is
+at the pin edge of the east macro of pair 1 in the top row. On the second netlist
 the tightest spot was at the pin edge of the east macro of pair 1, and with
 an adjustment of 0.5 the overflow rose to 3,800 tracks, almost all on M6.
 
