@@ -34,7 +34,7 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # ----------------------------------------------------------------------------
 
 # Setup is repaired ahead of the clock tree as well. Global placement left
-# the first full netlist 300 ps short in the builder's level-1 reduction,
+# one netlist 300 ps short in the builder's level-1 reduction,
 # and repair_design alone recovered only half of that. The repair aims 20 ps
 # past zero because legalization takes some of it back.
 estimate_parasitics -placement

@@ -144,6 +144,7 @@ proc distance {inst bterm} {
 
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set chain_file [open $build_dir/scan_chains.txt w]
+puts $chain_file "# Each flop shifts the complement of SI to QN. A scan output is the last QN through a buffer."
 set index 0
 foreach item $runs {
   lassign $item clock run
