@@ -188,7 +188,7 @@ foreach item $runs {
 
   puts $chain_file "chain $index $clock [llength $run]"
   foreach inst $run {
-    puts $chain_file "  [$inst getName]"
+    puts $chain_file "  [string map {\\ {}} [$inst getName]]"
   }
   puts "scan_stitch: chain $index on $clock, [llength $run] flops"
   incr index
