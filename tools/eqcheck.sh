@@ -101,6 +101,9 @@ fi
 # Job
 # ----------------------------------------------------------------------------
 
+# Both resets are named, so that registers pair from the reset state. Without
+# them the search finds no relation and ends without an answer.
+
 lib_list=$(printf "'%s', " "${libs[@]}")
 cat > job.yaml <<JOB
 input_paths:
@@ -113,6 +116,8 @@ mode: replace
 golden_x: $golden_x
 coarse_cells: true
 clock: ['core_clk', 'reg_clk']
+reset: {core_rst_n: 0, reg_rst_n: 0}
+reset_cycles: 4
 control_rule: off
 hints: ['in/st']
 threads: $threads
