@@ -27,8 +27,8 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # One macro clock pin loads a leaf like about 54 flops, so the two macros
 # that face each other across a channel get a leaf buffer of their own,
-# placed between their clock pins. The tree then reaches that buffer like
-# any other sink.
+# placed between their clock pins. The builder balances the branch behind
+# each of these buffers with the rest of the tree.
 set sram_master  fakeram_256x64
 set leaf_cell    BUFx6f_ASAP7_75t_L
 set leaf_reach   20.0
@@ -115,9 +115,11 @@ report_cts -out_file $build_dir/4_cts_tree.rpt
 # Register clock balance
 # ----------------------------------------------------------------------------
 
-# The register file's tree is short, so delay is added at its root until its
-# mean arrival at SS meets the core tree's. Paths between the two clocks are
-# timed as synchronous, and the port budgets of both count from those means.
+# The builder can leave the register file's short tree ahead of the core
+# tree. Delay is then added at its root until its mean arrival at SS meets
+# the core tree's, because paths between the two clocks are timed as
+# synchronous. mean_clock_arrival comes from the sign-off helper that the
+# SDC sources.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
