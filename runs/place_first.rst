@@ -164,9 +164,22 @@ come within 10 % of the others while it holds only reg_clk flops. The layout
 check holds chains of one clock to within 10 % of each other. Shift time is
 set by the longest chain, so the short chain costs no test time.
 
-7 Not checked
+7 Early sign-off
+================
+
+The early sign-off run on the placed DEF passed in 90 s. It judged the tap
+rule on all 37,652 placed cells, and the lock, constraint and exception
+checks in both modes:
+
+.. code-block:: text
+
+   PASS  placement    2 of 2 items passed, 7 s
+   PASS  exceptions   3 of 3 items passed, 88 s
+   PASS  constrained  19 of 19 items passed, 88 s
+   PASS  sdc          21 of 21 items passed, 89 s
+
+8 Not checked
 =============
 
-The clock tree, hold, routing and the early sign-off run on the placed
-DEF were not run in this record. The drop figures use default activity, not
-the workload's.
+The clock tree, hold, routing and the whole sign-off run were not part of
+this record. The drop figures use default activity, not the workload's.
