@@ -5,7 +5,6 @@
 set kit_dir       $::env(KIT_DIR)
 set build_dir     $::env(BUILD_DIR)
 set sdc_file      $::env(SDC)
-set tap_master    TAPCELL_ASAP7_75t_R
 set signal_layers M2-M7
 set clock_layers  M4-M7
 set_thread_count  $::env(THREADS)
