@@ -339,21 +339,24 @@ module ccu_descent
     endcase
   end
 
-  // Partway flag covers the sphere-0 handshake itself, so the read copy
-  // cannot switch in the cycle that binds it.
-  logic partway_q;
-
-  assign admit_partway = partway_q || (accept && first_sphere);
-
+  // The read copy may switch in the cycle that binds sphere 0. The bind
+  // leaves combinationally so that copy_bound covers the old copy from the
+  // second cycle after the switch, and frame control covers the first.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      partway_q <= 1'b0;
+      admit_partway <= 1'b0;
     end else if (accept && first_sphere) begin
-      partway_q <= 1'b1;
+      admit_partway <= 1'b1;
     end else if (accept && (proj_index == 3'd7)) begin
-      partway_q <= 1'b0;
+      admit_partway <= 1'b0;
     end
   end
+
+  assign bind_valid   = accept && first_sphere;
+  assign bind_slot    = proj_prim;
+  assign bind_copy    = read_copy;
+  assign bind_frame   = read_frame;
+  assign bind_noframe = !read_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -369,22 +372,16 @@ module ccu_descent
     end
   end
 
-  // Binding and admission results
+  // Spheres blocked at admission
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bind_valid     <= 1'b0;
       adm_done_valid <= 1'b0;
     end else begin
-      bind_valid     <= accept && first_sphere;
       adm_done_valid <= accept && !drop_in && proj_blocked;
     end
   end
 
   always_ff @(posedge clk) begin
-    bind_slot      <= proj_prim;
-    bind_copy      <= read_copy;
-    bind_frame     <= read_frame;
-    bind_noframe   <= !read_valid;
     adm_done_slot  <= proj_prim;
     adm_done_index <= proj_index;
   end
