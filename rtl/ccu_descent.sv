@@ -983,10 +983,10 @@ module ccu_descent
 
   assign queue_used = {1'b0, stack_count} + (STACK_WIDTH + 1)'(top_valid);
 
-  queue_never_full : assert property (@(posedge clk) disable iff (!rst_n)
+  queue_never_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     push |-> (queue_used < (STACK_WIDTH + 1)'(DEPTH)));
 
-  reservation_in_depth : assert property (@(posedge clk) disable iff (!rst_n)
+  reservation_in_depth : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     reserved <= RESERVE_WIDTH'(DEPTH));
 
 endmodule
