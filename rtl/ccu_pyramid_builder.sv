@@ -65,14 +65,15 @@ module ccu_pyramid_builder
   logic       beat_dropped;
 
   // A start of frame inside an open frame reuses that frame's copy, so it is
-  // always taken. Otherwise it waits for write_ok, and also while the last
+  // always taken. Outside a frame every beat waits for write_ok, so that ready
+  // never depends on the beat itself. It also waits while the last
   // tile row of the previous frame is still being written, because both
   // frames would share the write port and write_copy.
   logic start_ok;
   logic framed_beat;
 
   assign start_ok      = write_ok && !draining;
-  assign s_disp_tready = rst_n && (!s_disp_tuser || frame_open || start_ok);
+  assign s_disp_tready = rst_n && (frame_open || start_ok);
 
   // Accepted beats are decoded from tvalid and tuser directly, rather than
   // through tready, to keep the input paths short.
@@ -87,7 +88,7 @@ module ccu_pyramid_builder
   assign line_is_last   = (line_count == 10'(IMAGE_HEIGHT - 1));
   assign framing_error  = framed_beat && rst_n && (s_disp_tlast != (!s_disp_tuser && beat_is_last));
   assign frame_complete = s_disp_tvalid && frame_open && !s_disp_tuser && s_disp_tlast && beat_is_last && line_is_last;
-  assign beat_dropped   = s_disp_tvalid && !s_disp_tuser && !frame_open && rst_n;
+  assign beat_dropped   = s_disp_tvalid && !s_disp_tuser && !frame_open && start_ok && rst_n;
 
   logic [7:0] beat_count_next;
   logic [9:0] line_count_next;
