@@ -237,7 +237,7 @@ module ccu_descent
   // --------------------------------------------------------------------------
 
   logic [SLOTS-1:0]                    slot_valid;
-  logic [SLOTS-1:0]                    slot_blocked;
+  logic [SLOTS-1:0]                    slot_dead;
   logic [SLOTS-1:0][COUNT_WIDTH-1:0]   slot_count;
   logic [SLOTS-1:0][7:0]               slot_x0;
   logic [SLOTS-1:0][7:0]               slot_x1;
@@ -251,7 +251,7 @@ module ccu_descent
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      slot_live[s] = slot_valid[s] && !slot_blocked[s] && !prim_decided[slot_prim[s]];
+      slot_live[s] = slot_valid[s] && !slot_dead[s] && !prim_decided[slot_prim[s]];
     end
   end
 
@@ -914,7 +914,7 @@ module ccu_descent
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid   <= '0;
-      slot_blocked <= '0;
+      slot_dead <= '0;
       slot_count   <= '0;
       reserved     <= '0;
     end else begin
@@ -936,12 +936,20 @@ module ccu_descent
         end
       end
 
-      if (admit) begin
-        slot_valid[free_slot]   <= 1'b1;
-        slot_blocked[free_slot] <= 1'b0;
+      // A sphere dies when it is blocked or its primitive is decided. The
+      // death is held, because prim_decided falls when the verdict slot is
+      // given to the next primitive while old windows may still be queued.
+      for (int s = 0; s < SLOTS; s++) begin
+        if (prim_decided[slot_prim[s]]) begin
+          slot_dead[s] <= 1'b1;
+        end
       end
       if (block_report) begin
-        slot_blocked[select_window.slot] <= 1'b1;
+        slot_dead[select_window.slot] <= 1'b1;
+      end
+      if (admit) begin
+        slot_valid[free_slot] <= 1'b1;
+        slot_dead[free_slot]  <= 1'b0;
       end
       if (finish) begin
         slot_valid[finish_slot] <= 1'b0;
