@@ -62,35 +62,29 @@ module ccu_prim_in (
   logic                   group_bad;
   logic                   beat_fire;
   logic                   id_changed;
-  logic                   group_end;
-  logic                   group_good;
   logic                   group_accept;
   logic                   group_discard;
 
-  // The outcome of a group is registered at its last beat and applied in the
-  // next cycle, which keeps the ID compare of a late port input off the
-  // counter and the buffer state. The input takes no beat in that cycle.
-  // ready_open is the next state of ~entry_full[fill_entry] & ~group_end, so
-  // that s_prim_tready leaves a flop.
+  // ready_open is the next state of ~entry_full[fill_entry], so that
+  // s_prim_tready leaves a flop.
   logic                   ready_open;
 
   assign s_prim_tready = ready_open & rst_n & reg_rst_n;
   assign beat_fire     = s_prim_tvalid & s_prim_tready;
   assign id_changed    = (beat_count != 3'd0) & (s_prim_tuser != entry_id[fill_entry]);
+  assign group_accept  = beat_fire & s_prim_tlast & (beat_count == 3'd3)
+                         & ~group_bad & ~id_changed;
 
-  assign group_accept  = group_end & group_good;
-  assign group_discard = group_end & ~group_good;
-
+  // The discard count follows a cycle late, to keep the ID compare of a late
+  // port input off the counter.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_count          <= 3'd0;
       group_bad           <= 1'b0;
-      group_end           <= 1'b0;
-      group_good          <= 1'b0;
+      group_discard       <= 1'b0;
       cnt_prims_discarded <= 16'd0;
     end else begin
-      group_end  <= beat_fire & s_prim_tlast;
-      group_good <= (beat_count == 3'd3) & ~group_bad & ~id_changed;
+      group_discard <= beat_fire & s_prim_tlast & ~group_accept;
 
       if (beat_fire && s_prim_tlast) begin
         beat_count <= 3'd0;
@@ -111,7 +105,9 @@ module ccu_prim_in (
   // Primitive buffer
   // --------------------------------------------------------------------------
 
-  // One gate per beat of each entry. The ID is held with beat 0.
+  // One gate per beat of each entry
+  logic [1:0][95:0] entry_camera;
+
   for (genvar entry = 0; entry < 2; entry++) begin : g_entry
     for (genvar beat = 0; beat < 4; beat++) begin : g_beat
       logic beat_clk;
@@ -131,14 +127,19 @@ module ccu_prim_in (
 
       assign entry_data[entry][beat] = beat_data;
 
-      if (beat == 0) begin : g_id
+      // The committed set is sampled with the first beat, and the primitive
+      // uses it whenever it starts to issue.
+      if (beat == 0) begin : g_first
         logic [15:0] id;
+        logic [95:0] camera;
 
         always_ff @(posedge beat_clk) begin
-          id <= s_prim_tuser;
+          id     <= s_prim_tuser;
+          camera <= {cam_fx, cam_fy, cam_cx, cam_cy, cam_fb, cam_near};
         end
 
-        assign entry_id[entry] = id;
+        assign entry_id[entry]     = id;
+        assign entry_camera[entry] = camera;
       end
     end
   end
@@ -147,26 +148,35 @@ module ccu_prim_in (
   // Camera sets
   // --------------------------------------------------------------------------
 
-  logic       current_set;
-  logic       set_loaded;
-  logic [1:0] set_differs;
-  logic       load_needed;
-  logic       load_fire;
-  logic       start_fire;
+  logic        current_set;
+  logic        set_loaded;
+  logic [95:0] current_camera;
+  logic [95:0] start_camera;
+  logic        load_needed;
+  logic        load_fire;
+  logic        start_fire;
+  logic        next_entry;
 
-  for (genvar set = 0; set < 2; set++) begin : g_compare
-    assign set_differs[set] = cam_fx   != set_fx[set]
-                            | cam_fy   != set_fy[set]
-                            | cam_cx   != set_cx[set]
-                            | cam_cy   != set_cy[set]
-                            | cam_fb   != set_fb[set]
-                            | cam_near != set_near[set];
+  assign current_camera = {set_fx[current_set], set_fy[current_set], set_cx[current_set],
+                           set_cy[current_set], set_fb[current_set], set_near[current_set]};
+  assign start_camera   = entry_camera[next_entry];
+
+  // Both compares are registered to keep them off the path to alloc_valid.
+  // The sample of the next primitive is written at its first beat, at least
+  // four cycles before it can start. Right after a load the register still
+  // reads 1 for a cycle, while the primitive that loaded is still issuing,
+  // so no second load follows.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_needed    <= 1'b1;
+      commit_pending <= 1'b1;
+    end else begin
+      load_needed    <= ~set_loaded | (start_camera != current_camera);
+      commit_pending <= ~set_loaded
+                        | ({cam_fx, cam_fy, cam_cx, cam_cy, cam_fb, cam_near} != current_camera);
+    end
   end
 
-  // The compare is registered to keep it off the path to alloc_valid. A
-  // commit made in the cycle of a start reaches the next primitive instead.
-  // Right after a load the register still reads 1 for a cycle, while the
-  // primitive that loaded is still issuing, so no second load follows.
   assign load_fire = start_fire & load_needed;
 
   for (genvar set = 0; set < 2; set++) begin : g_set
@@ -187,12 +197,7 @@ module ccu_prim_in (
     logic [15:0] near;
 
     always_ff @(posedge set_clk) begin
-      fx   <= cam_fx;
-      fy   <= cam_fy;
-      cx   <= cam_cx;
-      cy   <= cam_cy;
-      fb   <= cam_fb;
-      near <= cam_near;
+      {fx, fy, cx, cy, fb, near} <= start_camera;
     end
 
     assign set_fx[set]   = fx;
@@ -207,17 +212,11 @@ module ccu_prim_in (
     if (!rst_n) begin
       current_set <= 1'b0;
       set_loaded  <= 1'b0;
-      load_needed <= 1'b1;
-    end else begin
-      if (load_fire) begin
-        current_set <= ~current_set;
-        set_loaded  <= 1'b1;
-      end
-      load_needed <= ~set_loaded | set_differs[current_set];
+    end else if (load_fire) begin
+      current_set <= ~current_set;
+      set_loaded  <= 1'b1;
     end
   end
-
-  assign commit_pending = load_needed;
 
   // --------------------------------------------------------------------------
   // Sphere issue
@@ -238,7 +237,6 @@ module ccu_prim_in (
   logic       start_set;
   logic       sphere_fire;
   logic       last_fire;
-  logic       next_entry;
   logic       set_ready;
   logic       start_open;
 
@@ -269,7 +267,7 @@ module ccu_prim_in (
     if (!rst_n)
       ready_open <= 1'b1;
     else
-      ready_open <= ~full_next[fill_next] & ~(beat_fire & s_prim_tlast);
+      ready_open <= ~full_next[fill_next];
   end
 
   always_ff @(posedge clk) begin
