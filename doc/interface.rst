@@ -178,7 +178,7 @@ Address  Name             Type  Reset        Function
 0x20     FB               RW    0x0400       [15:0] fb, 4 fraction bits (64.0)
 0x24     NEAR             RW    0x0040       [15:0] near limit, 8 fraction bits
 0x28     COMMIT           WO    0            bit 0: commit the staging set
-0x2C     STATUS           RO    0            bit 0 frame readable, bit 1 commit
+0x2C     STATUS           RO    0x2          bit 0 frame readable, bit 1 commit
                                              pending, [15:8] read frame number
 0x30     FRAMES_DONE      RO    0            [15:0] complete frames
 0x34     FRAMES_DROPPED   RO    0            [15:0] aborted frames
@@ -188,13 +188,12 @@ Address  Name             Type  Reset        Function
 =======  ===============  ====  ===========  =====================================
 
 FX to NEAR form the staging set. A write of 1 to COMMIT bit 0 copies the whole
-staging set into the committed set at one reg_clk edge. The core loads the
-committed set at the start of a primitive, the first one for which its spare
-active set is no longer used by spheres in flight, and after a core reset
-before its first primitive. Every sphere of a primitive uses one committed
-set, and later writes to the staging set never reach a commit that was
-already made. STATUS bit 1 is high while the core has not yet loaded the
-committed set, and a primitive accepted after it falls uses that set. The counters wrap at 16 bits and are cleared by a core reset.
+staging set into the committed set at one reg_clk edge. Each primitive uses
+the committed set as it stands in the cycle in which the primitive's first
+beat is accepted, and all eight of its spheres use that set. Later writes to
+the staging set never reach a commit that was already made. STATUS bit 1 is
+high while the set in use by the core differs from the committed set, and
+after a core reset until the first primitive has loaded a set. The counters wrap at 16 bits and are cleared by a core reset.
 
 The write channel accepts an address and data together, raises both ready
 signals for one cycle, and returns BVALID the next cycle. One write and one

@@ -247,7 +247,8 @@ that copy then.
 
 Formats: fx, fy, cx, cy, fb unsigned with 4 fraction bits (pixels, or
 pixel-metres for fb); near unsigned with 8 fraction bits (metres).
-``ccu_prim_in`` holds two active sets. At the start of a primitive (sphere 0
-issued) it loads the committed set into the other active set if the committed
-set differs from the current one and ``set_in_use`` is 0 for the other set,
-and after a core reset it loads before the first primitive.
+``ccu_prim_in`` holds two active sets. The committed set is sampled with a
+primitive's first beat and kept with it in the buffer. When the primitive
+issues sphere 0, that sample is loaded into the other active set if it
+differs from the current one, once ``set_in_use`` is 0 for the other set.
+After a core reset the first primitive always loads.
