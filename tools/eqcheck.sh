@@ -19,6 +19,7 @@ for file in "$@"; do
 done
 kit_dir=$(realpath "${KIT_DIR:-build/kit/asap7}")
 threads=${THREADS:-4}
+wall_seconds=${EQUIV_WALL_SECONDS:-3600}
 
 for input in "$netlist" "$synth_dir/stages" "$kit_dir/lib/NLDM/fakeram_256x64.lib"; do
   if [[ ! -e $input ]]; then
@@ -121,7 +122,7 @@ reset_cycles: 4
 control_rule: off
 hints: ['in/st']
 threads: $threads
-budget_wall_s: 3600
+budget_wall_s: $wall_seconds
 report_json: report.json
 log_file: eqcheck.log
 $constants
