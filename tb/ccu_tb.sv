@@ -1,0 +1,2165 @@
+// ============================================================================
+// ccu_tb.sv   Self-checking top-level testbench of the ccu
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module ccu_tb;
+
+  import ccu_ref_pkg::*;
+  import ccu_stimulus_pkg::*;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real     period_ns = 0.937;
+  realtime high_time = 0.468;
+  realtime low_time  = 0.469;
+
+  logic core_clk = 1'b0;
+  logic reg_clk  = 1'b0;
+
+  // reg_clk toggles on every core rising edge, so it rises on every second one
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_time = $floor(period_ns * 500.0) / 1000.0;
+    low_time  = period_ns - high_time;
+    forever begin
+      #(low_time);
+      core_clk = 1'b1;
+      reg_clk  = ~reg_clk;
+      #(high_time);
+      core_clk = 1'b0;
+    end
+  end
+
+  // Rising edge k of core_clk is at low_time + (k-1)*period
+  function automatic longint edge_index(input realtime at);
+    return longint'((at - low_time) / period_ns) + 1;
+  endfunction
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic         core_rst_n       = 1'b0;
+  logic         reg_rst_n        = 1'b0;
+
+  logic [63:0]  s_disp_tdata     = '0;
+  logic         s_disp_tuser     = 1'b0;
+  logic         s_disp_tlast     = 1'b0;
+  logic         s_disp_tvalid    = 1'b0;
+  logic         s_disp_tready;
+
+  logic [127:0] s_prim_tdata     = '0;
+  logic [15:0]  s_prim_tuser     = '0;
+  logic         s_prim_tlast     = 1'b0;
+  logic         s_prim_tvalid    = 1'b0;
+  logic         s_prim_tready;
+
+  logic [31:0]  m_verdict_tdata;
+  logic         m_verdict_tvalid;
+  logic         m_verdict_tready = 1'b0;
+
+  logic [7:0]   s_axil_awaddr    = '0;
+  logic         s_axil_awvalid   = 1'b0;
+  logic         s_axil_awready;
+  logic [31:0]  s_axil_wdata     = '0;
+  logic [3:0]   s_axil_wstrb     = '0;
+  logic         s_axil_wvalid    = 1'b0;
+  logic         s_axil_wready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready    = 1'b0;
+  logic [7:0]   s_axil_araddr    = '0;
+  logic         s_axil_arvalid   = 1'b0;
+  logic         s_axil_arready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready    = 1'b0;
+
+  logic         scan_en          = 1'b0;
+  logic [7:0]   scan_in          = '0;
+  logic [7:0]   scan_out;
+
+  ccu dut (.*);
+
+  // ==========================================================================
+  // Result keeping
+  // ==========================================================================
+
+  string  test_name   = "workload";
+  bit     trace       = 1'b0;
+  int     error_count = 0;
+  string  first_error = "";
+  longint watchdog_cycles = 400000;
+
+  // Port rules are counted by kind, so that one broken rule does not hide
+  // the rest of the run
+  int     rule_count [string];
+
+  function automatic void rule(input string message);
+    if (!rule_count.exists(message)) begin
+      rule_count[message] = 0;
+      $display("ERROR %0.3f ns cycle %0d: %s", $realtime, core_cycle, message);
+      if (first_error == "")
+        first_error = message;
+    end
+    rule_count[message]++;
+  endfunction
+
+  function automatic void error(input string message);
+    error_count++;
+    if (first_error == "")
+      first_error = message;
+    if (error_count <= 20)
+      $display("ERROR %0.3f ns cycle %0d: %s", $realtime, core_cycle, message);
+    if (error_count >= 20) begin
+      $display("BENCH FAIL %s", first_error);
+      $finish;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Reset synchronizer model
+  // ==========================================================================
+
+  // The same two flops as each domain's synchronizer, so that the bench
+  // knows in which cycles a domain is in reset
+  logic core_sync_1 = 1'b0;
+  logic core_sync_2 = 1'b0;
+  logic reg_sync_1  = 1'b0;
+  logic reg_sync_2  = 1'b0;
+
+  always @(posedge core_clk) begin
+    core_sync_1 <= core_rst_n;
+    core_sync_2 <= core_sync_1;
+  end
+
+  always @(posedge reg_clk) begin
+    reg_sync_1 <= reg_rst_n;
+    reg_sync_2 <= reg_sync_1;
+  end
+
+  // ==========================================================================
+  // Scene and pixel source
+  // ==========================================================================
+
+  byte unsigned scene        [TILE_ROWS][TILE_COLS];
+  bit           scene_invalid[TILE_ROWS][TILE_COLS];
+  byte unsigned source_invalid = 8'h00;
+
+  function automatic void scene_fill(input int value);
+    for (int row = 0; row < TILE_ROWS; row++)
+      for (int col = 0; col < TILE_COLS; col++) begin
+        scene[row][col]         = 8'(value);
+        scene_invalid[row][col] = 1'b0;
+      end
+  endfunction
+
+  function automatic void scene_box(input int col_lo, input int col_hi, input int row_lo,
+                                    input int row_hi, input int value);
+    for (int row = row_lo; row <= row_hi; row++)
+      for (int col = col_lo; col <= col_hi; col++)
+        if (row >= 0 && row < TILE_ROWS && col >= 0 && col < TILE_COLS)
+          scene[row][col] = 8'(value);
+  endfunction
+
+  function automatic void scene_invalid_box(input int col_lo, input int col_hi, input int row_lo,
+                                            input int row_hi);
+    for (int row = row_lo; row <= row_hi; row++)
+      for (int col = col_lo; col <= col_hi; col++)
+        if (row >= 0 && row < TILE_ROWS && col >= 0 && col < TILE_COLS)
+          scene_invalid[row][col] = 1'b1;
+  endfunction
+
+  // Background 1..3 with boxes of nearer values; no value equals the code
+  function automatic void scene_random(input int boxes, input int invalid_boxes);
+    int value;
+    int col;
+    int row;
+    scene_fill($urandom_range(3, 1));
+    for (int b = 0; b < boxes; b++) begin
+      col = $urandom_range(TILE_COLS - 1);
+      row = $urandom_range(TILE_ROWS - 1);
+      do value = $urandom_range(250, 6); while (value == int'(source_invalid));
+      scene_box(col, col + $urandom_range(10), row, row + $urandom_range(8), value);
+    end
+    for (int b = 0; b < invalid_boxes; b++) begin
+      col = $urandom_range(TILE_COLS - 1);
+      row = $urandom_range(TILE_ROWS - 1);
+      scene_invalid_box(col, col + $urandom_range(3), row, row + $urandom_range(3));
+    end
+  endfunction
+
+  // One pixel per tile carries the tile value, the others hash below it
+  function automatic byte unsigned pixel_value(input int x, input int y);
+    int          col;
+    int          row;
+    int unsigned hash;
+    int          value;
+    int          base;
+    col  = x >> 3;
+    row  = (y >> 3) % TILE_ROWS;
+    base = int'(scene[row][col]);
+    if (scene_invalid[row][col] && (x & 7) == 3 && (y & 7) == 5)
+      return source_invalid;
+    if ((x & 7) == ((col * 3 + row) & 7) && (y & 7) == ((col + row * 5) & 7))
+      return 8'(base);
+    hash  = (x * 32'd73856093) ^ (y * 32'd19349663);
+    hash  = hash ^ (hash >> 13);
+    value = int'(hash % (base + 1));
+    if (value == int'(source_invalid))
+      value = base;
+    return 8'(value);
+  endfunction
+
+  function automatic logic [63:0] beat_data(input int line, input int beat);
+    logic [63:0] data;
+    for (int k = 0; k < 8; k++)
+      data[8*k +: 8] = pixel_value(beat * 8 + k, line);
+    return data;
+  endfunction
+
+  // ==========================================================================
+  // Register model
+  // ==========================================================================
+
+  localparam logic [31:0] ID_VALUE = 32'h0CC0_0001;
+
+  localparam logic [7:0] ADDR_ID        = 8'h00;
+  localparam logic [7:0] ADDR_INVALID   = 8'h04;
+  localparam logic [7:0] ADDR_FX        = 8'h10;
+  localparam logic [7:0] ADDR_FY        = 8'h14;
+  localparam logic [7:0] ADDR_CX        = 8'h18;
+  localparam logic [7:0] ADDR_CY        = 8'h1C;
+  localparam logic [7:0] ADDR_FB        = 8'h20;
+  localparam logic [7:0] ADDR_NEAR      = 8'h24;
+  localparam logic [7:0] ADDR_COMMIT    = 8'h28;
+  localparam logic [7:0] ADDR_STATUS    = 8'h2C;
+  localparam logic [7:0] ADDR_DONE      = 8'h30;
+  localparam logic [7:0] ADDR_DROPPED   = 8'h34;
+  localparam logic [7:0] ADDR_BEATS     = 8'h38;
+  localparam logic [7:0] ADDR_DISCARDED = 8'h3C;
+  localparam logic [7:0] ADDR_VERDICTS  = 8'h40;
+
+  camera_t     staging;
+  logic [7:0]  model_invalid = 8'h00;
+
+  // Committed sets by version, each in force from the core edge after
+  // the reg_clk edge that made it
+  camera_t     committed_set   [$];
+  longint      committed_cycle [$];
+  bit          commit_pending  = 1'b0;
+
+  function automatic void registers_to_reset();
+    staging       = default_camera;
+    model_invalid = 8'h00;
+  endfunction
+
+  function automatic logic [31:0] camera_field(input logic [7:0] address);
+    case (address & 8'hFC)
+      ADDR_FX:   return 32'(staging.fx);
+      ADDR_FY:   return 32'(staging.fy);
+      ADDR_CX:   return 32'(staging.cx);
+      ADDR_CY:   return 32'(staging.cy);
+      ADDR_FB:   return 32'(staging.fb);
+      ADDR_NEAR: return 32'(staging.near);
+      default:   return 32'h0;
+    endcase
+  endfunction
+
+  // Value of a read at its address handshake, and whether the model knows it
+  function automatic void register_expect(input logic [7:0] address, output logic [31:0] value,
+                                          output bit known);
+    known = 1'b1;
+    case (address & 8'hFC)
+      ADDR_ID:      value = ID_VALUE;
+      ADDR_INVALID: value = 32'(model_invalid);
+      ADDR_FX, ADDR_FY, ADDR_CX, ADDR_CY, ADDR_FB, ADDR_NEAR:
+                    value = camera_field(address);
+      ADDR_COMMIT, ADDR_STATUS, ADDR_DONE, ADDR_DROPPED, ADDR_BEATS, ADDR_DISCARDED,
+      ADDR_VERDICTS: begin
+                    value = 32'h0;
+                    known = 1'b0;
+                  end
+      default:      value = 32'h0;
+    endcase
+  endfunction
+
+  function automatic int merge16(input int old, input logic [31:0] data, input logic [3:0] strobe);
+    logic [15:0] field;
+    field = 16'(old);
+    if (strobe[0]) field[7:0]  = data[7:0];
+    if (strobe[1]) field[15:8] = data[15:8];
+    return int'(field);
+  endfunction
+
+  function automatic void register_write(input logic [7:0] address, input logic [31:0] data,
+                                         input logic [3:0] strobe, input longint cycle);
+    case (address & 8'hFC)
+      ADDR_INVALID: if (strobe[0]) model_invalid = data[7:0];
+      ADDR_FX:      staging.fx   = merge16(staging.fx, data, strobe);
+      ADDR_FY:      staging.fy   = merge16(staging.fy, data, strobe);
+      ADDR_CX:      staging.cx   = merge16(staging.cx, data, strobe);
+      ADDR_CY:      staging.cy   = merge16(staging.cy, data, strobe);
+      ADDR_FB:      staging.fb   = merge16(staging.fb, data, strobe);
+      ADDR_NEAR:    staging.near = merge16(staging.near, data, strobe);
+      ADDR_COMMIT:
+        if (strobe[0] && data[0]) begin
+          committed_set.push_back(staging);
+          committed_cycle.push_back(cycle);
+          commit_pending = 1'b1;
+        end
+      default: ;
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Expected verdicts and frames
+  // ==========================================================================
+
+  typedef struct {
+    logic [15:0]  id;
+    logic [511:0] spheres;
+    longint       first_cycle;
+    longint       accept_cycle;
+  } expect_t;
+
+  expect_t      expected [$];
+
+  // Frames complete in the current core epoch, by number
+  longint       frame_done_cycle [int];
+  int           newest_frame     = 0;
+  int           last_frame_used  = 0;
+  int           last_version     = 0;
+  int           frames_in_verdicts [int];
+
+  // A frame becomes readable a short while after its last beat
+  localparam int FRAME_SLACK = 256;
+
+  // Disparity framing
+  bit           frame_open     = 1'b0;
+  int           frame_line     = 0;
+  int           frame_beat     = 0;
+  byte unsigned frame_invalid  = 8'h00;
+  byte unsigned build_tiles [TILE_ROWS][TILE_COLS];
+
+  // Primitive framing
+  int           group_beats    = 0;
+  bit           group_bad      = 1'b0;
+  logic [15:0]  group_id       = '0;
+  logic [511:0] group_data     = '0;
+  longint       group_first    = 0;
+
+  // Counters as the specification defines them
+  int           count_frames_done     = 0;
+  int           count_frames_dropped  = 0;
+  int           count_beats_dropped   = 0;
+  int           count_prims_discarded = 0;
+  int           count_verdicts        = 0;
+
+  // Statistics
+  int           stat_verdicts   = 0;
+  int           stat_blocked    = 0;
+  int           stat_clear      = 0;
+  int           stat_no_frame   = 0;
+  int           stat_ambiguous  = 0;
+  int           stat_versions   = 0;
+
+  function automatic void core_reset_model();
+    expected.delete();
+    frame_done_cycle.delete();
+    newest_frame          = 0;
+    last_frame_used       = 0;
+    frame_open            = 1'b0;
+    group_beats           = 0;
+    group_bad             = 1'b0;
+    count_frames_done     = 0;
+    count_frames_dropped  = 0;
+    count_beats_dropped   = 0;
+    count_prims_discarded = 0;
+    count_verdicts        = 0;
+    commit_pending        = 1'b0;
+  endfunction
+
+  function automatic void frame_start_model();
+    frame_open    = 1'b1;
+    frame_line    = 0;
+    frame_beat    = 0;
+    frame_invalid = model_invalid;
+    for (int row = 0; row < TILE_ROWS; row++)
+      for (int col = 0; col < TILE_COLS; col++)
+        build_tiles[row][col] = 8'h00;
+  endfunction
+
+  function automatic void disparity_beat(input logic [63:0] data, input bit sof, input bit eol,
+                                         input longint cycle);
+    byte unsigned value;
+    byte unsigned pixel;
+    int           slot;
+    if (sof) begin
+      if (frame_open)
+        count_frames_dropped++;
+      frame_start_model();
+    end else if (!frame_open) begin
+      count_beats_dropped++;
+      return;
+    end
+
+    // Tile maximum, a beat is one tile wide
+    value = 8'h00;
+    for (int k = 0; k < 8; k++) begin
+      pixel = data[8*k +: 8];
+      if (pixel == frame_invalid)
+        pixel = 8'hFF;
+      if (pixel > value)
+        value = pixel;
+    end
+    if (frame_beat < TILE_COLS && value > build_tiles[frame_line >> 3][frame_beat])
+      build_tiles[frame_line >> 3][frame_beat] = value;
+    frame_beat++;
+
+    if (eol) begin
+      if (frame_beat != 160) begin
+        count_frames_dropped++;
+        frame_open = 1'b0;
+        return;
+      end
+      frame_beat = 0;
+      frame_line++;
+      if (frame_line == 800) begin
+        frame_open = 1'b0;
+        newest_frame++;
+        count_frames_done++;
+        slot = newest_frame % SLOTS;
+        frame_number[slot] = newest_frame;
+        frame_tiles[slot]  = build_tiles;
+        frame_done_cycle[newest_frame] = cycle;
+      end
+    end else if (frame_beat >= 160) begin
+      error("bench sent a line longer than 160 beats");
+    end
+  endfunction
+
+  function automatic void primitive_beat(input logic [127:0] data, input logic [15:0] id,
+                                         input bit last, input longint cycle);
+    expect_t entry;
+    if (group_beats == 0) begin
+      group_id    = id;
+      group_bad   = 1'b0;
+      group_first = cycle;
+    end else if (id != group_id) begin
+      group_bad = 1'b1;
+    end
+    if (group_beats < 4)
+      group_data[128*group_beats +: 128] = data;
+    group_beats++;
+    if (last) begin
+      if (group_beats == 4 && !group_bad) begin
+        entry.id          = group_id;
+        entry.spheres     = group_data;
+        entry.first_cycle  = group_first;
+        entry.accept_cycle = cycle;
+        expected.push_back(entry);
+      end else begin
+        count_prims_discarded++;
+      end
+      group_beats = 0;
+    end
+  endfunction
+
+  // Versions of the committed set that the core may use for a primitive
+  // received from cycle first to cycle last, the start of a primitive
+  // being anywhere in that span
+  function automatic void version_window(input longint first, input longint last,
+                                         output int low, output int high);
+    low  = 0;
+    high = 0;
+    for (int v = 1; v < committed_cycle.size(); v++) begin
+      if (committed_cycle[v] + 1 <= first - 3)
+        low = v;
+      if (committed_cycle[v] + 1 <= last + 2)
+        high = v;
+    end
+  endfunction
+
+  function automatic string classes_text(input sphere_class_t classes [8]);
+    string text;
+    text = "";
+    foreach (classes[k])
+      text = {text, (classes[k] == MUST_CLEAR) ? "C" : (classes[k] == MUST_BLOCK) ? "B" : "E"};
+    return text;
+  endfunction
+
+  function automatic void check_verdict(input logic [31:0] word, input longint cycle);
+    expect_t        entry;
+    bit             blocked;
+    bit             no_frame;
+    int             index;
+    int             frame_byte;
+    int             low_frame;
+    int             number;
+    int             slot;
+    int             version_low;
+    int             version_high;
+    bit             matched;
+    sphere_class_t  classes [8];
+    string          tried;
+
+    if (expected.size() == 0) begin
+      error($sformatf("verdict %08h with no accepted primitive", word));
+      return;
+    end
+    entry = expected.pop_front();
+    count_verdicts++;
+    stat_verdicts++;
+    blocked    = word[16];
+    index      = int'(word[19:17]);
+    no_frame   = word[20];
+    frame_byte = int'(word[31:24]);
+
+    if (word[15:0] != entry.id)
+      error($sformatf("verdict ID %04h, expected %04h", word[15:0], entry.id));
+    if (word[23:21] != 3'b000)
+      error($sformatf("verdict %08h has bits 23:21 set", word));
+
+    // Newest frame that was surely readable when sphere 0 could be admitted
+    low_frame = 0;
+    foreach (frame_done_cycle[n])
+      if (frame_done_cycle[n] <= entry.first_cycle - FRAME_SLACK && n > low_frame)
+        low_frame = n;
+
+    if (no_frame) begin
+      stat_no_frame++;
+      if (!blocked || index != 0 || frame_byte != 0)
+        error($sformatf("no-frame verdict %08h is not blocked at 0 with frame 0", word));
+      if (low_frame != 0 || last_frame_used != 0)
+        error($sformatf("no-frame verdict %08h although frame %0d was readable", word,
+                        (low_frame > last_frame_used) ? low_frame : last_frame_used));
+      return;
+    end
+
+    number = 0;
+    for (int n = (low_frame > last_frame_used ? low_frame : last_frame_used); n <= newest_frame; n++)
+      if (n > 0 && (n & 255) == frame_byte) begin
+        number = n;
+        break;
+      end
+    if (number == 0) begin
+      error($sformatf("verdict %08h names frame %0d, allowed %0d to %0d", word, frame_byte,
+                      (low_frame > last_frame_used ? low_frame : last_frame_used), newest_frame));
+      return;
+    end
+    last_frame_used = number;
+    frames_in_verdicts[number] = 1;
+    slot = number % SLOTS;
+    if (!blocked && index != 0)
+      error($sformatf("clear verdict %08h has index %0d", word, index));
+
+    // Any version of the committed set in the window may explain it
+    version_window(entry.first_cycle, entry.accept_cycle, version_low, version_high);
+    if (version_low < last_version)
+      version_low = last_version;
+    matched = 1'b0;
+    tried   = "";
+    for (int v = version_low; v <= version_high && !matched; v++) begin
+      for (int k = 0; k < 8; k++)
+        classes[k] = classify(committed_set[v], unpack_sphere(entry.spheres[64*k +: 64]), slot);
+      if (verdict_allowed(classes, blocked, index)) begin
+        matched = 1'b1;
+        if (v != last_version)
+          stat_versions++;
+        last_version = v;
+        if (is_ambiguous(classes))
+          stat_ambiguous++;
+      end else begin
+        tried = {tried, $sformatf(" v%0d:%s", v, classes_text(classes))};
+      end
+    end
+    if (!matched)
+      error($sformatf("verdict %08h (id %04h, frame %0d) disagrees with the reference:%s",
+                      word, entry.id, number, tried));
+    if (blocked)
+      stat_blocked++;
+    else
+      stat_clear++;
+  endfunction
+
+  // ==========================================================================
+  // Core domain monitor
+  // ==========================================================================
+
+  longint       core_cycle        = 0;
+  bit           core_in_reset     = 1'b1;
+  bit           core_was_in_reset = 1'b1;
+  bit           reg_in_reset_core = 1'b1;
+  int           core_reset_count  = 0;
+
+  bit           disp_fire         = 1'b0;
+  bit           prim_fire         = 1'b0;
+  bit           verdict_fire      = 1'b0;
+  int           verdicts_in_reg_reset = 0;
+
+  bit           verdict_valid_prev = 1'b0;
+  bit           verdict_ready_prev = 1'b0;
+  logic [31:0]  verdict_data_prev  = '0;
+  bit           prim_idle_prev     = 1'b0;
+  int           sof_stall          = 0;
+  int           disp_stall_cycles  = 0;
+
+  always @(posedge core_clk) begin
+    core_cycle        = edge_index($realtime);
+    core_in_reset     = !core_sync_2;
+    reg_in_reset_core = !reg_sync_2;
+    disp_fire         = 1'b0;
+    prim_fire         = 1'b0;
+    verdict_fire      = 1'b0;
+
+    if (core_cycle > watchdog_cycles) begin
+      $display("BENCH FAIL watchdog at cycle %0d", core_cycle);
+      $finish;
+    end
+
+    if (core_cycle >= 4) begin
+      // Control outputs known once reset has acted
+      if ($isunknown({s_disp_tready, s_prim_tready, m_verdict_tvalid}))
+        rule("core control output unknown");
+
+      // Nothing moves while the domain is in reset
+      if (core_in_reset && (s_disp_tready || s_prim_tready || m_verdict_tvalid))
+        rule("core ready or valid high in core reset");
+      if (reg_in_reset_core && s_prim_tready)
+        rule("s_prim_tready high in register reset");
+
+      // Disparity is always ready except for a start of frame without a free copy
+      if (!core_in_reset && s_disp_tvalid && !s_disp_tuser && s_disp_tready !== 1'b1)
+        rule("s_disp_tready low on a beat without s_disp_tuser");
+      if (!core_in_reset && !s_disp_tvalid && s_disp_tready !== 1'b1)
+        rule("s_disp_tready low with no beat presented");
+      if (!core_in_reset && s_disp_tvalid && s_disp_tuser && !s_disp_tready &&
+          expected.size() == 0 && group_beats == 0)
+        sof_stall++;
+      else
+        sof_stall = 0;
+      if (sof_stall > 32)
+        rule("start of frame refused with no primitive outstanding");
+      if (s_disp_tvalid && !s_disp_tready && !core_in_reset) begin
+        disp_stall_cycles++;
+        if (trace)
+          $display("trace %0d: disparity stalled, tuser %b, %0d expected, %0d beats in group",
+                   core_cycle, s_disp_tuser, expected.size(), group_beats);
+      end
+
+      // An empty primitive buffer takes a beat
+      if (!core_in_reset && !reg_in_reset_core && expected.size() == 0) begin
+        if (prim_idle_prev && s_prim_tready !== 1'b1)
+          rule("s_prim_tready low with no primitive accepted");
+        prim_idle_prev = 1'b1;
+      end else begin
+        prim_idle_prev = 1'b0;
+      end
+
+      // A presented verdict holds until taken
+      if (!core_in_reset && verdict_valid_prev && !verdict_ready_prev) begin
+        if (m_verdict_tvalid !== 1'b1)
+          rule("m_verdict_tvalid dropped before its handshake");
+        else if (m_verdict_tdata !== verdict_data_prev)
+          rule("m_verdict_tdata changed while waiting for ready");
+      end
+      if (m_verdict_tvalid === 1'b1 && $isunknown(m_verdict_tdata))
+        rule("verdict word unknown");
+    end
+
+    verdict_valid_prev = m_verdict_tvalid === 1'b1 && !core_in_reset;
+    verdict_ready_prev = m_verdict_tready;
+    verdict_data_prev  = m_verdict_tdata;
+
+    if (core_in_reset) begin
+      if (!core_was_in_reset)
+        core_reset_count++;
+      core_reset_model();
+      core_was_in_reset = 1'b1;
+    end else begin
+      core_was_in_reset = 1'b0;
+
+      if (s_disp_tvalid && s_disp_tready) begin
+        disp_fire = 1'b1;
+        disparity_beat(s_disp_tdata, s_disp_tuser, s_disp_tlast, core_cycle);
+      end
+
+      if (trace && (s_prim_tvalid || !s_prim_tready || m_verdict_tvalid))
+        $display("trace %0d %0t: prim v%b r%b last%b id %04h, verdict v%b r%b %08h, expected %0d",
+                 core_cycle, $realtime, s_prim_tvalid, s_prim_tready, s_prim_tlast, s_prim_tuser,
+                 m_verdict_tvalid, m_verdict_tready, m_verdict_tdata, expected.size());
+      if (s_prim_tvalid && s_prim_tready) begin
+        prim_fire = 1'b1;
+        commit_pending = 1'b0;
+        primitive_beat(s_prim_tdata, s_prim_tuser, s_prim_tlast, core_cycle);
+      end
+
+      if (m_verdict_tvalid && m_verdict_tready) begin
+        verdict_fire = 1'b1;
+        if (reg_in_reset_core)
+          verdicts_in_reg_reset++;
+        check_verdict(m_verdict_tdata, core_cycle);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Register domain monitor
+  // ==========================================================================
+
+  typedef struct {
+    logic [7:0]  address;
+    logic [31:0] value;
+    bit          known;
+  } read_expect_t;
+
+  longint       reg_edges        = 0;
+  bit           reg_in_reset     = 1'b1;
+  bit           reg_was_in_reset = 1'b1;
+  int           reg_reset_count  = 0;
+
+  bit           aw_fire          = 1'b0;
+  bit           ar_fire          = 1'b0;
+  bit           b_fire           = 1'b0;
+  bit           r_fire           = 1'b0;
+  logic [31:0]  r_fire_data      = '0;
+  int           writes_pending   = 0;
+  bit           bvalid_due       = 1'b0;
+  read_expect_t reads_pending [$];
+
+  bit           bvalid_prev      = 1'b0;
+  bit           bready_prev      = 1'b0;
+  bit           rvalid_prev      = 1'b0;
+  bit           rready_prev      = 1'b0;
+  logic [31:0]  rdata_prev       = '0;
+
+  always @(posedge reg_clk) begin
+    logic [31:0]  value;
+    bit           known;
+    read_expect_t pending;
+    longint       cycle;
+
+    reg_edges++;
+    cycle        = edge_index($realtime);
+    reg_in_reset = !reg_sync_2;
+    aw_fire      = 1'b0;
+    ar_fire      = 1'b0;
+    b_fire       = 1'b0;
+    r_fire       = 1'b0;
+
+    if (reg_edges >= 4) begin
+      if ($isunknown({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid}))
+        rule("register control output unknown");
+      if (reg_in_reset && (s_axil_awready || s_axil_wready || s_axil_bvalid || s_axil_arready ||
+                           s_axil_rvalid))
+        rule("AXI4-Lite ready or valid high in register reset");
+    end
+
+    if (reg_in_reset) begin
+      if (!reg_was_in_reset) begin
+        reg_reset_count++;
+        committed_set.push_back(default_camera);
+        committed_cycle.push_back(cycle);
+      end
+      registers_to_reset();
+      writes_pending = 0;
+      bvalid_due     = 1'b0;
+      reads_pending.delete();
+      reg_was_in_reset = 1'b1;
+    end else if (reg_edges >= 4) begin
+      reg_was_in_reset = 1'b0;
+
+      // Response channel rules
+      if (bvalid_due && s_axil_bvalid !== 1'b1)
+        rule("BVALID not returned in the cycle after the write");
+      bvalid_due = 1'b0;
+      if (bvalid_prev && !bready_prev && s_axil_bvalid !== 1'b1)
+        rule("BVALID dropped before its handshake");
+      if (rvalid_prev && !rready_prev && (s_axil_rvalid !== 1'b1 || s_axil_rdata !== rdata_prev))
+        rule("RVALID or RDATA changed before the read handshake");
+      if (s_axil_bvalid && writes_pending == 0)
+        rule("BVALID with no write outstanding");
+      if (s_axil_rvalid && reads_pending.size() == 0)
+        rule("RVALID with no read outstanding");
+      if (s_axil_bvalid && s_axil_bresp != 2'b00)
+        rule("BRESP not OKAY");
+      if (s_axil_rvalid && s_axil_rresp != 2'b00)
+        rule("RRESP not OKAY");
+
+      // A read in the same edge as a write sees the value before it
+      if (s_axil_arvalid && s_axil_arready) begin
+        ar_fire = 1'b1;
+        register_expect(s_axil_araddr, value, known);
+        pending.address = s_axil_araddr;
+        pending.value   = value;
+        pending.known   = known;
+        reads_pending.push_back(pending);
+      end
+
+      if ((s_axil_awvalid && s_axil_awready) != (s_axil_wvalid && s_axil_wready))
+        rule("write address and data not taken together");
+      if (s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready) begin
+        aw_fire = 1'b1;
+        register_write(s_axil_awaddr, s_axil_wdata, s_axil_wstrb, cycle);
+        writes_pending++;
+        bvalid_due = 1'b1;
+      end
+
+      if (s_axil_bvalid && s_axil_bready && writes_pending > 0) begin
+        b_fire = 1'b1;
+        writes_pending--;
+      end
+
+      if (s_axil_rvalid && s_axil_rready && reads_pending.size() > 0) begin
+        r_fire      = 1'b1;
+        r_fire_data = s_axil_rdata;
+        pending     = reads_pending.pop_front();
+        if (pending.known && s_axil_rdata !== pending.value)
+          error($sformatf("read of %02h gave %08h, expected %08h", pending.address, s_axil_rdata,
+                          pending.value));
+      end
+    end
+
+    bvalid_prev = s_axil_bvalid === 1'b1 && !reg_in_reset;
+    bready_prev = s_axil_bready;
+    rvalid_prev = s_axil_rvalid === 1'b1 && !reg_in_reset;
+    rready_prev = s_axil_rready;
+    rdata_prev  = s_axil_rdata;
+  end
+
+  // ==========================================================================
+  // Drivers
+  // ==========================================================================
+
+  int  disp_gap_pct       = 3;
+  int  prim_gap_pct       = 20;
+  int  verdict_ready_pct  = 80;
+  bit  disp_abort         = 1'b0;
+  bit  prim_abort         = 1'b0;
+  bit  disp_busy          = 1'b0;
+  logic [15:0] next_id    = 16'h0100;
+
+  task automatic core_wait(input int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  // Stops at the core falling edge just before a reg_clk rising edge
+  task automatic reg_step();
+    do @(negedge core_clk); while (reg_clk !== 1'b0);
+  endtask
+
+  always @(negedge core_clk)
+    m_verdict_tready = ($urandom_range(99) < verdict_ready_pct);
+
+  // --------------------------------------------------------------------------
+  // Disparity
+  // --------------------------------------------------------------------------
+
+  task automatic disp_beat(input logic [63:0] data, input bit sof, input bit eol);
+    while ($urandom_range(99) < disp_gap_pct) begin
+      s_disp_tvalid = 1'b0;
+      @(negedge core_clk);
+    end
+    s_disp_tdata  = data;
+    s_disp_tuser  = sof;
+    s_disp_tlast  = eol;
+    s_disp_tvalid = 1'b1;
+    do @(negedge core_clk); while (!disp_fire && !disp_abort);
+    s_disp_tvalid = 1'b0;
+    s_disp_tuser  = 1'b0;
+  endtask
+
+  // Lines first..first+count-1 of the scene; one line may end early
+  task automatic send_lines(input int first, input int count, input bit sof,
+                            input int short_line = -1, input int short_length = 160);
+    int length;
+    disp_busy = 1'b1;
+    for (int line = first; line < first + count && !disp_abort; line++) begin
+      length = (line - first == short_line) ? short_length : 160;
+      for (int beat = 0; beat < length && !disp_abort; beat++)
+        disp_beat(beat_data(line, beat), sof && line == first && beat == 0, beat == length - 1);
+    end
+    disp_busy = 1'b0;
+  endtask
+
+  task automatic send_frame(input int lines = 800);
+    send_lines(0, lines, 1'b1);
+  endtask
+
+  task automatic stray_beats(input int count);
+    for (int k = 0; k < count; k++)
+      disp_beat(beat_data(k, k), 1'b0, 1'b0);
+  endtask
+
+  task automatic wait_frame(input int number, input int limit = 400000);
+    int waited;
+    waited = 0;
+    while (newest_frame < number && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (newest_frame < number)
+      error($sformatf("frame %0d never completed", number));
+  endtask
+
+  task automatic wait_disp_idle();
+    while (disp_busy)
+      @(negedge core_clk);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Primitives
+  // --------------------------------------------------------------------------
+
+  task automatic prim_beat(input logic [127:0] data, input logic [15:0] id, input bit last,
+                           input int gap_pct = -1);
+    int waited;
+    if (gap_pct < 0)
+      gap_pct = prim_gap_pct;
+    while ($urandom_range(99) < gap_pct) begin
+      s_prim_tvalid = 1'b0;
+      @(negedge core_clk);
+    end
+    s_prim_tdata  = data;
+    s_prim_tuser  = id;
+    s_prim_tlast  = last;
+    s_prim_tvalid = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge core_clk);
+      waited++;
+    end while (!prim_fire && !prim_abort && waited < 1000000);
+    if (!prim_fire && !prim_abort)
+      error("primitive beat never accepted");
+    s_prim_tvalid = 1'b0;
+  endtask
+
+  task automatic send_prim(input logic [511:0] spheres, input int gap_pct = -1);
+    for (int k = 0; k < 4 && !prim_abort; k++)
+      prim_beat(spheres[128*k +: 128], next_id, k == 3, gap_pct);
+    next_id++;
+  endtask
+
+  task automatic drain(input int limit = 200000);
+    int waited;
+    waited = 0;
+    while (expected.size() != 0 && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (expected.size() != 0)
+      error($sformatf("%0d verdicts never came", expected.size()));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Spheres
+  // --------------------------------------------------------------------------
+
+  function automatic sphere_t aim(input int u, input int v, input int z, input int radius_px);
+    return stimulus::aim(u, v, z, radius_px);
+  endfunction
+
+  function automatic logic [511:0] pack_prim(input sphere_t spheres [8]);
+    return stimulus::pack_prim(spheres);
+  endfunction
+
+  function automatic logic [511:0] random_prim(input camera_t cam);
+    return stimulus::random_prim(cam, newest_frame);
+  endfunction
+
+  task automatic send_random_prims(input int count, input camera_t cam);
+    for (int k = 0; k < count && !prim_abort; k++)
+      send_prim(random_prim(cam));
+  endtask
+
+  // A lone tlast ends a group that an abort left open
+  task automatic close_group();
+    if (group_beats != 0) begin
+      prim_beat('0, next_id, 1'b1, 0);
+      next_id++;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // AXI4-Lite
+  // --------------------------------------------------------------------------
+
+  task automatic axil_write(input logic [7:0] address, input logic [31:0] data,
+                            input logic [3:0] strobe, output bit done,
+                            input int response_delay = -1);
+    int resets;
+    int waited;
+    resets = reg_reset_count;
+    done   = 1'b0;
+    if (reg_clk !== 1'b0 || $realtime == 0)
+      reg_step();
+    s_axil_awaddr  = address;
+    s_axil_wdata   = data;
+    s_axil_wstrb   = strobe;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid  = 1'b1;
+    waited = 0;
+    do begin
+      reg_step();
+      waited++;
+    end while (!aw_fire && reg_reset_count == resets && !reg_in_reset && waited < 64);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid  = 1'b0;
+    if (!aw_fire) begin
+      if (reg_reset_count == resets && !reg_in_reset)
+        error($sformatf("write to %02h not accepted", address));
+      return;
+    end
+    if (response_delay < 0)
+      while ($urandom_range(3) == 0)
+        reg_step();
+    else
+      for (int k = 0; k < response_delay && reg_reset_count == resets && !reg_in_reset; k++)
+        reg_step();
+    s_axil_bready = 1'b1;
+    waited = 0;
+    do begin
+      reg_step();
+      waited++;
+    end while (!b_fire && reg_reset_count == resets && !reg_in_reset && waited < 64);
+    s_axil_bready = 1'b0;
+    if (b_fire)
+      done = 1'b1;
+    else if (reg_reset_count == resets && !reg_in_reset)
+      error($sformatf("no write response for %02h", address));
+  endtask
+
+  task automatic axil_read(input logic [7:0] address, output logic [31:0] data, output bit done);
+    int resets;
+    int waited;
+    resets = reg_reset_count;
+    done   = 1'b0;
+    data   = '0;
+    if (reg_clk !== 1'b0 || $realtime == 0)
+      reg_step();
+    s_axil_araddr  = address;
+    s_axil_arvalid = 1'b1;
+    waited = 0;
+    do begin
+      reg_step();
+      waited++;
+    end while (!ar_fire && reg_reset_count == resets && !reg_in_reset && waited < 64);
+    s_axil_arvalid = 1'b0;
+    if (!ar_fire) begin
+      if (reg_reset_count == resets && !reg_in_reset)
+        error($sformatf("read of %02h not accepted", address));
+      return;
+    end
+    while ($urandom_range(3) == 0)
+      reg_step();
+    s_axil_rready = 1'b1;
+    waited = 0;
+    do begin
+      reg_step();
+      waited++;
+    end while (!r_fire && reg_reset_count == resets && !reg_in_reset && waited < 64);
+    s_axil_rready = 1'b0;
+    if (r_fire) begin
+      data = r_fire_data;
+      done = 1'b1;
+    end else if (reg_reset_count == resets && !reg_in_reset) begin
+      error($sformatf("no read data for %02h", address));
+    end
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] data,
+                           input logic [3:0] strobe = 4'hF);
+    bit done;
+    axil_write(address, data, strobe, done);
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] data);
+    bit done;
+    axil_read(address, data, done);
+  endtask
+
+  task automatic write_camera(input camera_t cam, input bit commit = 1'b1);
+    reg_write(ADDR_FX, 32'(cam.fx));
+    reg_write(ADDR_FY, 32'(cam.fy));
+    reg_write(ADDR_CX, 32'(cam.cx));
+    reg_write(ADDR_CY, 32'(cam.cy));
+    reg_write(ADDR_FB, 32'(cam.fb));
+    reg_write(ADDR_NEAR, 32'(cam.near));
+    if (commit)
+      reg_write(ADDR_COMMIT, 32'h1);
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] want,
+                                 input logic [31:0] mask, input string name);
+    logic [31:0] data;
+    bit          done;
+    axil_read(address, data, done);
+    if (!done)
+      error($sformatf("read of %s lost", name));
+    else if ((data & mask) !== (want & mask))
+      error($sformatf("%s reads %08h, expected %08h", name, data & mask, want & mask));
+  endtask
+
+  // Counters and status after the core has gone quiet
+  task automatic check_counters();
+    core_wait(16);
+    expect_register(ADDR_DONE,      32'(count_frames_done)     & 32'hFFFF, 32'hFFFF, "FRAMES_DONE");
+    expect_register(ADDR_DROPPED,   32'(count_frames_dropped)  & 32'hFFFF, 32'hFFFF, "FRAMES_DROPPED");
+    expect_register(ADDR_BEATS,     32'(count_beats_dropped)   & 32'hFFFF, 32'hFFFF, "BEATS_DROPPED");
+    expect_register(ADDR_DISCARDED, 32'(count_prims_discarded) & 32'hFFFF, 32'hFFFF, "PRIMS_DISCARDED");
+    expect_register(ADDR_VERDICTS,  32'(count_verdicts)        & 32'hFFFF, 32'hFFFF, "VERDICTS");
+    expect_register(ADDR_STATUS, {16'h0, 8'(newest_frame), 7'h0, newest_frame != 0},
+                    32'h0000_FF01, "STATUS");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  // Pins change at a core falling edge, or just after a rising edge when
+  // after_rise is set; each pulse is the minimum of four own-clock cycles
+  task automatic pulse_resets(input bit core, input bit regs, input bit after_rise = 1'b0);
+    int length;
+    length = regs ? 8 : 4;
+    if (after_rise)
+      @(posedge core_clk);
+    else
+      @(negedge core_clk);
+    if (core) core_rst_n = 1'b0;
+    if (regs) reg_rst_n  = 1'b0;
+    for (int k = 1; k <= length; k++) begin
+      if (after_rise)
+        @(posedge core_clk);
+      else
+        @(negedge core_clk);
+      if (k == 4 && core)
+        core_rst_n = 1'b1;
+    end
+    if (regs)
+      reg_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_out_of_reset();
+    while (!core_sync_2 || !reg_sync_2 || !core_rst_n || !reg_rst_n)
+      @(negedge core_clk);
+    @(negedge core_clk);
+  endtask
+
+  task automatic initial_reset();
+    core_rst_n = 1'b0;
+    reg_rst_n  = 1'b0;
+    repeat (8) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    reg_rst_n  = 1'b1;
+    wait_out_of_reset();
+  endtask
+
+  // ==========================================================================
+  // SRAM probe
+  // ==========================================================================
+
+  typedef struct {
+    longint cycle;
+    int     level;
+    int     word;
+    int     row;
+  } window_read_t;
+
+  // Level, window column and first row of a macro read, from the instance
+  // path and the word address; level -1 when the path is not a macro
+  function automatic void macro_read(input string path, input int address, output int level,
+                                     output int word, output int row);
+    int at;
+    int bank;
+    level = -1;
+    word  = 0;
+    row   = 0;
+    at    = -1;
+    for (int i = 0; i + 8 <= path.len(); i++)
+      if (path.substr(i, i + 7) == "u_sram_c") begin
+        at = i + 8;
+        break;
+      end
+    if (at < 0 || at + 5 >= path.len() || path.substr(at + 1, at + 2) != "_l")
+      return;
+    if (path.substr(at + 3, at + 4) == "23") begin
+      if (address >= 128) begin
+        level = 3;
+        word  = (address - 128) % 3;
+        row   = (address - 128) / 3;
+      end else begin
+        level = 2;
+        word  = address % 5;
+        row   = address / 5;
+      end
+      return;
+    end
+    bank = path[at + 5] - "0";
+    word = address % 10;
+    if (path[at + 3] == "0") begin
+      level = 0;
+      row   = (address / 10) * 4 + bank;
+    end else if (path[at + 3] == "1") begin
+      level = 1;
+      row   = (address / 10) * 2 + bank;
+    end
+  endfunction
+
+  // Window at the level above that a window descends from
+  function automatic void parent_window(input window_read_t child, output int word,
+                                        output int row);
+    case (child.level)
+      0:       begin word = child.word;      row = child.row >> 1; end
+      default: begin word = child.word >> 1; row = child.row >> 1; end
+    endcase
+  endfunction
+
+  int descent_step_max   = 0;
+  int read_latency_max   = 0;
+
+  task automatic measure_descent(input logic [511:0] spheres);
+    window_read_t                 windows [$];
+    window_read_t                 entry;
+    ccu_sram_probe_pkg::access_t  access;
+    longint                       cycle;
+    int                           level;
+    int                           word;
+    int                           row;
+    int                           parent_word;
+    int                           parent_row;
+    int                           step;
+    int                           steps_seen;
+    int                           latency;
+    int                           reads;
+    bit                           merged;
+
+    drain();
+    core_wait(32);
+    ccu_sram_probe_pkg::start_recording();
+    send_prim(spheres, 0);
+    drain();
+    core_wait(8);
+    ccu_sram_probe_pkg::stop_recording();
+
+    // One window per level and cycle, at its lowest row
+    reads = 0;
+    foreach (ccu_sram_probe_pkg::accesses[i]) begin
+      access = ccu_sram_probe_pkg::accesses[i];
+      if (!access.is_read)
+        continue;
+      macro_read(ccu_sram_probe_pkg::instance_path[access.instance_id], access.address, level,
+                 word, row);
+      if (level < 0)
+        continue;
+      reads++;
+      latency = int'($floor((access.data_time - access.edge_time) / period_ns)) + 1;
+      if (latency > read_latency_max)
+        read_latency_max = latency;
+      cycle  = edge_index(access.edge_time);
+      merged = 1'b0;
+      foreach (windows[k])
+        if (windows[k].cycle == cycle && windows[k].level == level) begin
+          if (row < windows[k].row)
+            windows[k].row = row;
+          merged = 1'b1;
+        end
+      if (!merged) begin
+        entry.cycle = cycle;
+        entry.level = level;
+        entry.word  = word;
+        entry.row   = row;
+        windows.push_back(entry);
+      end
+    end
+
+    // From each parent read to the first read of one of its children
+    steps_seen = 0;
+    foreach (windows[p]) begin
+      if (windows[p].level == 0)
+        continue;
+      foreach (windows[c]) begin
+        if (windows[c].level != windows[p].level - 1 || windows[c].cycle <= windows[p].cycle)
+          continue;
+        parent_window(windows[c], parent_word, parent_row);
+        if (parent_word != windows[p].word || parent_row != windows[p].row)
+          continue;
+        step = int'(windows[c].cycle - windows[p].cycle);
+        $display("descent step level %0d (%0d,%0d) to level %0d (%0d,%0d): %0d cycles",
+                 windows[p].level, windows[p].word, windows[p].row, windows[c].level,
+                 windows[c].word, windows[c].row, step);
+        if (step > descent_step_max)
+          descent_step_max = step;
+        steps_seen++;
+        break;
+      end
+    end
+    $display("SRAM reads recorded %0d in %0d windows, read latency %0d cycle(s)", reads,
+             windows.size(), read_latency_max);
+    if (steps_seen < 2)
+      error($sformatf("descent seen at the macro pins on only %0d step(s)", steps_seen));
+    if (descent_step_max > 4)
+      error($sformatf("descent step of %0d cycles exceeds four", descent_step_max));
+    if (read_latency_max != 1)
+      error($sformatf("SRAM read latency %0d cycles, expected one", read_latency_max));
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // One sphere descending onto a lone obstacle tile, the rest blocked early
+  function automatic logic [511:0] descent_prim(input int col, input int row);
+    sphere_t spheres [8];
+    spheres[0] = aim(col * 8 + 4, row * 8 + 4, 2560, 60);
+    for (int k = 1; k < 8; k++) begin
+      spheres[k]   = spheres[0];
+      spheres[k].r = -1;
+    end
+    return pack_prim(spheres);
+  endfunction
+
+  // Small spheres on open ground, each clear at its first window
+  function automatic logic [511:0] clear_prim();
+    sphere_t spheres [8];
+    foreach (spheres[k])
+      spheres[k] = aim(200 + 100 * k, 600, 2560, 10);
+    return pack_prim(spheres);
+  endfunction
+
+  task automatic test_workload();
+    longint first_verdict;
+    longint last_verdict;
+    int     taken;
+    int     count;
+    real    per_prim;
+
+    watchdog_cycles = 700000;
+    scene_fill(2);
+    scene_box(70, 70, 40, 40, 100);
+    scene_box(120, 130, 20, 30, 60);
+    fork send_frame(); join_none
+    send_random_prims(20, default_camera);
+    wait_frame(1);
+    wait_disp_idle();
+
+    // Descent at the macro pins with nothing else in flight
+    measure_descent(descent_prim(70, 40));
+    $display("FIGURE descent_step_cycles %0d", descent_step_max);
+
+    // Back-to-back clear primitives
+    fork send_frame(); join_none
+    drain();
+    verdict_ready_pct = 100;
+    count = 64;
+    taken = 0;
+    fork
+      for (int k = 0; k < count; k++)
+        send_prim(clear_prim(), 0);
+      begin
+        while (taken < count) begin
+          @(negedge core_clk);
+          if (verdict_fire) begin
+            if (taken == 0)
+              first_verdict = core_cycle;
+            last_verdict = core_cycle;
+            taken++;
+          end
+        end
+      end
+    join
+    per_prim = real'(last_verdict - first_verdict) / real'(count - 1);
+    $display("FIGURE clear_primitive_cycles %0.2f", per_prim);
+    verdict_ready_pct = 80;
+
+    // Mixed traffic while the second frame streams
+    send_random_prims(120, default_camera);
+    wait_frame(2);
+    send_random_prims(40, default_camera);
+    drain();
+    check_counters();
+  endtask
+
+  task automatic test_verdicts();
+    watchdog_cycles = 700000;
+    scene_random(60, 12);
+    fork send_frame(); join_none
+    send_random_prims(10, default_camera);
+    wait_frame(1);
+    send_random_prims(250, default_camera);
+    drain();
+
+    // Second frame with another invalid code
+    reg_write(ADDR_INVALID, 32'h0000_00FE);
+    source_invalid = 8'hFE;
+    core_wait(16);
+    scene_random(80, 20);
+    fork send_frame(); join_none
+    send_random_prims(150, default_camera);
+    wait_frame(2);
+    send_random_prims(200, default_camera);
+    drain();
+    check_counters();
+  endtask
+
+  task automatic test_frames();
+    logic [511:0] spheres;
+
+    watchdog_cycles = 1200000;
+    disp_gap_pct = 1;
+    scene_random(40, 8);
+
+    // Beats after reset are outside a frame
+    stray_beats(3);
+    send_random_prims(4, default_camera);
+
+    // Short line, then beats outside a frame
+    send_lines(0, 3, 1'b1, 2, 100);
+    stray_beats(4);
+
+    // 801 lines, a long gap, then a batch
+    fork send_frame(801); join_none
+    send_random_prims(20, default_camera);
+    wait_disp_idle();
+    core_wait(3000);
+    send_random_prims(30, default_camera);
+    drain();
+    if (!frames_in_verdicts.exists(1))
+      error("frame 1 never reached a verdict");
+
+    // 799 lines cut by the next start, whose frame completes while a
+    // primitive is partway; the next start of frame follows at once
+    send_lines(0, 799, 1'b1);
+    send_lines(0, 799, 1'b1);
+    spheres = random_prim(default_camera);
+    prim_beat(spheres[127:0], next_id, 1'b0, 0);
+    prim_beat(spheres[255:128], next_id, 1'b0, 0);
+    disp_gap_pct = 0;
+    send_lines(799, 1, 1'b0);
+    scene_random(40, 8);
+    fork
+      send_lines(0, 40, 1'b1);
+      begin
+        core_wait(20);
+        prim_beat(spheres[383:256], next_id, 1'b0, 0);
+        prim_beat(spheres[511:384], next_id, 1'b1, 0);
+        next_id++;
+        core_wait(FRAME_SLACK);
+        send_random_prims(30, default_camera);
+      end
+    join
+    drain();
+    if (newest_frame != 2 || !frames_in_verdicts.exists(2))
+      error("the frame that completed under a partway primitive never reached a verdict");
+
+    // Early start of frame, and a short line in the frame it starts
+    disp_gap_pct = 1;
+    send_lines(0, 4, 1'b1, 3, 50);
+    stray_beats(2);
+    send_random_prims(10, default_camera);
+    drain();
+    check_counters();
+  endtask
+
+  task automatic test_copy_switch();
+    sphere_t spheres [8];
+
+    watchdog_cycles = 700000;
+    scene_fill(2);
+    scene_box(40, 41, 30, 31, 120);
+    fork send_frame(); join_none
+    wait_frame(1);
+    wait_disp_idle();
+
+    // The obstacle moves; verdicts carry whichever frame they were bound to
+    scene_fill(2);
+    scene_box(110, 111, 60, 61, 120);
+    fork send_frame(); join_none
+    while (disp_busy || newest_frame < 2) begin
+      foreach (spheres[k]) begin
+        if ($urandom_range(1))
+          spheres[k] = aim(40 * 8 + $urandom_range(15), 30 * 8 + $urandom_range(15), 2560,
+                           $urandom_range(80, 20));
+        else
+          spheres[k] = aim(110 * 8 + $urandom_range(15), 60 * 8 + $urandom_range(15), 2560,
+                           $urandom_range(80, 20));
+      end
+      send_prim(pack_prim(spheres), 5);
+    end
+    send_random_prims(20, default_camera);
+    drain();
+    if (!frames_in_verdicts.exists(1) || !frames_in_verdicts.exists(2))
+      error("verdicts did not cover both frames of the switch");
+    check_counters();
+  endtask
+
+  // Primitive of one test sphere and seven clear fillers
+  function automatic logic [511:0] probe_prim(input sphere_t s, input int at);
+    sphere_t spheres [8];
+    foreach (spheres[k])
+      spheres[k] = aim(200 + 100 * k, 600, 2560, 10);
+    spheres[at] = s;
+    return pack_prim(spheres);
+  endfunction
+
+  task automatic send_case(input sphere_t s, input sphere_class_t want, input camera_t cam,
+                           input string name);
+    sphere_class_t got;
+    got = classify(cam, s, newest_frame % SLOTS);
+    if (got != want)
+      error($sformatf("limit case %s is %0d in the reference, meant %0d", name, got, want));
+    send_prim(probe_prim(s, $urandom_range(7)));
+  endtask
+
+  // Point-like sphere at pixel (u, v) with raw depth and radius
+  function automatic sphere_t point(input int u, input int v, input int z, input int r);
+    sphere_t s;
+    s   = aim(u, v, z, 0);
+    s.r = r;
+    return s;
+  endfunction
+
+  task automatic test_limits();
+    camera_t cam;
+    sphere_t s;
+
+    watchdog_cycles = 300000;
+    scene_fill(2);
+    scene_invalid_box(76, 83, 46, 54);
+    scene_box(56, 66, 46, 54, 254);
+    scene_box(30, 44, 46, 54, 252);
+    scene_box(10, 24, 46, 54, 253);
+    fork send_frame(); join_none
+    wait_frame(1);
+
+    // Threshold near 255 with fb of 70 px*m, so t = 17920 / (z+r) raw
+    cam    = default_camera;
+    cam.fb = 70 * 16;
+    write_camera(cam);
+    stimulus::aim_camera = cam;
+    core_wait(8);
+    send_case('{x: 0, y: 0, z: 68, r: 2}, MUST_BLOCK, cam, "z+r at 70/256 over invalid");
+    send_case('{x: 0, y: 0, z: 69, r: 2}, MUST_BLOCK, cam, "z+r at 71/256 over invalid");
+    send_case('{x: 0, y: 0, z: 67, r: 2}, MUST_BLOCK, cam, "z+r at 69/256 over invalid");
+    send_case(point(492, 400, 67, 0), MUST_CLEAR, cam, "saturated threshold over 254");
+    send_case(point(492, 400, 68, 2), EITHER, cam, "threshold 256 over 254");
+    send_case(point(492, 400, 66, 1), MUST_CLEAR, cam, "threshold 268 over 254");
+    send_case(point(140, 400, 69, 2), MUST_BLOCK, cam, "threshold 253 over 253");
+    send_case(point(300, 400, 69, 2), EITHER, cam, "threshold 253 over 252");
+    send_case(point(300, 400, 67, 2), MUST_CLEAR, cam, "threshold 260 over 252");
+
+    // Negative radius and the near limit of 64 raw
+    cam = default_camera;
+    write_camera(cam);
+    stimulus::aim_camera = cam;
+    core_wait(8);
+    s   = aim(200, 200, 2560, 10);
+    s.r = -1;
+    send_case(s, MUST_BLOCK, cam, "negative radius");
+    s.r = -32768;
+    send_case(s, MUST_BLOCK, cam, "most negative radius");
+    send_case('{x: 0, y: 0, z: 65, r: 1}, MUST_BLOCK, cam, "z-r at NEAR");
+    send_case('{x: 0, y: 0, z: 64, r: 1}, MUST_BLOCK, cam, "z-r below NEAR");
+    send_case('{x: 10, y: 10, z: 66, r: 1}, MUST_CLEAR, cam, "z-r just above NEAR");
+    send_case('{x: 10, y: 10, z: 67, r: 1}, MUST_CLEAR, cam, "z-r two above NEAR");
+
+    // NEAR written as 0 acts as 2^-8 m
+    cam.near = 0;
+    write_camera(cam);
+    core_wait(8);
+    send_case('{x: 0, y: 0, z: 1, r: 0}, MUST_BLOCK, cam, "z at 2^-8 with NEAR 0");
+    send_case('{x: 0, y: 0, z: 0, r: 0}, MUST_BLOCK, cam, "z at 0 with NEAR 0");
+    send_case('{x: 1, y: 1, z: 2, r: 0}, MUST_CLEAR, cam, "z at 2^-7 with NEAR 0");
+    send_case('{x: 1, y: 1, z: 2, r: 1}, MUST_BLOCK, cam, "z-r at 2^-8 with NEAR 0");
+    drain();
+    check_counters();
+  endtask
+
+  task automatic framing_group(input int beats, input int last_at, input int change_at,
+                               input logic [511:0] spheres);
+    logic [15:0] id;
+    id = next_id;
+    for (int k = 0; k < beats; k++) begin
+      if (k == change_at)
+        id = id ^ 16'h0040;
+      prim_beat(spheres[128*(k % 4) +: 128], id, k == last_at);
+    end
+    next_id++;
+  endtask
+
+  task automatic test_framing();
+    logic [511:0] spheres;
+    sphere_t      blocked [8];
+
+    watchdog_cycles = 700000;
+    scene_random(30, 5);
+    fork send_frame(); join_none
+    wait_frame(1);
+
+    send_random_prims(2, default_camera);
+    framing_group(3, 2, -1, random_prim(default_camera));
+    send_random_prims(1, default_camera);
+    framing_group(5, 4, -1, random_prim(default_camera));
+    send_random_prims(1, default_camera);
+    framing_group(4, 3, 2, random_prim(default_camera));
+    send_random_prims(1, default_camera);
+    framing_group(8, 7, -1, random_prim(default_camera));
+    send_random_prims(1, default_camera);
+    framing_group(4, 3, 1, random_prim(default_camera));
+    send_random_prims(1, default_camera);
+
+    // Sphere 0 blocked at admission, then the ID changes on beat 3
+    foreach (blocked[k])
+      blocked[k] = aim(300, 300, 2560, 10);
+    blocked[0].r = -5;
+    framing_group(4, 3, 3, pack_prim(blocked));
+    framing_group(4, 3, 3, pack_prim(blocked));
+    send_random_prims(4, default_camera);
+    drain();
+    check_counters();
+
+    // Stalled primitive while a frame completes, then it completes
+    spheres = random_prim(default_camera);
+    prim_beat(spheres[127:0], next_id, 1'b0, 0);
+    scene_random(30, 5);
+    send_frame();
+    core_wait(64);
+    prim_beat(spheres[255:128], next_id, 1'b0, 0);
+    prim_beat(spheres[383:256], next_id, 1'b0, 0);
+    prim_beat(spheres[511:384], next_id, 1'b1, 0);
+    next_id++;
+    core_wait(FRAME_SLACK);
+    send_random_prims(10, default_camera);
+    drain();
+    if (!frames_in_verdicts.exists(2))
+      error("frame 2 not readable after the stalled primitive completed");
+
+    // Stalled primitive while a frame completes, then it is discarded
+    spheres = random_prim(default_camera);
+    prim_beat(spheres[127:0], next_id, 1'b0, 0);
+    scene_random(30, 5);
+    send_frame();
+    core_wait(64);
+    prim_beat(spheres[255:128], next_id, 1'b1, 0);
+    next_id++;
+    core_wait(FRAME_SLACK);
+    send_random_prims(10, default_camera);
+    drain();
+    if (!frames_in_verdicts.exists(3))
+      error("frame 3 not readable after the stalled primitive was discarded");
+    check_counters();
+  endtask
+
+  // Commit test: a sphere that is clear with cx at 640 px and blocked with
+  // cx at 840 px, against a band of near tiles
+  camera_t camera_clear;
+  camera_t camera_block;
+
+  function automatic logic [511:0] commit_prim();
+    sphere_t spheres [8];
+    stimulus::aim_camera = default_camera;
+    foreach (spheres[k])
+      spheres[k] = aim(300 + 4 * k, 400, 2560, 16);
+    return pack_prim(spheres);
+  endfunction
+
+  task automatic test_commit();
+    logic [31:0] status;
+    int          beat_at;
+
+    watchdog_cycles = 400000;
+    camera_clear    = default_camera;
+    camera_block    = default_camera;
+    camera_block.cx = 840 * 16;
+    scene_fill(2);
+    scene_box(58, 80, 0, 99, 100);
+    fork send_frame(); join_none
+    wait_frame(1);
+
+    // Between primitives, with the pending flag seen before and after
+    write_camera(camera_block);
+    core_wait(4);
+    expect_register(ADDR_STATUS, 32'h2, 32'h2, "STATUS commit pending");
+    send_prim(commit_prim());
+    drain();
+    expect_register(ADDR_STATUS, 32'h0, 32'h2, "STATUS commit loaded");
+    write_camera(camera_clear);
+    send_prim(commit_prim());
+    drain();
+
+    // Staging writes right after a commit never reach it
+    write_camera(camera_block);
+    reg_write(ADDR_CX, 32'(camera_clear.cx));
+    send_prim(commit_prim());
+    reg_write(ADDR_COMMIT, 32'h1);
+    send_prim(commit_prim());
+    drain();
+
+    // Within a primitive, at each beat
+    for (int k = 0; k < 8; k++) begin
+      beat_at = k % 4;
+      reg_write(ADDR_CX, (k % 2) ? 32'(camera_clear.cx) : 32'(camera_block.cx));
+      fork
+        send_prim(commit_prim(), 30);
+        begin
+          while (group_beats < beat_at)
+            @(negedge core_clk);
+          reg_write(ADDR_COMMIT, 32'h1);
+        end
+      join
+      send_prim(commit_prim());
+    end
+    drain();
+
+    // Streams of primitives with commits at random times
+    fork
+      for (int k = 0; k < 60; k++)
+        send_prim(commit_prim(), 10);
+      for (int k = 0; k < 12; k++) begin
+        core_wait($urandom_range(60));
+        reg_write(ADDR_CX, (k % 2) ? 32'(camera_clear.cx) : 32'(camera_block.cx));
+        reg_write(ADDR_COMMIT, 32'h1);
+      end
+    join
+    drain();
+
+    // Commit while the core is in reset
+    fork
+      pulse_resets(1'b1, 1'b0);
+      begin
+        core_wait(1);
+        reg_write(ADDR_CX, 32'(camera_block.cx));
+        reg_write(ADDR_COMMIT, 32'h1);
+      end
+    join
+    wait_out_of_reset();
+    scene_fill(2);
+    scene_box(58, 80, 0, 99, 100);
+    send_frame();
+    core_wait(FRAME_SLACK);
+    send_prim(commit_prim());
+    drain();
+    if (stat_versions < 4)
+      error($sformatf("only %0d changes of camera set seen in verdicts", stat_versions));
+    check_counters();
+  endtask
+
+  task automatic test_backpressure();
+    int stalls_before;
+
+    watchdog_cycles = 700000;
+    scene_random(40, 6);
+    fork send_frame(); join_none
+    wait_frame(1);
+    wait_disp_idle();
+
+    // Verdicts held over two frame periods
+    verdict_ready_pct = 0;
+    stalls_before = disp_stall_cycles;
+    fork
+      begin
+        send_frame();
+        send_frame();
+      end
+      send_random_prims(12, default_camera);
+    join_any
+    wait_disp_idle();
+    if (newest_frame != 3)
+      error($sformatf("frames stopped under verdict back-pressure, %0d complete", newest_frame));
+    if (disp_stall_cycles - stalls_before > 8)
+      error($sformatf("disparity stalled %0d cycles under verdict back-pressure",
+                      disp_stall_cycles - stalls_before));
+    verdict_ready_pct = 80;
+    drain();
+    send_random_prims(20, default_camera);
+    drain();
+    check_counters();
+  endtask
+
+  // Core reset while a primitive stands at a given beat; beat 4 means
+  // accepted and in flight
+  task automatic core_reset_at_beat(input int beat, input camera_t cam);
+    fork
+      send_prim(random_prim(cam), 0);
+      begin
+        while (beat < 4 && group_beats < beat)
+          @(negedge core_clk);
+        while (beat == 4 && expected.size() == 0)
+          @(negedge core_clk);
+        pulse_resets(1'b1, 1'b0);
+      end
+      begin
+        while (core_sync_2)
+          @(negedge core_clk);
+        prim_abort = 1'b1;
+      end
+    join
+    prim_abort = 1'b0;
+    while (!core_sync_2)
+      @(negedge core_clk);
+  endtask
+
+  task automatic test_core_reset();
+    camera_t cam;
+
+    watchdog_cycles = 700000;
+    cam      = default_camera;
+    cam.fx   = 'h2600;
+    cam.cy   = 'h1880;
+    cam.near = 'h0030;
+    write_camera(cam);
+    reg_write(ADDR_INVALID, 32'h0000_0011);
+    source_invalid = 8'h11;
+    stimulus::aim_camera = cam;
+    scene_random(40, 6);
+    fork send_frame(); join_none
+    wait_frame(1);
+    wait_disp_idle();
+    send_random_prims(20, cam);
+
+    // Mid-traffic, with a frame streaming and primitives in flight
+    fork
+      send_frame();
+      send_random_prims(30, cam);
+      begin
+        core_wait(150);
+        pulse_resets(1'b1, 1'b0);
+        disp_abort = 1'b1;
+        prim_abort = 1'b1;
+      end
+    join
+    wait_out_of_reset();
+    disp_abort = 1'b0;
+    prim_abort = 1'b0;
+    send_random_prims(6, cam);
+    drain();
+    check_counters();
+
+    // At each beat of a primitive, then a transfer in the first cycle after
+    // release on each input port
+    disp_gap_pct = 0;
+    for (int beat = 0; beat <= 4; beat++) begin
+      core_reset_at_beat(beat, cam);
+      fork
+        send_prim(random_prim(cam), 0);
+        send_lines(0, 2, 1'b1, 1, 5);
+        begin
+          @(negedge core_clk);
+          if (!prim_fire)
+            error($sformatf("no primitive beat taken in the first cycle after reset at beat %0d",
+                            beat));
+          if (!disp_fire)
+            error($sformatf("no start of frame taken in the first cycle after reset at beat %0d",
+                            beat));
+        end
+      join
+      drain();
+    end
+    disp_gap_pct = 3;
+
+    // Registers kept their values, and numbering starts again at 1
+    expect_register(ADDR_FX, 32'(cam.fx), 32'hFFFF_FFFF, "FX after core reset");
+    expect_register(ADDR_CY, 32'(cam.cy), 32'hFFFF_FFFF, "CY after core reset");
+    expect_register(ADDR_NEAR, 32'(cam.near), 32'hFFFF_FFFF, "NEAR after core reset");
+    expect_register(ADDR_INVALID, 32'h11, 32'hFFFF_FFFF, "INVALID after core reset");
+    fork send_frame(); join_none
+    send_random_prims(10, cam);
+    wait_frame(1);
+    core_wait(FRAME_SLACK);
+    send_random_prims(20, cam);
+    drain();
+    if (!frames_in_verdicts.exists(1))
+      error("no verdict used the first frame after core reset");
+    check_counters();
+  endtask
+
+  task automatic test_reg_reset();
+    camera_t cam;
+    bit      done;
+
+    watchdog_cycles = 400000;
+    cam    = default_camera;
+    cam.cx = 'h2900;
+    cam.fb = 'h0500;
+    write_camera(cam);
+    stimulus::aim_camera = default_camera;
+    scene_random(40, 6);
+    fork send_frame(); join_none
+    wait_frame(1);
+    wait_disp_idle();
+
+    // Verdicts backed up, then a register reset in a write and in a
+    // primitive stream
+    verdict_ready_pct = 0;
+    fork
+      send_random_prims(40, cam);
+      begin
+        core_wait(300);
+        fork
+          axil_write(ADDR_FB, 32'h0000_0600, 4'hF, done, 20);
+          begin
+            reg_step();
+            reg_step();
+            pulse_resets(1'b0, 1'b1);
+          end
+          begin
+            while (reg_sync_2)
+              @(negedge core_clk);
+            verdict_ready_pct = 100;
+          end
+        join
+        if (done)
+          error("write response arrived across a register reset");
+
+        // An access in the first cycle after release
+        while (!reg_sync_2)
+          @(negedge core_clk);
+        reg_write(ADDR_CY, 32'h0000_1800);
+        verdict_ready_pct = 80;
+      end
+    join
+    drain();
+    if (verdicts_in_reg_reset == 0)
+      error("no verdict sent while the register reset lasted");
+    expect_register(ADDR_CX, 32'h2800, 32'hFFFF_FFFF, "CX after register reset");
+    expect_register(ADDR_FB, 32'h0400, 32'hFFFF_FFFF, "FB after register reset");
+    expect_register(ADDR_CY, 32'h1800, 32'hFFFF_FFFF, "CY written after register reset");
+    reg_write(ADDR_CY, 32'h0000_1900);
+    send_random_prims(30, default_camera);
+    drain();
+    check_counters();
+  endtask
+
+  task automatic test_resets();
+    bit          done;
+    logic [31:0] data;
+    int          kind;
+
+    watchdog_cycles = 600000;
+    scene_random(30, 4);
+    fork send_frame(); join_none
+    wait_frame(1);
+    wait_disp_idle();
+
+    // Register reset alone, then core reset alone and both together, at
+    // each phase of reg_clk and in mid-traffic
+    for (int order = 0; order < 3; order++)
+      for (int phase = 0; phase < 4; phase++) begin
+        kind = (order == 0) ? 2 : (order == 1) ? 1 : 3;
+        fork
+          send_random_prims(6, default_camera);
+          begin
+            core_wait($urandom_range(40, 1));
+            while ((reg_clk == 1'b1) != phase[0])
+              @(negedge core_clk);
+            pulse_resets(kind[0], kind[1], phase[1]);
+          end
+        join
+        wait_out_of_reset();
+        close_group();
+        send_random_prims(3, default_camera);
+        drain();
+      end
+
+    // Register reset in each cycle of a write and of a read
+    for (int offset = 0; offset < 6; offset++) begin
+      fork
+        axil_write(ADDR_FX, 32'h0000_3000, 4'hF, done);
+        begin
+          repeat (offset) @(negedge core_clk);
+          pulse_resets(1'b0, 1'b1);
+        end
+      join
+      wait_out_of_reset();
+      expect_register(ADDR_FX, 32'h2800, 32'hFFFF_FFFF, "FX after reset during write");
+      fork
+        axil_read(ADDR_CX, data, done);
+        begin
+          repeat (offset) @(negedge core_clk);
+          pulse_resets(1'b0, 1'b1);
+        end
+      join
+      wait_out_of_reset();
+    end
+
+    // Each reset in each cycle of a commit and the load that follows
+    for (int offset = 0; offset < 9; offset++) begin
+      kind = 1 + offset % 3;
+      reg_write(ADDR_FB, 32'h0000_0300 + offset);
+      reg_write(ADDR_CX, 32'h0000_2700 + 16 * offset);
+      fork
+        reg_write(ADDR_COMMIT, 32'h1);
+        begin
+          repeat (offset) @(negedge core_clk);
+          pulse_resets(kind[0], kind[1]);
+        end
+      join
+      wait_out_of_reset();
+      send_random_prims(2, default_camera);
+      drain();
+    end
+
+    // The set in force after all of that, against a frame
+    reg_write(ADDR_CX, 32'h0000_2780);
+    reg_write(ADDR_COMMIT, 32'h1);
+    fork send_frame(); join_none
+    send_random_prims(4, default_camera);
+    wait_frame(1);
+    core_wait(FRAME_SLACK);
+    send_random_prims(30, default_camera);
+    drain();
+    if (!frames_in_verdicts.exists(1))
+      error("no verdict used the frame after the resets");
+    check_counters();
+  endtask
+
+  task automatic test_registers();
+    logic [7:0]  address;
+    logic [31:0] data;
+    bit          done_write;
+    bit          done_read;
+
+    watchdog_cycles = 200000;
+    disp_gap_pct    = 0;
+    prim_gap_pct    = 0;
+
+    // Reset values
+    expect_register(ADDR_ID,      ID_VALUE,      32'hFFFF_FFFF, "ID");
+    expect_register(ADDR_INVALID, 32'h00,        32'hFFFF_FFFF, "INVALID");
+    expect_register(ADDR_FX,      32'h2800,      32'hFFFF_FFFF, "FX");
+    expect_register(ADDR_FY,      32'h2800,      32'hFFFF_FFFF, "FY");
+    expect_register(ADDR_CX,      32'h2800,      32'hFFFF_FFFF, "CX");
+    expect_register(ADDR_CY,      32'h1900,      32'hFFFF_FFFF, "CY");
+    expect_register(ADDR_FB,      32'h0400,      32'hFFFF_FFFF, "FB");
+    expect_register(ADDR_NEAR,    32'h0040,      32'hFFFF_FFFF, "NEAR");
+    check_counters();
+
+    // Random data and strobes on every address, read back by the monitor
+    for (int k = 0; k < 120; k++) begin
+      address = 8'($urandom_range(72));
+      if ((address & 8'hFC) == ADDR_COMMIT)
+        continue;
+      reg_write(address, $urandom, 4'($urandom_range(15)));
+      reg_read(address, data);
+      reg_read(8'($urandom_range(255)), data);
+    end
+    for (int unmapped = 'h44; unmapped < 'h100; unmapped += 'h14) begin
+      reg_write(8'(unmapped), 32'hFFFF_FFFF);
+      expect_register(8'(unmapped), 32'h0, 32'hFFFF_FFFF, "unmapped address");
+    end
+    reg_write(ADDR_INVALID + 8'h08, 32'hFFFF_FFFF);
+    expect_register(8'h0C, 32'h0, 32'hFFFF_FFFF, "unmapped address 0C");
+    expect_register(ADDR_INVALID, 32'(model_invalid), 32'hFFFF_FFFF, "INVALID after unmapped write");
+
+    // Write and read of one address together
+    for (int k = 0; k < 10; k++)
+      fork
+        reg_write(ADDR_NEAR, $urandom);
+        reg_read(ADDR_NEAR, data);
+      join
+
+    // Camera back to defaults for the counters below
+    write_camera(default_camera);
+    reg_write(ADDR_INVALID, 32'h0);
+
+    // Core events on each phase of reg_clk, each counted once
+    scene_fill(2);
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int k = 0; k < 3; k++) begin
+        while ((reg_clk == 1'b1) != phase[0])
+          @(negedge core_clk);
+        stray_beats(1);
+        core_wait(1 + 2 * k);
+      end
+      check_counters();
+      while ((reg_clk == 1'b1) != phase[0])
+        @(negedge core_clk);
+      stray_beats(7);
+      check_counters();
+      framing_group(2, 1, -1, clear_prim());
+      core_wait(phase);
+      framing_group(1, 0, -1, clear_prim());
+      check_counters();
+      send_lines(0, 1, 1'b1, 0, 10 + phase);
+      send_lines(0, 1, 1'b1);
+      send_lines(0, 1, 1'b1);
+      stray_beats(1);
+      check_counters();
+      prim_gap_pct = 0;
+      verdict_ready_pct = 100;
+      send_prim(clear_prim(), 0);
+      core_wait(phase);
+      send_prim(clear_prim(), 0);
+      drain();
+      check_counters();
+    end
+
+    // The count survives commits, and a commit strobe loads once
+    reg_write(ADDR_CX, 32'h2810);
+    reg_write(ADDR_COMMIT, 32'h1);
+    core_wait(3);
+    expect_register(ADDR_STATUS, 32'h2, 32'h2, "STATUS after commit");
+    send_prim(clear_prim(), 0);
+    drain();
+    expect_register(ADDR_STATUS, 32'h0, 32'h2, "STATUS after load");
+    reg_write(ADDR_COMMIT, 32'h0);
+    core_wait(3);
+    expect_register(ADDR_STATUS, 32'h0, 32'h2, "STATUS after a write of 0 to COMMIT");
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    int seed;
+
+    registers_to_reset();
+    committed_set.push_back(default_camera);
+    committed_cycle.push_back(0);
+    stimulus::aim_camera = default_camera;
+    void'($value$plusargs("test=%s", test_name));
+    trace = $test$plusargs("trace");
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+
+    initial_reset();
+
+    case (test_name)
+      "workload":     test_workload();
+      "verdicts":     test_verdicts();
+      "frames":       test_frames();
+      "copy_switch":  test_copy_switch();
+      "limits":       test_limits();
+      "framing":      test_framing();
+      "commit":       test_commit();
+      "backpressure": test_backpressure();
+      "core_reset":   test_core_reset();
+      "reg_reset":    test_reg_reset();
+      "resets":       test_resets();
+      "registers":    test_registers();
+      default:        error($sformatf("unknown test %s", test_name));
+    endcase
+
+    drain();
+    $display("%s: %0d verdicts (%0d blocked, %0d clear, %0d no-frame), %0d ambiguous, %0d cycles",
+             test_name, stat_verdicts, stat_blocked, stat_clear, stat_no_frame, stat_ambiguous,
+             core_cycle);
+    foreach (rule_count[message]) begin
+      $display("rule broken %0d times: %s", rule_count[message], message);
+      error_count++;
+    end
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s", first_error);
+    $finish;
+  end
+
+endmodule
