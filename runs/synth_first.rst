@@ -87,7 +87,12 @@ second stage or a split over two cycles, before layout.
 =============
 
 Hold, slew and capacitance were not judged here, and nets over the kit's
-slew limit are left to buffering in the layout. A proof of the placed
-netlist with scan flops (``scan_en`` held at 0, ``scan_out`` removed) was
-stopped after 32 minutes without an answer. Every timing figure of the read
-stage rests on the macro's typical-only view and is an estimate.
+slew limit are left to buffering in the layout. Every timing figure of the
+read stage rests on the macro's typical-only view and is an estimate.
+
+The placed netlist of this synthesis, with 10,743 scan flops swapped in and
+the chains stitched, was also proved equal to the RTL with ``scan_en`` held
+at 0 and ``scan_out`` removed from both sides, in under a minute. An earlier
+attempt on a placed netlist that came from an older RTL found no answer in
+32 minutes and was stopped, so the proof must always pair a netlist with the
+RTL that it was synthesized from.
