@@ -139,7 +139,9 @@ test-vt-share:
 # The last netlist of the flow: the placed one once it exists
 EQUIV_NETLIST ?= $(firstword $(wildcard $(BUILD_DIR)/3_place.v) $(NETLIST))
 
-equiv: synth
+# The placed netlist is brought up to date first, so that it always comes
+# from the RTL that the proof reads.
+equiv: $(if $(findstring $(BUILD_DIR)/3_place.v,$(EQUIV_NETLIST)),place,synth)
 	$(call stage,$(EQUIV_DIR)/stamp,$(EQUIV_SCRIPTS) $(EQUIV_NETLIST) $(RTL_FILES) $(SYNTH_STAMP),,$(EQUIV_RUN))
 
 # ----------------------------------------------------------------------------
