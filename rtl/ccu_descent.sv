@@ -5,7 +5,7 @@
 module ccu_descent
   import ccu_pkg::*;
 #(
-  parameter int DEPTH = 32
+  parameter int DEPTH = 48
 ) (
   input  logic             clk,
   input  logic             rst_n,

@@ -96,3 +96,27 @@ at 0 and ``scan_out`` removed from both sides, in under a minute. An earlier
 attempt on a placed netlist that came from an older RTL found no answer in
 32 minutes and was stopped, so the proof must always pair a netlist with the
 RTL that it was synthesized from.
+
+5 Queue depth and the second synthesis
+======================================
+
+The first count left the block 13,500 cells short of the plan's 50,000, and
+the descent queue depth is the sizing parameter with 24 to 48 entries
+accepted. The admission bound of the specification needs 16 at least. The
+depth was set to 48, the end of the range nearest 50,000, and the block
+synthesized again, as the following table gives.
+
+=============  ==========  ==========
+Unit           Depth 32    Depth 48
+=============  ==========  ==========
+u_descent           7,865       9,040
+Total              36,480      37,643
+Registers          10,747      11,421
+Area um2         20,983.4    21,244.7
+=============  ==========  ==========
+
+The block stays below the plan's estimate. Each queue entry holds a window
+and a 24-bit mask of children not yet issued (43 bits), where the plan had
+counted a 64-bit hot mask and a cursor (89 bits), and the projection,
+builder and read path came out smaller than their estimates. No logic was
+added to close the gap. The outline is taken from the depth-48 netlist.
