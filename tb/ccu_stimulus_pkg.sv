@@ -27,13 +27,17 @@ package ccu_stimulus_pkg;
       return s;
     endfunction
 
-    // Depth 1.5 to 30 m, radius 1 to 60 px, a few early blocks
+    // Depth 1.5 to 30 m, radius mostly below 30 px and up to 300 px, a few
+    // early blocks
     static function automatic sphere_t random_sphere();
       sphere_t s;
       int      pick;
-      pick = $urandom_range(99);
-      s = aim($urandom_range(1279), $urandom_range(799), $urandom_range(7680, 400),
-              $urandom_range(60, 1));
+      int      radius;
+      pick   = $urandom_range(99);
+      radius = (pick < 70) ? $urandom_range(30, 1) :
+               (pick < 95) ? $urandom_range(120, 30) : $urandom_range(300, 120);
+      pick   = $urandom_range(99);
+      s = aim($urandom_range(1279), $urandom_range(799), $urandom_range(7680, 400), radius);
       if (pick < 3)
         s.r = -$urandom_range(50, 1);
       else if (pick < 6)

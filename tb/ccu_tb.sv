@@ -95,6 +95,7 @@ module ccu_tb;
   int     error_count = 0;
   string  first_error = "";
   longint watchdog_cycles = 400000;
+  longint core_cycle      = 0;
 
   // Port rules are counted by kind, so that one broken rule does not hide
   // the rest of the run
@@ -372,6 +373,7 @@ module ccu_tb;
   function automatic void core_reset_model();
     expected.delete();
     frame_done_cycle.delete();
+    frames_in_verdicts.delete();
     newest_frame          = 0;
     last_frame_used       = 0;
     frame_open            = 1'b0;
@@ -592,7 +594,6 @@ module ccu_tb;
   // Core domain monitor
   // ==========================================================================
 
-  longint       core_cycle        = 0;
   bit           core_in_reset     = 1'b1;
   bit           core_was_in_reset = 1'b1;
   bit           reg_in_reset_core = 1'b1;
@@ -787,9 +788,9 @@ module ccu_tb;
         rule("BVALID with no write outstanding");
       if (s_axil_rvalid && reads_pending.size() == 0)
         rule("RVALID with no read outstanding");
-      if (s_axil_bvalid && s_axil_bresp != 2'b00)
+      if (s_axil_bresp !== 2'b00)
         rule("BRESP not OKAY");
-      if (s_axil_rvalid && s_axil_rresp != 2'b00)
+      if (s_axil_rresp !== 2'b00)
         rule("RRESP not OKAY");
 
       // A read in the same edge as a write sees the value before it
@@ -1391,7 +1392,7 @@ module ccu_tb;
     fork send_frame(); join_none
     send_random_prims(10, default_camera);
     wait_frame(1);
-    send_random_prims(250, default_camera);
+    send_random_prims(600, default_camera);
     drain();
 
     // Second frame with another invalid code
@@ -1400,9 +1401,15 @@ module ccu_tb;
     core_wait(16);
     scene_random(80, 20);
     fork send_frame(); join_none
-    send_random_prims(150, default_camera);
+
+    // INVALID is sampled at the start of frame, so a change within the frame
+    // must not reach it
+    while (!frame_open || frame_line < 20)
+      @(negedge core_clk);
+    reg_write(ADDR_INVALID, 32'h0000_0033);
+    send_random_prims(400, default_camera);
     wait_frame(2);
-    send_random_prims(200, default_camera);
+    send_random_prims(600, default_camera);
     drain();
     check_counters();
   endtask
@@ -1530,7 +1537,7 @@ module ccu_tb;
 
     watchdog_cycles = 300000;
     scene_fill(2);
-    scene_invalid_box(76, 83, 46, 54);
+    scene_invalid_box(86, 96, 56, 66);
     scene_box(56, 66, 46, 54, 254);
     scene_box(30, 44, 46, 54, 252);
     scene_box(10, 24, 46, 54, 253);
@@ -1543,9 +1550,10 @@ module ccu_tb;
     write_camera(cam);
     stimulus::aim_camera = cam;
     core_wait(8);
-    send_case('{x: 0, y: 0, z: 68, r: 2}, MUST_BLOCK, cam, "z+r at 70/256 over invalid");
-    send_case('{x: 0, y: 0, z: 69, r: 2}, MUST_BLOCK, cam, "z+r at 71/256 over invalid");
-    send_case('{x: 0, y: 0, z: 67, r: 2}, MUST_BLOCK, cam, "z+r at 69/256 over invalid");
+    send_case('{x: 10, y: 10, z: 68, r: 2}, MUST_BLOCK, cam, "z+r at 70/256 over invalid");
+    send_case('{x: 10, y: 10, z: 69, r: 2}, MUST_BLOCK, cam, "z+r at 71/256 over invalid");
+    send_case('{x: 10, y: 10, z: 67, r: 2}, MUST_BLOCK, cam, "z+r at 69/256 over invalid");
+    send_case('{x: 0, y: 0, z: 68, r: 2}, MUST_CLEAR, cam, "z+r at 70/256 over open ground");
     send_case(point(492, 400, 67, 0), MUST_CLEAR, cam, "saturated threshold over 254");
     send_case(point(492, 400, 68, 2), EITHER, cam, "threshold 256 over 254");
     send_case(point(492, 400, 66, 1), MUST_CLEAR, cam, "threshold 268 over 254");
@@ -1565,8 +1573,8 @@ module ccu_tb;
     send_case(s, MUST_BLOCK, cam, "most negative radius");
     send_case('{x: 0, y: 0, z: 65, r: 1}, MUST_BLOCK, cam, "z-r at NEAR");
     send_case('{x: 0, y: 0, z: 64, r: 1}, MUST_BLOCK, cam, "z-r below NEAR");
-    send_case('{x: 10, y: 10, z: 66, r: 1}, MUST_CLEAR, cam, "z-r just above NEAR");
-    send_case('{x: 10, y: 10, z: 67, r: 1}, MUST_CLEAR, cam, "z-r two above NEAR");
+    send_case('{x: -10, y: -10, z: 66, r: 1}, MUST_CLEAR, cam, "z-r just above NEAR");
+    send_case('{x: -10, y: -10, z: 67, r: 1}, MUST_CLEAR, cam, "z-r two above NEAR");
 
     // NEAR written as 0 acts as 2^-8 m
     cam.near = 0;
@@ -1574,6 +1582,7 @@ module ccu_tb;
     core_wait(8);
     send_case('{x: 0, y: 0, z: 1, r: 0}, MUST_BLOCK, cam, "z at 2^-8 with NEAR 0");
     send_case('{x: 0, y: 0, z: 0, r: 0}, MUST_BLOCK, cam, "z at 0 with NEAR 0");
+    send_case('{x: 0, y: 0, z: 2, r: 0}, MUST_CLEAR, cam, "z at 2^-7 on axis with NEAR 0");
     send_case('{x: 1, y: 1, z: 2, r: 0}, MUST_CLEAR, cam, "z at 2^-7 with NEAR 0");
     send_case('{x: 1, y: 1, z: 2, r: 1}, MUST_BLOCK, cam, "z-r at 2^-8 with NEAR 0");
     drain();
@@ -1848,6 +1857,7 @@ module ccu_tb;
       fork
         send_prim(random_prim(cam), 0);
         send_lines(0, 2, 1'b1, 1, 5);
+        expect_register(ADDR_FX, 32'(cam.fx), 32'hFFFF_FFFF, "FX just after core reset");
         begin
           @(negedge core_clk);
           if (!prim_fire)
