@@ -21,14 +21,36 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.937, "target_ns": 0.937},
-    {"port": "reg_clk", "period_ns": 1.874, "target_ns": 1.874}
+    {
+      "port": "core_clk",
+      "period_ns": 0.937,
+      "target_ns": 0.937
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 1.874,
+      "target_ns": 1.874
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ccu_tb",
-    "files": ["tb/ccu_tb.sv"],
+    "files": [
+      "tb/ccu_ref_pkg.sv",
+      "tb/ccu_stimulus_pkg.sv",
+      "tb/ccu_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -49,9 +71,22 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/ccu_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/ccu_func.sdc"]},
-  "goal": {"figure": "bench_clear_primitive_cycles", "claimed": 8},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/ccu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_clear_primitive_cycles",
+    "claimed": 8
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
