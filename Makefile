@@ -162,15 +162,70 @@ test-cases:
 	scripts/check_withdrawn.sh tests/cases/good_macro.v
 
 # ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+
+.PHONY: test-model test-layout check-layout check-four-state check-scan bench-ci signoff
+
+test-model:
+	python3 -m pytest -q tests
+
+# The layout check must refuse each seeded fault and pass the real layout.
+test-layout: place
+	tests/cases/layout_faults.sh $(BUILD_DIR)/3_place.def build/cases
+
+check-layout: place
+	scripts/check_layout.py --placed $(BUILD_DIR)/3_place.def
+
+check-four-state:
+	scripts/check_four_state.sh
+
+SCAN_NETLIST ?= $(BUILD_DIR)/3_place.v
+
+check-scan: place
+	SCAN_NETLIST=$(SCAN_NETLIST) scripts/check_scan_shift.sh
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-EARLY_INPUT ?= $(firstword $(wildcard $(BUILD_DIR)/3_place.def) $(NETLIST))
+EARLY_INPUT ?= $(BUILD_DIR)/3_place.def
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-early: synth
+early: place
 	signoff run signoff/ccu.toml --early $(EARLY_INPUT)
 
-ci: test-cases synth equiv early
+bench-ci:
+	signoff run signoff/ccu.toml --only $(FUNCTION_CHECKS) --out build/signoff/ci
+
+# Each check prints its own verdict; the closing line counts them.
+CI_STEPS := test-cases test-vt-share test-model bench-ci place check-layout test-layout \
+            equiv early check-scan check-four-state
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "==== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	(( failed == 0 ))
+
+# The whole sign-off rebuilds every stage, writes the views and runs the
+# command and the project's own checks on the final layout.
+signoff: views
+	@passed=0; failed=0; \
+	for step in check-withdrawn check-clock check-vt check-four-state; do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	done; \
+	if $(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(BUILD_DIR)/6_final.v; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "signoff: check-scan failed"; fi; \
+	if signoff run signoff/ccu.toml; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "signoff: the sign-off command failed"; fi; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	(( failed == 0 ))
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD_DIR) $(EQUIV_DIR) build/kit

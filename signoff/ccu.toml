@@ -6,6 +6,10 @@ include = "signoff/ccu.limits.toml"
 design  = "design.json"
 patience = 3
 
+# reg_clk is divided from core_clk's source outside the block, and its rising
+# edges coincide with every second core_clk edge
+related_clocks = [["core_clk", "reg_clk"]]
+
 [files]
 synth = "build/synth/ccu.v"
 def   = "build/ccu/6_final.def"
@@ -40,6 +44,29 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every register access is answered OKAY, as the interface specification's register section states"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are whole 32-bit words, so the byte offset of an address is ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]",
+          "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]",
+          "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]",
+          "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
+          "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "the widest writable register holds 16 bits, so write data bits 31:16 and their strobes are never stored"
 
 # ----------------------------------------------------------------------------
 # Crossings
