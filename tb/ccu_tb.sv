@@ -640,6 +640,10 @@ module ccu_tb;
         rule("s_disp_tready low on a beat without s_disp_tuser");
       if (!core_in_reset && !s_disp_tvalid && s_disp_tready !== 1'b1)
         rule("s_disp_tready low with no beat presented");
+      if (trace && !core_in_reset && s_disp_tready !== 1'b1)
+        $display("trace %0d: s_disp_tready low, valid %b tuser %b, frame %0d done at %0d",
+                 core_cycle, s_disp_tvalid, s_disp_tuser, newest_frame,
+                 frame_done_cycle.exists(newest_frame) ? frame_done_cycle[newest_frame] : 0);
       if (!core_in_reset && s_disp_tvalid && s_disp_tuser && !s_disp_tready &&
           expected.size() == 0 && group_beats == 0)
         sof_stall++;

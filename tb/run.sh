@@ -111,16 +111,20 @@ fi
 
 build_flags=()
 run_flags=()
+objects=$build/obj
+suffix=""
 if [ $random_start -eq 1 ]; then
   build_flags=(--x-assign unique --x-initial unique)
   run_flags=(+verilator+rand+reset+2)
+  objects=$build/obj_random
+  suffix=_random
 fi
 
 if ! nice verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
       --timescale 1ns/1ps --top-module ccu_tb -j 2 "${build_flags[@]}" \
-      --Mdir "$build/obj" -f "$build/files.f" -o ccu_tb > "$build/build.log" 2>&1; then
-  grep -m5 -i error "$build/build.log"
-  echo "build failed, see $build/build.log"
+      --Mdir "$objects" -f "$build/files.f" -o ccu_tb > "$build/build$suffix.log" 2>&1; then
+  grep -m5 -i error "$build/build$suffix.log"
+  echo "build failed, see $build/build$suffix.log"
   exit 1
 fi
 
@@ -133,13 +137,13 @@ failed=0
 total_start=$(date +%s.%N)
 for entry in "${runs[@]}"; do
   name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
-  log="$build/${name//[=,]/_}.log"
+  log="$build/${name//[=,]/_}$suffix.log"
   seed_flag=()
   if [ $random_start -eq 1 ]; then
     seed_flag=(+verilator+seed+$((RANDOM + 1)))
   fi
   start=$(date +%s.%N)
-  timeout 300 "$build/obj/ccu_tb" $entry "${run_flags[@]}" "${seed_flag[@]}" \
+  timeout 300 "$objects/ccu_tb" $entry "${run_flags[@]}" "${seed_flag[@]}" \
     +period_ns=$period_ns > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
