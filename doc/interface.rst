@@ -75,8 +75,11 @@ holds for that frame.
   frame, or after a core reset) is dropped and counted in BEATS_DROPPED. A
   complete frame stays readable.
 - ``s_disp_tready`` is high within a frame. Outside a frame it is high while
-  a pyramid copy is free for writing, and low during a core reset. It comes
-  from a register and never depends on the current beat.
+  a pyramid copy is free for writing and the last tile row of the previous
+  frame has been written, and low during a core reset. It comes from
+  registers and never depends on the current beat. When primitives leave the
+  read copy free, as they do while the verdict port is stalled, ready is low
+  for at most 16 cycles after the last beat of a complete frame.
 
 3 Pyramid copies
 ================
