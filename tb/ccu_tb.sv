@@ -253,7 +253,8 @@ module ccu_tb;
   // the reg_clk edge that made it
   camera_t     committed_set   [$];
   longint      committed_cycle [$];
-  bit          commit_pending  = 1'b0;
+  camera_t     in_use_set;
+  bit          in_use_valid    = 1'b0;
 
   function automatic void registers_to_reset();
     staging       = default_camera;
@@ -312,7 +313,6 @@ module ccu_tb;
         if (strobe[0] && data[0]) begin
           committed_set.push_back(staging);
           committed_cycle.push_back(cycle);
-          commit_pending = 1'b1;
         end
       default: ;
     endcase
@@ -326,7 +326,6 @@ module ccu_tb;
     logic [15:0]  id;
     logic [511:0] spheres;
     longint       first_cycle;
-    longint       accept_cycle;
   } expect_t;
 
   expect_t      expected [$];
@@ -384,7 +383,7 @@ module ccu_tb;
     count_beats_dropped   = 0;
     count_prims_discarded = 0;
     count_verdicts        = 0;
-    commit_pending        = 1'b0;
+    in_use_valid          = 1'b0;
   endfunction
 
   function automatic void frame_start_model();
@@ -463,9 +462,10 @@ module ccu_tb;
       if (group_beats == 4 && !group_bad) begin
         entry.id          = group_id;
         entry.spheres     = group_data;
-        entry.first_cycle  = group_first;
-        entry.accept_cycle = cycle;
+        entry.first_cycle = group_first;
         expected.push_back(entry);
+        in_use_set   = committed_set[version_at(group_first)];
+        in_use_valid = 1'b1;
       end else begin
         count_prims_discarded++;
       end
@@ -473,19 +473,25 @@ module ccu_tb;
     end
   endfunction
 
-  // Versions of the committed set that the core may use for a primitive
-  // received from cycle first to cycle last, the start of a primitive
-  // being anywhere in that span
-  function automatic void version_window(input longint first, input longint last,
-                                         output int low, output int high);
-    low  = 0;
-    high = 0;
-    for (int v = 1; v < committed_cycle.size(); v++) begin
-      if (committed_cycle[v] + 1 <= first - 3)
-        low = v;
-      if (committed_cycle[v] + 1 <= last + 2)
-        high = v;
-    end
+  // Version of the committed set in the cycle that ends at edge first
+  function automatic int version_at(input longint first);
+    int version;
+    version = 0;
+    for (int v = 1; v < committed_cycle.size(); v++)
+      if (committed_cycle[v] + 1 <= first)
+        version = v;
+    return version;
+  endfunction
+
+  function automatic bit same_camera(input camera_t a, input camera_t b);
+    return a.fx == b.fx && a.fy == b.fy && a.cx == b.cx && a.cy == b.cy && a.fb == b.fb &&
+           a.near == b.near;
+  endfunction
+
+  // STATUS bit 1: the core runs on another set than the committed one, or
+  // has loaded none since its reset
+  function automatic bit commit_pending();
+    return !in_use_valid || !same_camera(in_use_set, committed_set[committed_set.size() - 1]);
   endfunction
 
   function automatic string classes_text(input sphere_class_t classes [8]);
@@ -561,10 +567,9 @@ module ccu_tb;
     if (!blocked && index != 0)
       error($sformatf("clear verdict %08h has index %0d", word, index));
 
-    // Any version of the committed set in the window may explain it
-    version_window(entry.first_cycle, entry.accept_cycle, version_low, version_high);
-    if (version_low < last_version)
-      version_low = last_version;
+    // The committed set in the cycle of the first beat
+    version_low  = version_at(entry.first_cycle);
+    version_high = version_low;
     matched = 1'b0;
     tried   = "";
     for (int v = version_low; v <= version_high && !matched; v++) begin
@@ -608,7 +613,7 @@ module ccu_tb;
   bit           verdict_ready_prev = 1'b0;
   logic [31:0]  verdict_data_prev  = '0;
   bit           prim_idle_prev     = 1'b0;
-  int           sof_stall          = 0;
+  int           settled            = 0;
   int           disp_stall_cycles  = 0;
 
   always @(posedge core_clk) begin
@@ -635,22 +640,18 @@ module ccu_tb;
       if (reg_in_reset_core && s_prim_tready)
         rule("s_prim_tready high in register reset");
 
-      // Disparity is always ready except for a start of frame without a free copy
-      if (!core_in_reset && s_disp_tvalid && !s_disp_tuser && s_disp_tready !== 1'b1)
-        rule("s_disp_tready low on a beat without s_disp_tuser");
-      if (!core_in_reset && !s_disp_tvalid && s_disp_tready !== 1'b1)
-        rule("s_disp_tready low with no beat presented");
+      // Ready within a frame, and outside one while a copy is free. A copy is
+      // surely free once nothing is outstanding, one cycle being left for
+      // the register behind s_disp_tready.
+      if (!core_in_reset && frame_open && s_disp_tready !== 1'b1)
+        rule("s_disp_tready low within a frame");
+      if (!core_in_reset && !frame_open && settled >= 2 && expected.size() == 0 &&
+          group_beats == 0 && s_disp_tready !== 1'b1)
+        rule("s_disp_tready low outside a frame with a pyramid copy free");
       if (trace && !core_in_reset && s_disp_tready !== 1'b1)
         $display("trace %0d: s_disp_tready low, valid %b tuser %b, frame %0d done at %0d",
                  core_cycle, s_disp_tvalid, s_disp_tuser, newest_frame,
                  frame_done_cycle.exists(newest_frame) ? frame_done_cycle[newest_frame] : 0);
-      if (!core_in_reset && s_disp_tvalid && s_disp_tuser && !s_disp_tready &&
-          expected.size() == 0 && group_beats == 0)
-        sof_stall++;
-      else
-        sof_stall = 0;
-      if (sof_stall > 32)
-        rule("start of frame refused with no primitive outstanding");
       if (s_disp_tvalid && !s_disp_tready && !core_in_reset) begin
         disp_stall_cycles++;
         if (trace)
@@ -683,6 +684,7 @@ module ccu_tb;
     verdict_data_prev  = m_verdict_tdata;
 
     if (core_in_reset) begin
+      settled = 0;
       if (!core_was_in_reset)
         core_reset_count++;
       core_reset_model();
@@ -701,9 +703,13 @@ module ccu_tb;
                  m_verdict_tvalid, m_verdict_tready, m_verdict_tdata, expected.size());
       if (s_prim_tvalid && s_prim_tready) begin
         prim_fire = 1'b1;
-        commit_pending = 1'b0;
         primitive_beat(s_prim_tdata, s_prim_tuser, s_prim_tlast, core_cycle);
       end
+
+      if (disp_fire || prim_fire || (m_verdict_tvalid && m_verdict_tready))
+        settled = 0;
+      else
+        settled++;
 
       if (m_verdict_tvalid && m_verdict_tready) begin
         verdict_fire = 1'b1;
@@ -1119,8 +1125,8 @@ module ccu_tb;
     expect_register(ADDR_BEATS,     32'(count_beats_dropped)   & 32'hFFFF, 32'hFFFF, "BEATS_DROPPED");
     expect_register(ADDR_DISCARDED, 32'(count_prims_discarded) & 32'hFFFF, 32'hFFFF, "PRIMS_DISCARDED");
     expect_register(ADDR_VERDICTS,  32'(count_verdicts)        & 32'hFFFF, 32'hFFFF, "VERDICTS");
-    expect_register(ADDR_STATUS, {16'h0, 8'(newest_frame), 7'h0, newest_frame != 0},
-                    32'h0000_FF01, "STATUS");
+    expect_register(ADDR_STATUS, {16'h0, 8'(newest_frame), 6'h0, commit_pending(),
+                    newest_frame != 0}, 32'h0000_FF03, "STATUS");
   endtask
 
   // --------------------------------------------------------------------------
