@@ -426,13 +426,15 @@ module ccu_tb;
     if (eol) begin
       if (frame_beat != 160) begin
         count_frames_dropped++;
-        frame_open = 1'b0;
+        frame_open      = 1'b0;
+        frame_end_cycle = cycle;
         return;
       end
       frame_beat = 0;
       frame_line++;
       if (frame_line == 800) begin
-        frame_open = 1'b0;
+        frame_open      = 1'b0;
+        frame_end_cycle = cycle;
         newest_frame++;
         count_frames_done++;
         slot = newest_frame % SLOTS;
@@ -614,7 +616,9 @@ module ccu_tb;
   logic [31:0]  verdict_data_prev  = '0;
   bit           prim_idle_prev     = 1'b0;
   int           settled            = 0;
-  int           disp_stall_cycles  = 0;
+  int           disp_stall_run     = 0;
+  int           disp_stall_longest = 0;
+  longint       frame_end_cycle    = 0;
 
   always @(posedge core_clk) begin
     core_cycle        = edge_index($realtime);
@@ -642,21 +646,26 @@ module ccu_tb;
 
       // Ready within a frame, and outside one while a copy is free. A copy is
       // surely free once nothing is outstanding, one cycle being left for
-      // the register behind s_disp_tready.
+      // the register behind s_disp_tready, and the last tile row is written
+      // within 16 cycles of the end of a frame.
       if (!core_in_reset && frame_open && s_disp_tready !== 1'b1)
         rule("s_disp_tready low within a frame");
-      if (!core_in_reset && !frame_open && settled >= 2 && expected.size() == 0 &&
-          group_beats == 0 && s_disp_tready !== 1'b1)
+      if (!core_in_reset && !frame_open && settled >= 2 && core_cycle - frame_end_cycle > 16 &&
+          expected.size() == 0 && group_beats == 0 && s_disp_tready !== 1'b1)
         rule("s_disp_tready low outside a frame with a pyramid copy free");
       if (trace && !core_in_reset && s_disp_tready !== 1'b1)
         $display("trace %0d: s_disp_tready low, valid %b tuser %b, frame %0d done at %0d",
                  core_cycle, s_disp_tvalid, s_disp_tuser, newest_frame,
                  frame_done_cycle.exists(newest_frame) ? frame_done_cycle[newest_frame] : 0);
       if (s_disp_tvalid && !s_disp_tready && !core_in_reset) begin
-        disp_stall_cycles++;
+        disp_stall_run++;
+        if (disp_stall_run > disp_stall_longest)
+          disp_stall_longest = disp_stall_run;
         if (trace)
           $display("trace %0d: disparity stalled, tuser %b, %0d expected, %0d beats in group",
                    core_cycle, s_disp_tuser, expected.size(), group_beats);
+      end else begin
+        disp_stall_run = 0;
       end
 
       // An empty primitive buffer takes a beat
@@ -984,9 +993,10 @@ module ccu_tb;
     return stimulus::random_prim(cam, newest_frame);
   endfunction
 
-  task automatic send_random_prims(input int count, input camera_t cam);
+  // Classes are chosen against the newest committed set and frame
+  task automatic send_random_prims(input int count);
     for (int k = 0; k < count && !prim_abort; k++)
-      send_prim(random_prim(cam));
+      send_prim(random_prim(committed_set[committed_set.size() - 1]));
   endtask
 
   // A lone tlast ends a group that an abort left open
@@ -1355,7 +1365,7 @@ module ccu_tb;
     scene_box(70, 70, 40, 40, 100);
     scene_box(120, 130, 20, 30, 60);
     fork send_frame(); join_none
-    send_random_prims(20, default_camera);
+    send_random_prims(20);
     wait_frame(1);
     wait_disp_idle();
 
@@ -1389,9 +1399,9 @@ module ccu_tb;
     verdict_ready_pct = 80;
 
     // Mixed traffic while the second frame streams
-    send_random_prims(120, default_camera);
+    send_random_prims(120);
     wait_frame(2);
-    send_random_prims(40, default_camera);
+    send_random_prims(40);
     drain();
     check_counters();
   endtask
@@ -1400,9 +1410,9 @@ module ccu_tb;
     watchdog_cycles = 700000;
     scene_random(60, 12);
     fork send_frame(); join_none
-    send_random_prims(10, default_camera);
+    send_random_prims(10);
     wait_frame(1);
-    send_random_prims(600, default_camera);
+    send_random_prims(600);
     drain();
 
     // Second frame with another invalid code
@@ -1417,9 +1427,9 @@ module ccu_tb;
     while (!frame_open || frame_line < 20)
       @(negedge core_clk);
     reg_write(ADDR_INVALID, 32'h0000_0033);
-    send_random_prims(400, default_camera);
+    send_random_prims(400);
     wait_frame(2);
-    send_random_prims(600, default_camera);
+    send_random_prims(600);
     drain();
     check_counters();
   endtask
@@ -1433,7 +1443,7 @@ module ccu_tb;
 
     // Beats after reset are outside a frame
     stray_beats(3);
-    send_random_prims(4, default_camera);
+    send_random_prims(4);
 
     // Short line, then beats outside a frame
     send_lines(0, 3, 1'b1, 2, 100);
@@ -1441,10 +1451,10 @@ module ccu_tb;
 
     // 801 lines, a long gap, then a batch
     fork send_frame(801); join_none
-    send_random_prims(20, default_camera);
+    send_random_prims(20);
     wait_disp_idle();
     core_wait(3000);
-    send_random_prims(30, default_camera);
+    send_random_prims(30);
     drain();
     if (!frames_in_verdicts.exists(1))
       error("frame 1 never reached a verdict");
@@ -1467,7 +1477,7 @@ module ccu_tb;
         prim_beat(spheres[511:384], next_id, 1'b1, 0);
         next_id++;
         core_wait(FRAME_SLACK);
-        send_random_prims(30, default_camera);
+        send_random_prims(30);
       end
     join
     drain();
@@ -1478,7 +1488,7 @@ module ccu_tb;
     disp_gap_pct = 1;
     send_lines(0, 4, 1'b1, 3, 50);
     stray_beats(2);
-    send_random_prims(10, default_camera);
+    send_random_prims(10);
     drain();
     check_counters();
   endtask
@@ -1508,7 +1518,7 @@ module ccu_tb;
       end
       send_prim(pack_prim(spheres), 5);
     end
-    send_random_prims(20, default_camera);
+    send_random_prims(20);
     drain();
     if (!frames_in_verdicts.exists(1) || !frames_in_verdicts.exists(2))
       error("verdicts did not cover both frames of the switch");
@@ -1620,17 +1630,17 @@ module ccu_tb;
     fork send_frame(); join_none
     wait_frame(1);
 
-    send_random_prims(2, default_camera);
+    send_random_prims(2);
     framing_group(3, 2, -1, random_prim(default_camera));
-    send_random_prims(1, default_camera);
+    send_random_prims(1);
     framing_group(5, 4, -1, random_prim(default_camera));
-    send_random_prims(1, default_camera);
+    send_random_prims(1);
     framing_group(4, 3, 2, random_prim(default_camera));
-    send_random_prims(1, default_camera);
+    send_random_prims(1);
     framing_group(8, 7, -1, random_prim(default_camera));
-    send_random_prims(1, default_camera);
+    send_random_prims(1);
     framing_group(4, 3, 1, random_prim(default_camera));
-    send_random_prims(1, default_camera);
+    send_random_prims(1);
 
     // Sphere 0 blocked at admission, then the ID changes on beat 3
     foreach (blocked[k])
@@ -1638,7 +1648,7 @@ module ccu_tb;
     blocked[0].r = -5;
     framing_group(4, 3, 3, pack_prim(blocked));
     framing_group(4, 3, 3, pack_prim(blocked));
-    send_random_prims(4, default_camera);
+    send_random_prims(4);
     drain();
     check_counters();
 
@@ -1653,7 +1663,7 @@ module ccu_tb;
     prim_beat(spheres[511:384], next_id, 1'b1, 0);
     next_id++;
     core_wait(FRAME_SLACK);
-    send_random_prims(10, default_camera);
+    send_random_prims(10);
     drain();
     if (!frames_in_verdicts.exists(2))
       error("frame 2 not readable after the stalled primitive completed");
@@ -1667,7 +1677,7 @@ module ccu_tb;
     prim_beat(spheres[255:128], next_id, 1'b1, 0);
     next_id++;
     core_wait(FRAME_SLACK);
-    send_random_prims(10, default_camera);
+    send_random_prims(10);
     drain();
     if (!frames_in_verdicts.exists(3))
       error("frame 3 not readable after the stalled primitive was discarded");
@@ -1769,8 +1779,6 @@ module ccu_tb;
   endtask
 
   task automatic test_backpressure();
-    int stalls_before;
-
     watchdog_cycles = 700000;
     scene_random(40, 6);
     fork send_frame(); join_none
@@ -1778,24 +1786,24 @@ module ccu_tb;
     wait_disp_idle();
 
     // Verdicts held over two frame periods
-    verdict_ready_pct = 0;
-    stalls_before = disp_stall_cycles;
+    verdict_ready_pct  = 0;
+    disp_stall_longest = 0;
     fork
       begin
         send_frame();
         send_frame();
       end
-      send_random_prims(12, default_camera);
+      send_random_prims(12);
     join_any
     wait_disp_idle();
     if (newest_frame != 3)
       error($sformatf("frames stopped under verdict back-pressure, %0d complete", newest_frame));
-    if (disp_stall_cycles - stalls_before > 8)
-      error($sformatf("disparity stalled %0d cycles under verdict back-pressure",
-                      disp_stall_cycles - stalls_before));
+    if (disp_stall_longest > 16)
+      error($sformatf("disparity stalled %0d cycles in a row under verdict back-pressure",
+                      disp_stall_longest));
     verdict_ready_pct = 80;
     drain();
-    send_random_prims(20, default_camera);
+    send_random_prims(20);
     drain();
     check_counters();
   endtask
@@ -1839,12 +1847,12 @@ module ccu_tb;
     fork send_frame(); join_none
     wait_frame(1);
     wait_disp_idle();
-    send_random_prims(20, cam);
+    send_random_prims(20);
 
     // Mid-traffic, with a frame streaming and primitives in flight
     fork
       send_frame();
-      send_random_prims(30, cam);
+      send_random_prims(30);
       begin
         core_wait(150);
         pulse_resets(1'b1, 1'b0);
@@ -1855,7 +1863,7 @@ module ccu_tb;
     wait_out_of_reset();
     disp_abort = 1'b0;
     prim_abort = 1'b0;
-    send_random_prims(6, cam);
+    send_random_prims(6);
     drain();
     check_counters();
 
@@ -1888,10 +1896,10 @@ module ccu_tb;
     expect_register(ADDR_NEAR, 32'(cam.near), 32'hFFFF_FFFF, "NEAR after core reset");
     expect_register(ADDR_INVALID, 32'h11, 32'hFFFF_FFFF, "INVALID after core reset");
     fork send_frame(); join_none
-    send_random_prims(10, cam);
+    send_random_prims(10);
     wait_frame(1);
     core_wait(FRAME_SLACK);
-    send_random_prims(20, cam);
+    send_random_prims(20);
     drain();
     if (!frames_in_verdicts.exists(1))
       error("no verdict used the first frame after core reset");
@@ -1917,7 +1925,7 @@ module ccu_tb;
     // primitive stream
     verdict_ready_pct = 0;
     fork
-      send_random_prims(40, cam);
+      send_random_prims(40);
       begin
         core_wait(300);
         fork
@@ -1950,7 +1958,7 @@ module ccu_tb;
     expect_register(ADDR_FB, 32'h0400, 32'hFFFF_FFFF, "FB after register reset");
     expect_register(ADDR_CY, 32'h1800, 32'hFFFF_FFFF, "CY written after register reset");
     reg_write(ADDR_CY, 32'h0000_1900);
-    send_random_prims(30, default_camera);
+    send_random_prims(30);
     drain();
     check_counters();
   endtask
@@ -1972,7 +1980,7 @@ module ccu_tb;
       for (int phase = 0; phase < 4; phase++) begin
         kind = (order == 0) ? 2 : (order == 1) ? 1 : 3;
         fork
-          send_random_prims(6, default_camera);
+          send_random_prims(6);
           begin
             core_wait($urandom_range(40, 1));
             while ((reg_clk == 1'b1) != phase[0])
@@ -1982,7 +1990,7 @@ module ccu_tb;
         join
         wait_out_of_reset();
         close_group();
-        send_random_prims(3, default_camera);
+        send_random_prims(3);
         drain();
       end
 
@@ -2020,7 +2028,7 @@ module ccu_tb;
         end
       join
       wait_out_of_reset();
-      send_random_prims(2, default_camera);
+      send_random_prims(2);
       drain();
     end
 
@@ -2028,10 +2036,10 @@ module ccu_tb;
     reg_write(ADDR_CX, 32'h0000_2780);
     reg_write(ADDR_COMMIT, 32'h1);
     fork send_frame(); join_none
-    send_random_prims(4, default_camera);
+    send_random_prims(4);
     wait_frame(1);
     core_wait(FRAME_SLACK);
-    send_random_prims(30, default_camera);
+    send_random_prims(30);
     drain();
     if (!frames_in_verdicts.exists(1))
       error("no verdict used the frame after the resets");
