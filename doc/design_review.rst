@@ -18,8 +18,8 @@ implementation makes to it (DP). A change to the architecture is reviewed the
 same way.
 
 The following table gives each case, its severity, the fix and the testbench
-run (``+test=NAME``) or flow run that covers it. A run that has not yet
-passed is marked planned.
+run (``+test=NAME``) or flow run that covers it, with its result on the
+RTL of the depth-48 netlist.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +39,7 @@ passed is marked planned.
      - Every sphere slot, queue entry and window in flight carries the copy
        bit of its primitive, which drives the copy select of its read. Only
        the write copy drives the port selects.
-     - copy_switch (planned)
+     - copy_switch (passes)
    * - OP-2
      - With no primitives for longer than a frame, a complete frame waits for
        a primitive boundary and the next frame is written over it in the same
@@ -49,7 +49,7 @@ passed is marked planned.
      - A complete frame becomes the read copy in the first cycle in which no
        primitive is partway through admission. Without a free write copy,
        ``s_disp_tready`` is low.
-     - frames, copy_switch (planned)
+     - frames, copy_switch (pass)
    * - OP-3
      - A frame of 801 lines shows its fault only after it was made readable
        and used.
@@ -57,21 +57,21 @@ passed is marked planned.
      - A frame is complete at the ``s_disp_tlast`` of its 800th line. Later
        beats up to the next start of frame are dropped and counted, and the
        frame stays readable.
-     - frames (planned)
+     - frames (passes)
    * - LM-1
      - With fb = 70 px m and z + r = 0.27 m the threshold is 259, which no
        8-bit entry reaches, so a sphere 0.24 m from a wall clears.
      - high
      - The threshold saturates at 255, a named divergence that only lowers
        it.
-     - limits (planned)
+     - limits (passes), model test of LM-1
    * - LM-2
      - A negative radius inverts the rectangle and the sphere clears. A near
        limit of 0 with a sphere at z - r = 0 divides by zero.
      - high
      - The sphere is blocked before any division when r is negative or z - r
        is at most the larger of the near limit and one LSB.
-     - limits (planned)
+     - limits (passes), model test of LM-1
    * - LM-3
      - A ready output held high completes an AXI4-Lite write at the edge at
        which the reset takes effect, and the write is lost. After a core reset
@@ -82,7 +82,7 @@ passed is marked planned.
        that is not four beats of one ID is discarded and counted, and framing
        restarts after its ``s_prim_tlast``. The effect of each reset is
        specified.
-     - core_reset, reg_reset, resets, framing (planned)
+     - core_reset, reg_reset, resets, framing (pass)
    * - LM-4
      - Two register writes a few cycles apart give one sphere the new fx and
        the old cx, and its rectangle misses an obstacle.
@@ -90,7 +90,7 @@ passed is marked planned.
      - Staged constants take effect by a commit. The core holds two active
        sets, loads at primitive boundaries, and every primitive carries the
        index of its set.
-     - commit (planned)
+     - commit (passes)
    * - LM-5
      - With ``m_verdict_tready`` low for 10 ms, undecided primitives hold both
        copies and the builder stalls the stereo engine for longer than a
@@ -98,7 +98,7 @@ passed is marked planned.
      - medium
      - A primitive releases its copy once decided, and its word waits in the
        verdict queue with its frame number.
-     - backpressure (planned)
+     - backpressure (passes)
    * - BU-1
      - A macro clock pin (25 fF) loads a leaf like about 54 flops. Two macros
        added to an existing leaf put it near 382 ps and past the 227 ps slew
@@ -106,21 +106,23 @@ passed is marked planned.
      - high
      - The 22 macro clock pins are core_clk sinks from the start, with a leaf
        for each macro row in each channel.
-     - clock tree insertion report (planned)
+     - clock tree insertion report: 22 macro pins on 11 leaves, core_clk
+       245 to 284 ps at SS (first routed run)
    * - BU-2
      - A one-cycle core pulse launched on an odd core edge is never sampled by
        reg_clk, so half the dropped frames go uncounted while timing passes.
      - high
      - Events are counted in the core domain and read as levels, and a
        reg_clk strobe is taken by the core on exactly one core edge.
-     - registers, commit (planned)
+     - registers, commit (pass)
    * - BU-3
      - An entry of about 89 bits costs about 48 um2, so 24 to 48 entries move
        utilization from 53.1% to 55.9% if the outline is fixed first.
      - medium, accepted in part
      - The outline is taken from the synthesis that follows the choice of
        depth. The depth stays the size parameter.
-     - first synthesis cell count (runs/) (planned)
+     - first and second synthesis cell counts (run record of the first
+       synthesis)
    * - BU-4
      - The array centre lies in a 1 um gap between column pairs where no
        buffer fits, and the reg_clk trunk would run 160 um down and back for
@@ -128,7 +130,8 @@ passed is marked planned.
      - low
      - The core_clk trunk ends at the top of the channels. The reg_clk tree
        stays in the north strip, delayed only to balance.
-     - clock tree insertion report (planned)
+     - clock tree insertion report: reg_clk 272 to 284 ps, mean spread
+       19 ps against core_clk (first routed run)
    * - BU-5
      - The depth left open by BU-3 could be set below the admission worst case
        of a level-5 sphere (16 entries), so such a sphere is never admitted,
@@ -136,7 +139,8 @@ passed is marked planned.
      - medium
      - The depth starts at 32. After the first synthesis it is set within 24
        to 48 to come nearest 50,000 cells, and never below 16.
-     - first synthesis cell count (runs/), placement timing (planned)
+     - depth 48 chosen from the first synthesis (36,480 cells at 32,
+       37,643 at 48); placement timing met
    * - AR-1
      - The builder is given the copy that holds a complete frame not yet
        switched to reading, because that copy is neither read nor bound. The
@@ -145,7 +149,7 @@ passed is marked planned.
      - high
      - A READY copy is never free for writing, and ``s_disp_tready`` stays
        low on the start-of-frame beat until the switch.
-     - frames, copy_switch (planned)
+     - frames, copy_switch (pass)
    * - AR-2
      - A commit read from the staging registers mixes with staging writes made
        after it, and a core reset loses a commit that the core had not yet
@@ -154,7 +158,7 @@ passed is marked planned.
      - A commit copies the staging set into a committed set at one reg_clk
        edge. The core loads only that set, at a primitive boundary and after
        every core reset.
-     - commit, core_reset (planned)
+     - commit, core_reset (pass)
    * - AR-3
      - An asynchronous reset assertion reaches live ready and valid logic
        between clock edges, so a partner can see ready fall within a cycle
@@ -163,7 +167,7 @@ passed is marked planned.
      - Both edges of each reset are synchronized, and ready and valid are
        gated by the clocked synchronizer output only. The added latency is
        counted in the minimum reset length.
-     - resets, core_reset, reg_reset (planned)
+     - resets, core_reset, reg_reset (pass)
    * - AR-4
      - Spheres are admitted before the framing of their primitive is known. A
        verdict is sent for a primitive that is later discarded, and a
@@ -172,13 +176,13 @@ passed is marked planned.
      - high
      - A primitive is buffered until its fourth beat passes the framing
        checks.
-     - framing, copy_switch (planned)
+     - framing, copy_switch (pass)
    * - DP-1
      - Levels 6 to 8 are stored in flops, but no window ever starts above
        level 5, because the level-5 window covers the whole image.
      - low
      - Levels 6 to 8 are not stored.
-     - verdicts (planned)
+     - verdicts (passes)
    * - DP-2
      - The compare masks with the parent's hot entries, which costs a mask in
        every queue entry and window in flight and never removes a hit, because
@@ -186,4 +190,20 @@ passed is marked planned.
        copy.
      - low
      - The compare masks with the rectangle only.
-     - verdicts, workload, placement timing (planned)
+     - verdicts, workload (pass)
+   * - DP-3
+     - Eight chains of similar length cannot also keep the reg_clk flops on
+       chains of their own, because the block has about 240 reg_clk flops
+       against 10,800 core_clk flops.
+     - low
+     - Chain 7 holds the reg_clk flops alone, and the core_clk flops are
+       balanced over chains 0 to 6. Shift time follows the longest chain.
+     - scan shift simulation, layout check of chain lengths
+   * - DP-4
+     - A queue entry with a 64-bit hot mask and a cursor (about 89 bits) is
+       larger than the enumeration needs.
+     - low
+     - An entry holds the window and a 24-bit mask of children not yet
+       issued (43 bits). The children and their order are unchanged.
+     - workload, verdicts (pass); queue assertions in the RTL
+
