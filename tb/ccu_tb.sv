@@ -1745,6 +1745,20 @@ module ccu_tb;
     end
     drain();
 
+    // The commit edge swept across the cycle of a first beat
+    for (int lead = 0; lead < 10; lead++) begin
+      reg_write(ADDR_CX, (lead % 2) ? 32'(camera_clear.cx) : 32'(camera_block.cx));
+      core_wait(4);
+      fork
+        reg_write(ADDR_COMMIT, 32'h1);
+        begin
+          core_wait(lead);
+          send_prim(commit_prim(), 0);
+        end
+      join
+      drain();
+    end
+
     // Streams of primitives with commits at random times
     fork
       for (int k = 0; k < 60; k++)
