@@ -112,7 +112,7 @@ route: cts
 	$(call stage,$(BUILD_DIR)/route.stamp,$(BUILD_DIR)/cts.stamp $(BACKEND_SCRIPTS) flow/route.tcl,$(BUILD_DIR)/5_route.odb,$(PNR) -log $(BUILD_DIR)/route.log flow/route.tcl)
 
 finish: route
-	$(call stage,$(BUILD_DIR)/finish.stamp,$(BUILD_DIR)/route.stamp $(BACKEND_SCRIPTS) flow/finish.tcl flow/merge_gds.py,$(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/6_final.gds,$(PNR) -log $(BUILD_DIR)/finish.log flow/finish.tcl)
+	$(call stage,$(BUILD_DIR)/finish.stamp,$(BUILD_DIR)/route.stamp $(BACKEND_SCRIPTS) flow/finish.tcl flow/check_scan_enable.tcl $(SHIFT_SDC) flow/merge_gds.py,$(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/6_final.gds,$(PNR) -log $(BUILD_DIR)/finish.log flow/finish.tcl)
 
 # Each corner is timed in a session of its own. The model mode writes the
 # Liberty and LEF views, the others the timing reports and SDC of the mode.

@@ -30,6 +30,19 @@ write_db $build_dir/3_1_global.odb
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# buffer_ports passes over scan_en, which the functional constraints hold at
+# 0, so that port gets its buffer by name. Both commands place the buffer at
+# its pin, and legalization below moves it into the nearest free row.
+set port_buffer BUFx4f_ASAP7_75t_L
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
+insert_buffer -buffer_cell $port_buffer -net [get_nets [$scan_enable getName]] \
+  -buffer_name scan_en_port -net_name scan_en_port
+
+# ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
@@ -37,8 +50,15 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # one netlist 300 ps short in the builder's level-1 reduction,
 # and repair_design alone recovered only half of that. The repair aims 20 ps
 # past zero because legalization takes some of it back.
+# The scan enable tree is repaired with the rest. The timer gives the nets
+# behind a constant port no real slew, so the case on scan_en is lifted for
+# the repair and the constraints are read again after it. Slew is kept 15 %
+# inside its limits, because a tree that met at placement came out at 365 ps
+# against 320 ps once routed.
 estimate_parasitics -placement
-repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design -case_ports -slew_margin 15
+read_sdc $sdc_file
 repair_timing -setup -setup_margin 20
 detailed_placement
 improve_placement

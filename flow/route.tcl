@@ -33,9 +33,12 @@ global_route \
 set setup_margin 5
 set hold_margin  10
 
+# As at placement, the scan enable tree is repaired with its case lifted
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design -case_ports -slew_margin 15
+read_sdc $sdc_file
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
