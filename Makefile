@@ -104,7 +104,7 @@ VIEW_FILES      := $(BUILD_DIR)/ccu.lef $(BUILD_DIR)/ccu_ss.lib $(BUILD_DIR)/ccu
 .PHONY: cts route finish views check-clock check-vt test-vt-share
 
 cts: place
-	$(call stage,$(BUILD_DIR)/cts.stamp,$(BUILD_DIR)/place.stamp $(BACKEND_SCRIPTS) flow/cts.tcl,$(BUILD_DIR)/4_cts.odb,$(PNR) -log $(BUILD_DIR)/cts.log flow/cts.tcl)
+	$(call stage,$(BUILD_DIR)/cts.stamp,$(BUILD_DIR)/place.stamp $(BACKEND_SCRIPTS) flow/cts.tcl flow/scan_reorder.tcl,$(BUILD_DIR)/4_cts.odb,$(PNR) -log $(BUILD_DIR)/cts.log flow/cts.tcl)
 
 # One routing run at a time may take eight threads.
 route: private THREADS := 8

@@ -1,0 +1,211 @@
+# ============================================================================
+# scan_reorder.tcl   Scan chains reordered by clock leaf
+# ============================================================================
+
+# Sourced by cts.tcl once the tree is built. Each chain keeps its flops and
+# its ends. Flops that share a leaf net are stitched in a row, because two
+# neighbours on different leaves can see 20 ps or more of skew, which hold
+# repair would otherwise pad with buffers on the SI pin.
+
+set block [ord::get_db_block]
+
+# Repair may leave a buffer or an inverter pair between a QN and the next SI
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
+}
+
+proc drives_scan_out {inst} {
+  if {![is_repeater $inst]} {
+    return 0
+  }
+  foreach bterm [[[$inst findITerm Y] getNet] getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# SI pins behind a net, through repeaters that keep the polarity, and the
+# input of a repeater that drives a scan output
+proc scan_loads {net {inverted 0} {depth 0}} {
+  set found {}
+  if {$depth > 8} {
+    return $found
+  }
+  foreach iterm [loads $net] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI" || [drives_scan_out $inst]} {
+      if {!$inverted} {
+        lappend found $iterm
+      }
+    } elseif {[is_repeater $inst]} {
+      set flip [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
+      set found [concat $found [scan_loads [[$inst findITerm Y] getNet] [expr {$inverted ^ $flip}] [expr {$depth + 1}]]]
+    }
+  }
+  return $found
+}
+
+# A repeater left with no loads goes, and so does the one before it
+proc drop_unloaded {net} {
+  while {$net ne "NULL" && [llength [loads $net]] == 0 && [llength [$net getBTerms]] == 0} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![is_repeater $driver]} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+# Takes from items of {x y payload} the one nearest to point
+proc take_nearest {itemsVar point} {
+  upvar $itemsVar items
+  set best 0
+  set best_distance inf
+  set index 0
+  foreach item $items {
+    set gap [distance $point $item]
+    if {$gap < $best_distance} {
+      set best $index
+      set best_distance $gap
+    }
+    incr index
+  }
+  set item [lindex $items $best]
+  set items [lreplace $items $best $best]
+  return $item
+}
+
+# ----------------------------------------------------------------------------
+# Chains as stitched
+# ----------------------------------------------------------------------------
+
+set chains {}
+for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+  set head [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set net $head
+  set flops {}
+  set tail NULL
+  while {$tail eq "NULL"} {
+    set next [scan_loads $net]
+    if {[llength $next] != 1} {
+      error "scan_reorder: chain $index branches or stops after [llength $flops] flops"
+    }
+    set inst [[lindex $next 0] getInst]
+    if {[[[lindex $next 0] getMTerm] getName] ne "SI"} {
+      set tail [lindex $next 0]
+    } else {
+      lappend flops $inst
+      set net [[$inst findITerm QN] getNet]
+    }
+  }
+  set head [[[lindex $flops 0] findITerm SI] getNet]
+  lappend chains [list $index $head $tail $flops]
+}
+
+# ----------------------------------------------------------------------------
+# Order and stitching
+# ----------------------------------------------------------------------------
+
+set crossings_before 0
+set crossings_after  0
+foreach chain $chains {
+  lassign $chain index head tail flops
+
+  set leaf_of [dict create]
+  set previous ""
+  foreach inst $flops {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    dict lappend members $index,$leaf $inst
+    dict set leaf_of $inst $leaf
+    if {$previous ne "" && $leaf ne $previous} {
+      incr crossings_before
+    }
+    set previous $leaf
+  }
+
+  # Leaves are visited nearest first from the chain's own start, and the
+  # flops of a leaf likewise from where the last leaf ended.
+  set groups {}
+  foreach key [dict keys $members $index,*] {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst [dict get $members $key] {
+      lassign [centre $inst] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength [dict get $members $key]]
+    lappend groups [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $key]
+  }
+
+  set point [centre [lindex $flops 0]]
+  set order {}
+  while {[llength $groups] > 0} {
+    set group [take_nearest groups $point]
+    set items {}
+    foreach inst [dict get $members [lindex $group 2]] {
+      lappend items [concat [centre $inst] [list $inst]]
+    }
+    while {[llength $items] > 0} {
+      set item [take_nearest items $point]
+      lappend order [lindex $item 2]
+      set point [lrange $item 0 1]
+    }
+  }
+
+  set previous $head
+  set leaf ""
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    set old [$si getNet]
+    if {$old ne $previous} {
+      $si disconnect
+      $si connect $previous
+      drop_unloaded $old
+    }
+    if {$leaf ne "" && [dict get $leaf_of $inst] ne $leaf} {
+      incr crossings_after
+    }
+    set leaf [dict get $leaf_of $inst]
+    set previous [[$inst findITerm QN] getNet]
+  }
+  set old [$tail getNet]
+  if {$old ne $previous} {
+    $tail disconnect
+    $tail connect $previous
+    drop_unloaded $old
+  }
+  unset members
+  puts "scan_reorder: chain $index, [llength $order] flops"
+}
+puts "scan_reorder: neighbours on different leaves, $crossings_before before and $crossings_after after"
