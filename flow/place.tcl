@@ -15,6 +15,44 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* ICG* DFFHQx4* DFFLQx4*}
 
 # ----------------------------------------------------------------------------
+# Register file region
+# ----------------------------------------------------------------------------
+
+# The register file is held in the north strip, between the top of the macro
+# array and the AXI4-Lite pins, where the reg_clk tree stays. Left free, the
+# placer draws it east towards the projection pipeline.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set halo  1000
+set array_lx [$core xMax]
+set array_ux [$core xMin]
+set array_uy [$core yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set array_lx [expr {min($array_lx, [$box xMin])}]
+    set array_ux [expr {max($array_ux, [$box xMax])}]
+    set array_uy [expr {max($array_uy, [$box yMax])}]
+  }
+}
+
+set region [odb::dbRegion_create $block register_file]
+odb::dbBox_create $region $array_lx [expr {$array_uy + $halo}] $array_ux [$core yMax]
+set group [odb::dbGroup_create $region register_file]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match u_regs.* [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts [format "place: %d register file cells in (%.1f %.1f) (%.1f %.1f)" $members \
+  {*}[lmap value [list $array_lx [expr {$array_uy + $halo}] $array_ux [$core yMax]] {expr {$value / 1000.0}}]]
+if {$members == 0} {
+  error "place: no register file cells found"
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
