@@ -2171,7 +2171,11 @@ module ccu_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
 
+    // The design's own assertions wait for the first reset, because from a
+    // random start state their invariants do not hold before it
+    $assertoff;
     initial_reset();
+    $asserton;
 
     case (test_name)
       "workload":     test_workload();
