@@ -23,7 +23,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* ICG* DFFHQx4* DFFLQx4*
 # placer draws it east towards the projection pipeline.
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
-set halo  1000
+set dbu   [$block getDbUnitsPerMicron]
+set halo  [expr {1 * $dbu}]
 set array_lx [$core xMax]
 set array_ux [$core xMin]
 set array_uy [$core yMin]
@@ -36,18 +37,34 @@ foreach inst [$block getInsts] {
   }
 }
 
-set region [odb::dbRegion_create $block register_file]
-odb::dbBox_create $region $array_lx [expr {$array_uy + $halo}] $array_ux [$core yMax]
-set group [odb::dbGroup_create $region register_file]
-set members 0
+# The box is centred under the clock pins and wide enough to hold the cells
+# at half density, so the rest of the strip stays open to other logic.
+set register_cells {}
+set register_area  0.0
 foreach inst [$block getInsts] {
   if {[string match u_regs.* [$inst getName]]} {
-    $group addInst $inst
-    incr members
+    lappend register_cells $inst
+    set master [$inst getMaster]
+    set register_area [expr {$register_area + double([$master getWidth]) * [$master getHeight]}]
   }
 }
+set region_density 0.5
+set region_ly    [expr {$array_uy + $halo}]
+set region_uy    [$core yMax]
+set region_width [expr {$register_area / $region_density / ($region_uy - $region_ly)}]
+set centre_x     [expr {([$core xMin] + [$core xMax]) / 2}]
+set region_lx    [expr {max($array_lx, int($centre_x - $region_width / 2))}]
+set region_ux    [expr {min($array_ux, int($centre_x + $region_width / 2))}]
+
+set region [odb::dbRegion_create $block register_file]
+odb::dbBox_create $region $region_lx $region_ly $region_ux $region_uy
+set group [odb::dbGroup_create $region register_file]
+foreach inst $register_cells {
+  $group addInst $inst
+}
+set members [llength $register_cells]
 puts [format "place: %d register file cells in (%.1f %.1f) (%.1f %.1f)" $members \
-  {*}[lmap value [list $array_lx [expr {$array_uy + $halo}] $array_ux [$core yMax]] {expr {$value / 1000.0}}]]
+  {*}[lmap value [list $region_lx $region_ly $region_ux $region_uy] {expr {$value / double($dbu)}}]]
 if {$members == 0} {
   error "place: no register file cells found"
 }
