@@ -97,6 +97,24 @@ set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
 insert_buffer -buffer_cell $port_buffer -net [get_nets [$scan_enable getName]] \
   -buffer_name scan_en_port -net_name scan_en_port
 
+# Later setup repair took one port buffer out (s_axil_wdata[13]), so every
+# buffer on a port net is marked to stay.
+set kept_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+      incr kept_buffers
+    }
+  }
+}
+puts "place: $kept_buffers port buffers kept"
+
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------

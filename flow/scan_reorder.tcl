@@ -199,10 +199,16 @@ foreach chain $chains {
     set leaf [dict get $leaf_of $inst]
     set previous [[$inst findITerm QN] getNet]
   }
+  # The scan output's port buffer is marked to stay, and is released for
+  # the move alone
   set old [$tail getNet]
   if {$old ne $previous} {
+    set port_buffer [$tail getInst]
+    set kept [$port_buffer isDoNotTouch]
+    $port_buffer setDoNotTouch 0
     $tail disconnect
     $tail connect $previous
+    $port_buffer setDoNotTouch $kept
     drop_unloaded $old
   }
   unset members
