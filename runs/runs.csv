@@ -1,0 +1,8 @@
+run,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2
+fixes_base,finish,0.0187,0.0,0.0079,72,0,23518
+fixes_a_port_buffers_scan_order,finish,0.0162,0.0,0.0088,42,0,23105
+fixes_b_region_whole_strip,finish (SE slew check failed),0.0373,0.0,0.0062,99,0,23146
+fixes_d_scan_enable_case_lifted,finish,0.0262,0.0,0.0074,52,0,23089
+fixes_c_region_whole_strip,finish,0.0331,0.0,0.0036,62,0,23205
+fixes_e_region_under_pins,finish,0.0303,0.0,0.0091,22,0,23066
+fixes_f_port_buffers_kept,finish,0.0230,0.0,0.0046,25,0,23111
