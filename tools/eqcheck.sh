@@ -44,11 +44,12 @@ lib_dir=$kit_dir/lib/NLDM
 libs=()
 for group in INVBUF_LVT_SS_nldm_220122 SIMPLE_LVT_SS_nldm_211120 AO_LVT_SS_nldm_211120 \
              OA_LVT_SS_nldm_211120 INVBUF_SLVT_SS_nldm_220122 SIMPLE_SLVT_SS_nldm_211120 \
-             AO_SLVT_SS_nldm_211120 OA_SLVT_SS_nldm_211120 INVBUF_RVT_SS_nldm_220122; do
+             AO_SLVT_SS_nldm_211120 OA_SLVT_SS_nldm_211120 INVBUF_RVT_SS_nldm_220122 \
+             SIMPLE_RVT_SS_nldm_211120 AO_RVT_SS_nldm_211120 OA_RVT_SS_nldm_211120; do
   gunzip -c "$lib_dir/asap7sc7p5t_$group.lib.gz" > "in/$group.lib"
   libs+=("in/$group.lib")
 done
-for group in SEQ_LVT_SS_nldm_220123 SEQ_SLVT_SS_nldm_220123; do
+for group in SEQ_LVT_SS_nldm_220123 SEQ_SLVT_SS_nldm_220123 SEQ_RVT_SS_nldm_220123; do
   cp "$lib_dir/asap7sc7p5t_$group.lib" "in/$group.lib"
   libs+=("in/$group.lib")
 done
