@@ -229,3 +229,15 @@ signoff: views
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD_DIR) $(EQUIV_DIR) build/kit
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+.PHONY: pictures
+
+# The committed pictures in doc/images are made by this target.
+pictures: finish
+	DEF=$(BUILD_DIR)/6_final.def PICTURE=$(BUILD_DIR)/final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash flow/picture.tcl
+	convert $(BUILD_DIR)/final.png -resize 800x -colors 16 doc/images/ccu_final.png

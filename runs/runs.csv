@@ -6,3 +6,7 @@ fixes_d_scan_enable_case_lifted,finish,0.0262,0.0,0.0074,52,0,23089
 fixes_c_region_whole_strip,finish,0.0331,0.0,0.0036,62,0,23205
 fixes_e_region_under_pins,finish,0.0303,0.0,0.0091,22,0,23066
 fixes_f_port_buffers_kept,finish,0.0230,0.0,0.0046,25,0,23111
+place_first,place,0.0436,0.0,,11,,
+route_first,finish,0.0185,0.0,0.0080,19,0,
+depth48_first_route,finish,0.0240,0.0,0.0053,,0,23518
+signoff_whole_first,finish,0.0328,0.0,0.0031,25,0,23111
