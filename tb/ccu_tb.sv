@@ -1353,6 +1353,153 @@ module ccu_tb;
     return pack_prim(spheres);
   endfunction
 
+  // Start level of a tile rectangle, by the lowest window that holds it
+  function automatic int start_level(input int x0, input int x1, input int y0, input int y1);
+    if ((x0 >> 4) == (x1 >> 4) && y1 - y0 <= 3)
+      return 0;
+    if ((x0 >> 4) == (x1 >> 4) && (y1 >> 1) - (y0 >> 1) <= 1)
+      return 1;
+    if ((x0 >> 5) == (x1 >> 5) && (y0 >> 2) == (y1 >> 2))
+      return 2;
+    if ((x0 >> 6) == (x1 >> 6) && (y0 >> 3) == (y1 >> 3))
+      return 3;
+    if ((y1 >> 4) - (y0 >> 4) <= 3)
+      return 4;
+    return 5;
+  endfunction
+
+  // Start level that holds for every hardware rectangle up to one tile
+  // outside the exact one, else -1
+  function automatic int sure_level(input camera_t cam, input sphere_t s);
+    projection_t p;
+    int          level;
+    p = project(cam, s);
+    if (p.early_block || p.off_image || p.col_lo < 1 || p.row_lo < 1 ||
+        p.col_hi > TILE_COLS - 2 || p.row_hi > TILE_ROWS - 2)
+      return -1;
+    level = start_level(p.col_lo, p.col_hi, p.row_lo, p.row_hi);
+    for (int grow = 0; grow < 16; grow++)
+      if (start_level(p.col_lo - grow[0], p.col_hi + grow[1], p.row_lo - grow[2],
+                      p.row_hi + grow[3]) != level)
+        return -1;
+    return level;
+  endfunction
+
+  // Back-to-back primitives, each allowed one cycle per window that it
+  // needs from one verdict to the next
+  task automatic timed_stream(input logic [511:0] prims [$], input string name,
+                              input bit enforce = 1'b1, input int windows = 8);
+    longint first_verdict;
+    longint last_verdict;
+    int     taken;
+    int     count;
+    int     cycles;
+
+    count = prims.size();
+    if (count < 2) begin
+      error($sformatf("timed stream %s has %0d primitives", name, count));
+      return;
+    end
+    drain();
+    core_wait(16);
+    verdict_ready_pct = 100;
+    taken = 0;
+    first_verdict = 0;
+    last_verdict  = 0;
+    fork
+      foreach (prims[k])
+        send_prim(prims[k], 0);
+      begin
+        while (taken < count) begin
+          @(negedge core_clk);
+          if (verdict_fire) begin
+            if (taken == 0)
+              first_verdict = core_cycle;
+            last_verdict = core_cycle;
+            taken++;
+          end
+        end
+      end
+    join
+    verdict_ready_pct = 80;
+    cycles = int'(last_verdict - first_verdict);
+    $display("timed stream %s: %0d primitives, %0d cycles from first to last verdict", name,
+             count, cycles);
+    if (enforce && cycles > windows * (count - 1))
+      error($sformatf("timed stream %s took %0d cycles for %0d primitives, allowed %0d", name,
+                      cycles, count, windows * (count - 1)));
+  endtask
+
+  // Spheres that clear at their root window over a flat frame of 2, with
+  // thresholds of 5 to 7, at each root window of one start level. Start
+  // levels 3 to 5 are timed but not held to eight cycles, because the queue
+  // reservation of B(S) admits at most DEPTH / B(S) of them at once.
+  function automatic void level_sweep(input int level, ref sphere_t spheres [$]);
+    sphere_t s;
+    spheres.delete();
+    case (level)
+      0:
+        for (int w = 0; w < 10; w++)
+          for (int row = 0; row < 25; row++)
+            spheres.push_back(aim(128 * w + 64, 32 * row + 16, 2560, 3));
+      2:
+        for (int w = 0; w < 5; w++)
+          for (int row = 0; row < 25; row++)
+            spheres.push_back(aim(256 * w + 128, 32 * row + 16, 2560, 3));
+      3:
+        for (int w = 0; w < 5; w++)
+          for (int row = 0; row < 12; row++)
+            spheres.push_back(aim(256 * w + 128, 64 * row + 32, 2560, 6));
+      4:
+        for (int w = 0; w < 5; w++)
+          for (int band = 0; band < 6; band++)
+            spheres.push_back(aim(256 * w + 128, 128 * band + 64, 2560, 20));
+      default:
+        for (int k = 0; k < 16; k++) begin
+          s   = aim(600 + 10 * (k % 8), 390 + 2 * k, 2560, 0);
+          s.r = 900;
+          spheres.push_back(s);
+        end
+    endcase
+  endfunction
+
+  task automatic test_level_sweep();
+    sphere_t      spheres [$];
+    sphere_t      group [8];
+    logic [511:0] prims [$];
+    int           levels [5] = '{0, 2, 3, 4, 5};
+    int           level;
+    int           used;
+
+    // Flat frame, so every root window is clear at first look
+    scene_fill(2);
+    fork send_frame(); join_none
+    wait_frame(newest_frame + 1);
+    wait_disp_idle();
+    core_wait(FRAME_SLACK);
+
+    // Level 1 is never a start level, because every rectangle that its
+    // window holds also fits a level-0 window
+    foreach (levels[n]) begin
+      level = levels[n];
+      level_sweep(level, spheres);
+      prims.delete();
+      used = 0;
+      foreach (spheres[k]) begin
+        if (sure_level(default_camera, spheres[k]) != level ||
+            classify(default_camera, spheres[k], newest_frame % SLOTS) != MUST_CLEAR)
+          continue;
+        group[used % 8] = spheres[k];
+        used++;
+        if (used % 8 == 0)
+          prims.push_back(pack_prim(group));
+      end
+      if (used < spheres.size() * 3 / 4)
+        error($sformatf("level %0d sweep kept %0d of %0d spheres", level, used, spheres.size()));
+      timed_stream(prims, $sformatf("level %0d", level), level <= 2);
+    end
+  endtask
+
   task automatic test_workload();
     longint first_verdict;
     longint last_verdict;
@@ -1403,6 +1550,9 @@ module ccu_tb;
     wait_frame(2);
     send_random_prims(40);
     drain();
+    check_counters();
+
+    test_level_sweep();
     check_counters();
   endtask
 
@@ -1551,6 +1701,81 @@ module ccu_tb;
     return s;
   endfunction
 
+  // Lone hot tiles in base banks 0 to 3, two in each level-1 bank
+  int lone_col [4] = '{110, 118, 126, 134};
+  int lone_row [4] = '{20, 29, 38, 47};
+
+  // A primitive of eight spheres around each lone tile, each holding that
+  // tile alone and starting at level 2 or above, so that every descent
+  // reads the level-1 bank and the base bank of that tile
+  task automatic lone_tile_prims(input camera_t cam);
+    sphere_t group [8];
+    sphere_t s;
+    int      used;
+
+    stimulus::aim_camera = cam;
+    foreach (lone_col[n]) begin
+      used = 0;
+      for (int radius = 16; radius < 48 && used < 8; radius += 2) begin
+        s = aim(8 * lone_col[n] + 4, 8 * lone_row[n] + 4, 2560, radius);
+        if (sure_level(cam, s) < 2 || classify(cam, s, newest_frame % SLOTS) != MUST_BLOCK)
+          continue;
+        group[used] = s;
+        used++;
+      end
+      if (used < 8)
+        error($sformatf("only %0d spheres found around the lone tile at %0d,%0d", used,
+                        lone_col[n], lone_row[n]));
+      else
+        send_prim(pack_prim(group));
+    end
+    drain();
+  endtask
+
+  // Level-2 spheres beside a hot tile that lies in their level-2 entries
+  // but in none of their level-1 entries, so that each takes its root
+  // window and one level-1 window
+  function automatic bit step_place(input int n, output int w, output int k);
+    int columns [3] = '{0, 1, 4};
+    w = columns[n % 3];
+    k = n / 3;
+    if (k > 10)
+      k = k + 9;
+    return k < 25;
+  endfunction
+
+  task automatic add_step_tiles();
+    int w;
+    int k;
+    for (int n = 0; step_place(n, w, k); n++)
+      scene_box(32 * w + 18, 32 * w + 18, 4 * k + 3, 4 * k + 3, 200);
+  endtask
+
+  task automatic step_stream();
+    sphere_t      group [8];
+    sphere_t      s;
+    logic [511:0] prims [$];
+    int           w;
+    int           k;
+    int           used;
+
+    stimulus::aim_camera = default_camera;
+    used = 0;
+    for (int n = 0; step_place(n, w, k); n++) begin
+      s = aim(256 * w + 128, 32 * k + 16, 3000, 3);
+      if (sure_level(default_camera, s) != 2 ||
+          classify(default_camera, s, newest_frame % SLOTS) != MUST_CLEAR)
+        continue;
+      group[used % 8] = s;
+      used++;
+      if (used % 8 == 0)
+        prims.push_back(pack_prim(group));
+    end
+    if (used < 40)
+      error($sformatf("only %0d level-2 step spheres found", used));
+    timed_stream(prims, $sformatf("level 2 to 1 in frame %0d", newest_frame), 1'b1, 16);
+  endtask
+
   task automatic test_limits();
     camera_t cam;
     sphere_t s;
@@ -1561,6 +1786,9 @@ module ccu_tb;
     scene_box(56, 66, 46, 54, 254);
     scene_box(30, 44, 46, 54, 252);
     scene_box(10, 24, 46, 54, 253);
+    foreach (lone_col[n])
+      scene_box(lone_col[n], lone_col[n], lone_row[n], lone_row[n], 200);
+    add_step_tiles();
     fork send_frame(); join_none
     wait_frame(1);
 
@@ -1606,7 +1834,186 @@ module ccu_tb;
     send_case('{x: 1, y: 1, z: 2, r: 0}, MUST_CLEAR, cam, "z at 2^-7 with NEAR 0");
     send_case('{x: 1, y: 1, z: 2, r: 1}, MUST_BLOCK, cam, "z-r at 2^-8 with NEAR 0");
     drain();
+    write_camera(default_camera);
+    lone_tile_prims(default_camera);
+    step_stream();
     check_counters();
+
+    test_columns();
+    check_counters();
+  endtask
+
+  function automatic longint floor_div(input longint num, input longint den);
+    longint q;
+    q = num / den;
+    if ((num % den != 0) && ((num < 0) != (den < 0)))
+      q = q - 1;
+    return q;
+  endfunction
+
+  // Sphere of about 10 px whose exact left (or right) edge lies just across
+  // the pixel boundary, by at most a quarter of the move that 0.25 px of fx
+  // makes at that edge; found is 0 when the depth gives none
+  function automatic void edge_sphere(input camera_t cam, input bit right, input int boundary,
+                                      input int v, input int z, output sphere_t s,
+                                      output bit found);
+    longint z_edge;
+    longint target;
+    longint lever;
+    longint gap;
+    projection_t p;
+
+    stimulus::aim_camera = cam;
+    s      = aim(boundary, v, z, 10);
+    z_edge = longint'(z - s.r);
+    target = 16 * longint'(boundary) * z_edge - longint'(cam.cx) * z_edge;
+    if (right) begin
+      lever = -floor_div(-target, cam.fx);
+      s.x   = int'(lever) - s.r;
+      gap   = longint'(cam.fx) * lever - target;
+    end else begin
+      lever = floor_div(target - 1, cam.fx);
+      s.x   = int'(lever) + s.r;
+      gap   = target - longint'(cam.fx) * lever;
+      lever = -lever;
+    end
+    p     = project(cam, s);
+    found = lever > 0 && 4 * gap <= lever && !p.early_block && !p.off_image &&
+            (right ? (p.col_hi == boundary / 8) : (p.col_lo == boundary / 8 - 1));
+  endfunction
+
+  // Narrow sphere centred on the column of the stress camera, rows about
+  // v - half to v + half
+  function automatic sphere_t column_sphere(input camera_t cam, input int v, input int half);
+    sphere_t s;
+    stimulus::aim_camera = cam;
+    s   = aim(cam.cx / 16, v, 2560, 0);
+    s.x = 0;
+    s.r = half * 2560 / (2560 + half);
+    return s;
+  endfunction
+
+  string stress_patterns [$] = '{"CCCCCCCC", "EEEEEEEE", "ECECECEC", "CEMSCLMS", "EEELEEEL"};
+
+  // Hot columns at tiles 4, 56, 100 and 150, a bar under tiles 64 to 95,
+  // and the lone and step tiles again in the other pyramid copy
+  task automatic test_columns();
+    camera_t      cam;
+    camera_t      edge_camera [2];
+    sphere_t      s;
+    sphere_t      group [8];
+    sphere_t      spheres [$];
+    logic [511:0] prims [$];
+    bit           found;
+    int           used;
+    int           y0;
+    int           y1;
+    int           pair_span;
+    bit           narrow;
+    projection_t  p;
+    string        patterns [$];
+
+    write_camera(default_camera);
+    scene_fill(2);
+    scene_box(4, 4, 0, 99, 200);
+    scene_box(56, 56, 0, 99, 200);
+    scene_box(100, 100, 0, 99, 200);
+    scene_box(150, 150, 0, 99, 200);
+    scene_box(64, 95, 70, 71, 200);
+    scene_box(57, 57, 10, 10, 200);
+    scene_box(57, 57, 92, 92, 200);
+    foreach (lone_col[n])
+      scene_box(lone_col[n], lone_col[n], lone_row[n], lone_row[n], 200);
+    add_step_tiles();
+    fork send_frame(); join_none
+    wait_frame(newest_frame + 1);
+    wait_disp_idle();
+    core_wait(FRAME_SLACK);
+    lone_tile_prims(default_camera);
+    step_stream();
+
+    // Edges a fraction of a pixel across the hot columns at 4 and 150, with
+    // fx of 640.25 and 639.75 px, each loaded into both active sets
+    edge_camera[0]    = default_camera;
+    edge_camera[0].fx = 'h2804;
+    edge_camera[1]    = default_camera;
+    edge_camera[1].fx = 'h27FC;
+    for (int round = 0; round < 4; round++) begin
+      cam = edge_camera[round % 2];
+      write_camera(cam);
+      used = 0;
+      for (int z = 1800; z < 3600 && used < 16; z += 3) begin
+        edge_sphere(cam, used % 2, (used % 2) ? 1200 : 40, 120 + 37 * used, z, s, found);
+        if (!found || classify(cam, s, newest_frame % SLOTS) != MUST_BLOCK)
+          continue;
+        group[used % 8] = s;
+        used++;
+        if (used % 8 == 0)
+          send_prim(pack_prim(group));
+      end
+      if (used < 16)
+        error($sformatf("only %0d edge spheres found for fx %04h", used, cam.fx));
+      drain();
+    end
+
+    // Rectangles of a quarter width, 33 to 35 rows tall and within one
+    // 16-tile column group, with the bar under their last rows
+    cam    = default_camera;
+    cam.fx = 'h0A00;
+    write_camera(cam);
+    stimulus::aim_camera = cam;
+    used = 0;
+    for (int v = 380; v < 470 && used < 16; v += 3)
+      for (int r = 380; r < 540 && used < 16; r += 9)
+        for (int u = 576; u <= 704 && used < 16; u += 128) begin
+          s   = aim(u, v, 2560, 0);
+          s.r = r;
+          p   = project(cam, s);
+          if (p.early_block || p.off_image || p.row_hi < 70 || p.row_hi > 73)
+            continue;
+          narrow = 1'b1;
+          for (int grow = 0; grow < 4; grow++) begin
+            y0        = p.row_lo - grow[0];
+            y1        = p.row_hi + grow[1];
+            pair_span = (y1 >> 1) - (y0 >> 1);
+            if (pair_span < 16 || pair_span > 17 ||
+                ((p.col_lo - grow[0]) >> 4) != ((p.col_hi + grow[1]) >> 4))
+              narrow = 1'b0;
+          end
+          if (!narrow || classify(cam, s, newest_frame % SLOTS) != MUST_BLOCK)
+            continue;
+          group[used % 8] = s;
+          used++;
+          if (used % 8 == 0)
+            send_prim(pack_prim(group));
+        end
+    if (used < 16)
+      error($sformatf("only %0d tall rectangles found", used));
+    drain();
+
+    // Descent queue stress: one-tile-wide columns beside the hot column at
+    // 56, so that every coarse entry is hot and the base tiles are cold
+    // but for one near the top
+    cam    = default_camera;
+    cam.fx = 'h0100;
+    cam.fy = 'hA000;
+    cam.cx = (8 * 57 + 4) * 16;
+    write_camera(cam);
+    patterns = stress_patterns;
+    foreach (patterns[n]) begin
+      for (int k = 0; k < 8; k++)
+        case (patterns[n][k])
+          "E":     group[k] = column_sphere(cam, 400, 360);
+          "C":     group[k] = column_sphere(cam, 404, 308);
+          "L":     group[k] = column_sphere(cam, 431, 335);
+          "M":     group[k] = column_sphere(cam, 300, 200);
+          default: group[k] = column_sphere(cam, 560, 150);
+        endcase
+      send_prim(pack_prim(group), 0);
+    end
+    drain();
+    write_camera(default_camera);
+    stimulus::aim_camera = default_camera;
   endtask
 
   task automatic framing_group(input int beats, input int last_at, input int change_at,
@@ -1819,6 +2226,21 @@ module ccu_tb;
     drain();
     send_random_prims(20);
     drain();
+    check_counters();
+
+    // Frames 4 and 5, each named in verdicts
+    for (int number = 4; number <= 5; number++) begin
+      scene_random(40, 6);
+      fork send_frame(); join_none
+      send_random_prims(6);
+      wait_frame(number);
+      wait_disp_idle();
+      core_wait(FRAME_SLACK);
+      send_random_prims(12);
+      drain();
+      if (!frames_in_verdicts.exists(number))
+        error($sformatf("no verdict used frame %0d", number));
+    end
     check_counters();
   endtask
 

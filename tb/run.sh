@@ -7,12 +7,13 @@
 #   --four-state runs the named tests, or the registers test, in the
 #   four-state simulator through tools/sim.sh instead of Verilator.
 #   --random-start starts every Verilator run from random register values.
+#   TB_BUILD sets the build folder (build/tb) and TB_JOBS the compile jobs (2).
 
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
 
-build=build/tb
+build=${TB_BUILD:-build/tb}
 period_ns=0.937
 four_state=0
 random_start=0
@@ -121,7 +122,7 @@ if [ $random_start -eq 1 ]; then
 fi
 
 if ! nice verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-      --timescale 1ns/1ps --top-module ccu_tb -j 2 "${build_flags[@]}" \
+      --timescale 1ns/1ps --top-module ccu_tb -j ${TB_JOBS:-2} "${build_flags[@]}" \
       --Mdir "$objects" -f "$build/files.f" -o ccu_tb > "$build/build$suffix.log" 2>&1; then
   grep -m5 -i error "$build/build$suffix.log"
   echo "build failed, see $build/build$suffix.log"
