@@ -206,4 +206,14 @@ RTL of the depth-48 netlist.
      - An entry holds the window and a 24-bit mask of children not yet
        issued (43 bits). The children and their order are unchanged.
      - workload, verdicts (pass); queue assertions in the RTL
+   * - BU-6
+     - Back-to-back primitives that clear at first look with spheres starting
+       at level 5 each reserve B(5) = 16 queue entries from admission until
+       their slots free, so a 48-entry queue admits three at a time and a
+       primitive takes 20 cycles (14 at level 4, 9.3 at level 3) against 8.
+     - high
+     - Open. Admission must reserve less, or later, with a queue bound that
+       is proved for the spheres in flight together. It stands in the
+       pending list.
+     - workload (times every start level)
 

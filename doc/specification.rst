@@ -331,14 +331,20 @@ A sphere is admitted only while the depth, less the reservations of the
 spheres that hold a slot, covers its B(S). Its reservation returns when its
 slot frees, and an assertion fails if a push ever finds the queue full.
 
-The depth is the main size parameter. It starts at 32 entries and is chosen
-within 24 to 48 after the first synthesis, as the depth whose cell count comes
-nearest 50,000. It is never below 16, which is B(5), so a sphere of any start
-level can always be admitted once the queue drains. An entry holds about 89
-bits (hot mask, cursor, window, level, slot and copy bit), about 48 um2, so
-the accepted range moves the cell area by about 1,150 um2, or 2.8% of the
-core. The outline is therefore taken from the synthesis that follows the
-choice of depth.
+The depth is the main size parameter, chosen within 24 to 48 after the first
+synthesis as the depth whose cell count comes nearest 50,000, and never below
+16, which is B(5). The first synthesis gave 36,480 cells at 32 entries, so the
+depth is 48 (37,643 cells). An entry holds the window and a 24-bit mask of
+children not yet issued, 43 bits in all, so the accepted range moves the cell
+area by about 500 um2. The outline is taken from the depth-48 netlist.
+
+The argument for B(S) is not a proof. A window one level up that is in
+flight when an entry is pushed can later add entries of the same level above
+it, so a level can hold more than four entries of one sphere in principle.
+The assertion on a full queue guards the bound in simulation, and the most
+entries seen in use by the testbench is 9. Reserving B(S) for each sphere
+from admission to release also limits throughput at high start levels (see
+CCU design review, BU-6).
 
 8 Area and outline
 ==================
