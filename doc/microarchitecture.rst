@@ -137,17 +137,21 @@ with no window left queued or in flight, and none hot at level 0, is clear.
 5 Descent queue bound
 =====================
 
-The loop holds at most four windows (issue, read, compare, select), and a
-window pushes at most one queue entry, only when it has two or more children.
-Windows at levels 0 and 1 never push. For one sphere the entries of one level
-on the queue were pushed by windows that were in flight together, so there
-are at most four per level from 2 up to the start level S. The admission bound
-is therefore ``B(S) = 4*(S-1)`` for S >= 2 and 0 otherwise (B(5) = 16).
+Issue takes, in order, the first child from select, the next child of the
+top queue entry while that entry is live, and a root window. A root is issued
+only in a cycle in which neither of the others issues and the queue holds no
+entry below its top (``stack_count`` is 0). The top is then absent, or dead
+and popped in the same cycle, so every root enters the loop with the queue
+empty behind it.
 
-A sphere is admitted only if ``DEPTH - reserved >= B(S)``, where ``reserved``
-is the sum of B over spheres holding a slot. Its reservation returns when its
-slot frees. An assertion fires if a push finds the queue full. ``DEPTH`` is a
-parameter of ``ccu_descent`` (default 32, allowed 24..48, never below 16).
+Under this rule the queue never holds more than 16 entries, whatever the
+start levels, the data and the order of deaths. The proof is given in CCU
+specification, section 7. Admission therefore reserves no queue space and waits only
+for a free sphere slot and a free place in the two-entry root buffer.
+
+An assertion fails if the queue ever holds more than 16 entries, if a push
+finds it full, or if a root leaves an entry behind it. ``DEPTH`` is a
+parameter of ``ccu_descent`` (default 48, allowed 24 to 48, never below 16).
 
 6 Signals between units
 =======================

@@ -263,7 +263,7 @@ The SRAM read is one cycle from the macro address edge at the end of t to the
 data flop at the end of t+1. The first child's addresses reach the macro pins
 in cycle t+4, so a descent step is exactly four cycles. Issue takes, in
 order, the first child from select, the next child of the newest queue entry,
-and the root window of a new sphere.
+and the root window of a new sphere once the queue is empty (section 7.1).
 
 The compare does not mask with the parent's hot entries. An entry is the
 maximum of the 2x2 entries below it, and the bounds of the rectangle at a
@@ -314,30 +314,82 @@ decides whether it holds.
 7 Descent queue
 ===============
 
-The loop holds at most four windows, and a window pushes at most one queue
-entry, only when it has two or more children. Windows at levels 0 and 1 do not
-push. The entries of one sphere at one level were pushed by windows that were
-in flight together, so there are at most four per level from level 2 to the
-start level S (CCU microarchitecture, section 5). The worst case of one sphere
-is therefore B(S) = 4(S-1) for S of 2 or more, and 0 below, as the following
-table gives.
+7.1 Root issue
+--------------
 
-===========  =====  =====  =====  =====  =====
-Start level  0, 1   2      3      4      5
-B(S)         0      4      8      12     16
-===========  =====  =====  =====  =====  =====
+A root window is issued only when select and the top queue entry issue
+nothing and the queue is empty from the next cycle, either because it is
+empty already or because its only entry is dead and leaves in that cycle
+(CCU microarchitecture, section 5). Admission reserves no queue space, so
+spheres that clear at their root window enter the loop at one per cycle at
+every start level. Note that a live entry always has priority over a root,
+so this rule delays a root only while dead entries drain, at one a cycle.
 
-A sphere is admitted only while the depth, less the reservations of the
-spheres that hold a slot, covers its B(S). Its reservation returns when its
-slot frees, and an assertion fails if a push ever finds the queue full.
+7.2 Occupancy bound
+-------------------
+
+The bound rests on the following facts of the loop.
+
+- The loop holds at most four windows. A window decided for issue in cycle
+  t is at select in cycle t+4 and leaves the loop there.
+- Only a live window at select pushes, at most one entry, and only when it
+  has two or more children. The entry takes the window's level, and every
+  child of a window or entry is one level below it.
+- Windows at levels 0 and 1 have at most one child, so they never push.
+- Entries leave only from the top.
+
+A phase starts in a cycle t0 in which the queue holds h entries and every
+window in the loop is at level m or below. It ends at the first issue that
+is neither a child from select nor a child of an entry above the h-th, and
+at the first child or pop of an entry at or below the h-th. Let H(m) be the
+most entries that a phase can hold above the h-th.
+
+Every window issued during a phase is at level m-1 or below, because its
+parent is a window that was in the loop at t0, a window issued during the
+phase, or an entry pushed by one of these, and by induction on time all of
+them are at level m or below.
+
+The four windows in the loop at t0 reach select in cycles t0 to t0+3, so
+they push at most four entries (the first round). From cycle t0+4 every
+window in the loop was issued during the phase and is at level m-1 or below.
+
+Take any cycle t of the phase. Up to t0+3 the phase holds at most the four
+first-round entries. From t0+4 on, let j be the number of first-round entries
+still queued (at most four). Because entries leave only from the top, they
+sit directly above the h-th entry. Let t1 be the last cycle up to t, and not
+before t0+4, in which the queue held h+j entries or fewer. From t1 to t no
+entry at or below the (h+j)-th gives a child or pops, and after the issue of
+cycle t1 every window in the loop is at level m-1 or below. A phase of level
+m-1 therefore starts after t1, so the queue holds at most h + j + H(m-1)
+entries in cycle t, and H(m) <= 4 + H(m-1).
+
+A phase with m of 1 pushes nothing, because its windows and all their
+children are at level 1 or 0, so H(1) = 0 and H(m) <= 4(m-1). The highest
+level is 5, so H(5) <= 16.
+
+The queue is empty after reset. By the rule of section 7.1 it is also empty
+in the cycle after every root issue. Such a cycle starts a phase with h of 0
+and m of 5, and the phase runs until the next root issue, which again leaves
+the queue empty. The queue therefore never holds more than 16 entries. The
+bound is reached when four level-5 roots enter in consecutive cycles and
+every window on the way down has two or more children, which leaves four
+entries at each of levels 5, 4, 3 and 2.
+
+Note that the count at one level is not bounded by four. A level-3 entry can
+be followed by three level-4 windows that were already in flight, and once
+their pushes and descendants above them have left, the children of the last
+level-4 entry can push four more level-3 entries. That gives five level-3
+entries, and the queue holds 4 + 8 = 12, within H(4) of 12.
+
+7.3 Depth
+---------
 
 The depth is the main size parameter. It starts at 32 entries and is chosen
 within 24 to 48 after the first synthesis, as the depth whose cell count comes
-nearest 50,000. It is never below 16, which is B(5), so a sphere of any start
-level can always be admitted once the queue drains. An entry holds about 89
-bits (hot mask, cursor, window, level, slot and copy bit), about 48 um2, so
-the accepted range moves the cell area by about 1,150 um2, or 2.8% of the
-core. The outline is therefore taken from the synthesis that follows the
+nearest 50,000. It is never below 16, the bound of section 7.2. An entry
+holds about 89 bits (hot mask, cursor, window, level, slot and copy bit),
+about 48 um2, so the accepted range moves the cell area by about 1,150 um2,
+or 2.8% of the core. The outline is therefore taken from the synthesis that follows the
 choice of depth.
 
 8 Area and outline

@@ -55,8 +55,8 @@ module ccu_descent
   localparam int SLOTS         = SPHERE_SLOTS;
   localparam int CHILDREN      = 24;
   localparam int COUNT_WIDTH   = $clog2(DEPTH + 8);
-  localparam int RESERVE_WIDTH = $clog2(DEPTH + 1) + 1;
   localparam int STACK_WIDTH   = $clog2(DEPTH);
+  localparam int QUEUE_BOUND   = 16;
 
   typedef struct packed {
     logic [2:0] level;
@@ -206,10 +206,6 @@ module ccu_descent
     return first;
   endfunction
 
-  function automatic logic [RESERVE_WIDTH-1:0] reserve_bound(input logic [2:0] level);
-    return RESERVE_WIDTH'(queue_bound(int'(level)));
-  endfunction
-
   function automatic logic [7:0] level_cols(input logic [2:0] level);
     case (level)
       3'd0:    return 8'(TILE_COLS);
@@ -246,7 +242,6 @@ module ccu_descent
   logic [SLOTS-1:0][7:0]               slot_threshold;
   logic [SLOTS-1:0][1:0]               slot_prim;
   logic [SLOTS-1:0][2:0]               slot_index;
-  logic [SLOTS-1:0][RESERVE_WIDTH-1:0] slot_bound;
   logic [SLOTS-1:0]                    slot_live;
 
   always_comb begin
@@ -267,8 +262,6 @@ module ccu_descent
   logic                     noframe_in;
   logic                     drop_in;
   logic                     needs_slot;
-  logic [RESERVE_WIDTH-1:0] bound_in;
-  logic [RESERVE_WIDTH-1:0] reserved;
   logic                     slot_free;
   logic [3:0]               free_slot;
   logic [1:0]               root_count;
@@ -280,7 +273,6 @@ module ccu_descent
   assign noframe_in   = first_sphere ? !read_valid : prim_noframe[proj_prim];
   assign drop_in      = noframe_in || (!first_sphere && prim_decided[proj_prim]);
   assign needs_slot   = !drop_in && !proj_blocked;
-  assign bound_in     = reserve_bound(proj_level);
   assign slot_free    = !(&slot_valid);
 
   always_comb begin
@@ -292,17 +284,7 @@ module ccu_descent
     end
   end
 
-  // Headroom by start level from the registered reservation, so that the
-  // incoming level only selects
-  logic [7:0] room;
-
-  always_comb begin
-    for (int l = 0; l < 8; l++) begin
-      room[l] = (RESERVE_WIDTH'(DEPTH) - reserved) >= reserve_bound(3'(l));
-    end
-  end
-
-  assign proj_ready = rst_n && (!needs_slot || (slot_free && (root_count != 2'd2) && room[proj_level]));
+  assign proj_ready = rst_n && (!needs_slot || (slot_free && (root_count != 2'd2)));
   assign accept     = proj_valid && proj_ready;
   assign admit      = accept && needs_slot;
 
@@ -397,7 +379,6 @@ module ccu_descent
     logic [7:0]               threshold_q;
     logic [1:0]               prim_q;
     logic [2:0]               index_q;
-    logic [RESERVE_WIDTH-1:0] bound_q;
 
     assign load = admit && (free_slot == s[3:0]);
 
@@ -416,7 +397,6 @@ module ccu_descent
       threshold_q <= proj_threshold;
       prim_q      <= proj_prim;
       index_q     <= proj_index;
-      bound_q     <= bound_in;
     end
 
     assign slot_x0[s]        = x0_q;
@@ -426,7 +406,6 @@ module ccu_descent
     assign slot_threshold[s] = threshold_q;
     assign slot_prim[s]      = prim_q;
     assign slot_index[s]     = index_q;
-    assign slot_bound[s]     = bound_q;
   end
 
   // --------------------------------------------------------------------------
@@ -770,7 +749,9 @@ module ccu_descent
   assign top_fire      = !select_fire && top_valid && top_live;
   assign top_remaining = top_mask & ~top_next_child;
   assign top_pop       = !select_fire && top_valid && (!top_live || top_last);
-  assign root_fire     = !select_fire && !top_fire && (root_count != 2'd0);
+  // A root waits until the queue is empty or holds only a dead top that
+  // leaves in this cycle. This rule alone holds the queue to QUEUE_BOUND.
+  assign root_fire     = !select_fire && !top_fire && (stack_count == '0) && (root_count != 2'd0);
   assign stack_write   = push && top_valid;
 
   always_comb begin
@@ -916,7 +897,6 @@ module ccu_descent
       slot_valid   <= '0;
       slot_dead <= '0;
       slot_count   <= '0;
-      reserved     <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
         logic signed [2:0] delta;
@@ -954,8 +934,6 @@ module ccu_descent
       if (finish) begin
         slot_valid[finish_slot] <= 1'b0;
       end
-
-      reserved <= reserved + (admit ? bound_in : '0) - (finish ? slot_bound[finish_slot] : '0);
     end
   end
 
@@ -991,10 +969,13 @@ module ccu_descent
 
   assign queue_used = {1'b0, stack_count} + (STACK_WIDTH + 1)'(top_valid);
 
+  queue_in_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    queue_used <= (STACK_WIDTH + 1)'(QUEUE_BOUND));
+
   queue_never_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     push |-> (queue_used < (STACK_WIDTH + 1)'(DEPTH)));
 
-  reservation_in_depth : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    reserved <= RESERVE_WIDTH'(DEPTH));
+  root_onto_empty_queue : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    root_fire |=> !top_valid);
 
 endmodule

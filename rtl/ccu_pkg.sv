@@ -32,9 +32,4 @@ package ccu_pkg;
   localparam int SPHERE_SLOTS  = 16;
   localparam int PRIM_SLOTS    = 4;
 
-  // Queue entries one sphere may need, by start level
-  function automatic int queue_bound(input int level);
-    return (level >= 2) ? 4 * (level - 1) : 0;
-  endfunction
-
 endpackage
