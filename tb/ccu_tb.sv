@@ -1388,7 +1388,7 @@ module ccu_tb;
   // Back-to-back primitives, each allowed one cycle per window that it
   // needs from one verdict to the next
   task automatic timed_stream(input logic [511:0] prims [$], input string name,
-                              input bit enforce = 1'b1, input int windows = 8);
+                              input int windows = 8);
     longint first_verdict;
     longint last_verdict;
     int     taken;
@@ -1425,15 +1425,13 @@ module ccu_tb;
     cycles = int'(last_verdict - first_verdict);
     $display("timed stream %s: %0d primitives, %0d cycles from first to last verdict", name,
              count, cycles);
-    if (enforce && cycles > windows * (count - 1))
+    if (cycles > windows * (count - 1))
       error($sformatf("timed stream %s took %0d cycles for %0d primitives, allowed %0d", name,
                       cycles, count, windows * (count - 1)));
   endtask
 
   // Spheres that clear at their root window over a flat frame of 2, with
-  // thresholds of 5 to 7, at each root window of one start level. Start
-  // levels 3 to 5 are timed but not held to eight cycles, because the queue
-  // reservation of B(S) admits at most DEPTH / B(S) of them at once.
+  // thresholds of 5 to 7, at each root window of one start level
   function automatic void level_sweep(input int level, ref sphere_t spheres [$]);
     sphere_t s;
     spheres.delete();
@@ -1496,7 +1494,7 @@ module ccu_tb;
       end
       if (used < spheres.size() * 3 / 4)
         error($sformatf("level %0d sweep kept %0d of %0d spheres", level, used, spheres.size()));
-      timed_stream(prims, $sformatf("level %0d", level), level <= 2);
+      timed_stream(prims, $sformatf("level %0d", level));
     end
   endtask
 
@@ -1773,7 +1771,7 @@ module ccu_tb;
     end
     if (used < 40)
       error($sformatf("only %0d level-2 step spheres found", used));
-    timed_stream(prims, $sformatf("level 2 to 1 in frame %0d", newest_frame), 1'b1, 16);
+    timed_stream(prims, $sformatf("level 2 to 1 in frame %0d", newest_frame), 16);
   endtask
 
   task automatic test_limits();
