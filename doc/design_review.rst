@@ -212,8 +212,8 @@ RTL of the depth-48 netlist.
        their slots free, so a 48-entry queue admits three at a time and a
        primitive takes 20 cycles (14 at level 4, 9.3 at level 3) against 8.
      - high
-     - Open. Admission must reserve less, or later, with a queue bound that
-       is proved for the spheres in flight together. It stands in the
-       pending list.
-     - workload (times every start level)
+     - Admission reserves no queue space. A root is issued only onto an
+       empty queue, and the queue is then proved to hold at most 16 entries
+       whatever the spheres in flight (CCU specification, section 7.2).
+     - workload (fails above 8 cycles at any start level; passes)
 
