@@ -133,9 +133,9 @@ RTL of the depth-48 netlist.
      - clock tree insertion report: reg_clk 272 to 284 ps, mean spread
        19 ps against core_clk (first routed run)
    * - BU-5
-     - The depth left open by BU-3 could be set below the admission worst case
-       of a level-5 sphere (16 entries), so such a sphere is never admitted,
-       or set from the estimate, so the block misses its cell count.
+     - The depth left open by BU-3 could be set below the queue's worst case
+       (16 entries), so a push can find the queue full, or set from the
+       estimate, so the block misses its cell count.
      - medium
      - The depth starts at 32. After the first synthesis it is set within 24
        to 48 to come nearest 50,000 cells, and never below 16.

@@ -69,17 +69,17 @@ tile, with a pixel equal to the invalid code counted as 255. An entry at level
 L+1 is the maximum of the 2x2 entries below it; entries outside the level
 count as 0.
 
-=====  ===========  ===================  ==============================================
-Level  Cols x rows  Storage (one copy)   Window
-=====  ===========  ===================  ==============================================
-0      160 x 100    4 banks (row mod 4), 16 x 4: cols 16w..16w+15 (w 0..9),
-                    each lo + hi macro   rows r..r+3 (r any)
-1      80 x 50      2 banks (row mod 2)  8 x 2: cols 8w..8w+7 (w 0..9), rows j..j+1
-2      40 x 25      shared macro 0..124  8 x 1: cols 8w..8w+7 (w 0..4), row k
-3      20 x 13      shared macro 128..   8 x 1: cols 8w..8w+7 (w 0..2), row n
-4      10 x 7       flops                10 x 4: all cols, rows R..R+3 (R any)
-5      5 x 4        flops                5 x 4: the whole level
-=====  ===========  ===================  ==============================================
+=====  ===========  ====================  ==============================================
+Level  Cols x rows  Storage (one copy)    Window
+=====  ===========  ====================  ==============================================
+0      160 x 100    4 banks (row mod 4),  16 x 4: cols 16w..16w+15 (w 0..9),
+                    each lo + hi macro    rows r..r+3 (r any)
+1      80 x 50      2 banks (row mod 2)   8 x 2: cols 8w..8w+7 (w 0..9), rows j..j+1
+2      40 x 25      shared macro 0..124   8 x 1: cols 8w..8w+7 (w 0..4), row k
+3      20 x 13      shared macro 128..    8 x 1: cols 8w..8w+7 (w 0..2), row n
+4      10 x 7       flops                 10 x 4: all cols, rows R..R+3 (R any)
+5      5 x 4        flops                 5 x 4: the whole level
+=====  ===========  ====================  ==============================================
 
 Levels 6 to 8 are not stored, because the level-5 window covers the image.
 
@@ -102,33 +102,33 @@ level and its value is at or above the sphere's threshold.
 
 The start level is the lowest L whose window can hold the rectangle:
 
-=====  ======================================  ========================
-Level  Condition                               Root window
-=====  ======================================  ========================
-0      x0>>4 == x1>>4 and y1-y0 <= 3           w = x0>>4, r = y0
-1      x0>>4 == x1>>4 and (y1>>1)-(y0>>1) <= 1  w = x0>>4, j = y0>>1
-2      x0>>5 == x1>>5 and y0>>2 == y1>>2       w = x0>>5, k = y0>>2
-3      x0>>6 == x1>>6 and y0>>3 == y1>>3       w = x0>>6, n = y0>>3
-4      (y1>>4)-(y0>>4) <= 3                    R = y0>>4
-5      always                                  whole level
-=====  ======================================  ========================
+=====  ========================================  ========================
+Level  Condition                                 Root window
+=====  ========================================  ========================
+0      x0>>4 == x1>>4 and y1-y0 <= 3             w = x0>>4, r = y0
+1      x0>>4 == x1>>4 and (y1>>1)-(y0>>1) <= 1   w = x0>>4, j = y0>>1
+2      x0>>5 == x1>>5 and y0>>2 == y1>>2         w = x0>>5, k = y0>>2
+3      x0>>6 == x1>>6 and y0>>3 == y1>>3         w = x0>>6, n = y0>>3
+4      (y1>>4)-(y0>>4) <= 3                      R = y0>>4
+5      always                                    whole level
+=====  ========================================  ========================
 
 Children of a window are enumerated in the order given; each child stands for
 a group of the window's entries, and is issued only if its group has a hot
 entry.
 
-======  ===================================================  =========
-Window  Children, in order                                   At most
-======  ===================================================  =========
-1 (w,j)   level 0 (w, r=2j); group: all 16 entries           1
-2 (w,k)   level 1 (2w+h, j=2k), h = 0,1; group: entries 4h..4h+3   2
-3 (w,n)   level 2 (2w+h, 2n+s), h = 0,1 then s = 0,1;        4
-          group: entries 4h..4h+3
-4 (R)     level 3 (g, 2(R+i)+s), i = 0..3, g = 0..2, s = 0,1; 24
-          group: window row i, cols 4g..4g+3
-5         level 4 (R=0) from level-5 rows 0,1, (R=4) from    2
-          rows 2,3
-======  ===================================================  =========
+=======  =======================================================  =======
+Window   Children, in order                                       At most
+=======  =======================================================  =======
+1 (w,j)  level 0 (w, r=2j); group: all 16 entries                 1
+2 (w,k)  level 1 (2w+h, j=2k), h = 0,1; group: entries 4h..4h+3   2
+3 (w,n)  level 2 (2w+h, 2n+s), h = 0,1 then s = 0,1;              4
+         group: entries 4h..4h+3
+4 (R)    level 3 (g, 2(R+i)+s), i = 0..3, g = 0..2, s = 0,1;      24
+         group: window row i, cols 4g..4g+3
+5        level 4 (R=0) from level-5 rows 0,1, (R=4) from          2
+         rows 2,3
+=======  =======================================================  =======
 
 A child whose rows lie wholly outside the rectangle at its level, or outside
 its level, may be skipped. A hot entry at level 0 blocks the sphere. A sphere

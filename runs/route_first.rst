@@ -2,9 +2,9 @@
 .. route_first.rst   First clock tree, routing and final views
 .. ==========================================================================
 
-====================================
+======================================
 Run record: first clock tree and route
-====================================
+======================================
 
 1 What ran
 ==========
