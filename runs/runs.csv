@@ -10,3 +10,4 @@ place_first,place,0.0436,0.0,,11,,
 route_first,finish,0.0185,0.0,0.0080,19,0,
 depth48_first_route,finish,0.0240,0.0,0.0053,,0,23518
 signoff_whole_first,finish,0.0328,0.0,0.0031,25,0,23111
+signoff_8a9ca3a,finish,0.0187,0.0,0.0072,,0,23090
