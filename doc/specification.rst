@@ -508,4 +508,10 @@ A commit copies the staging set into a   later staging writes cannot mix with a 
 committed set in the register domain     the core reloads it after a core reset
 The write copy excludes a copy holding   the builder cannot overwrite a complete frame
 a complete frame not yet read            before it is read
+Admission reserves no queue space, and   spheres of every start level enter one a cycle,
+a root is issued only onto an empty      and the queue is proved to hold at most 16
+queue                                    entries (section 7.2)
+A queue entry holds a mask of children   the same children in the same order, in 43 bits
+not yet issued, not a hot mask and a     rather than about 89
+cursor
 =======================================  ==================================================
