@@ -47,6 +47,16 @@ the spread between placements seen in runs/signoff_first_fixes.rst.
 3 Not run
 =========
 
-``make signoff`` was not run from a clean clone. The layout of this run was
-rebuilt stage by stage in the working build folder, each stage redone because
-its inputs changed, and CI rebuilt synthesis to placement from a clean clone.
+The layout of this run was rebuilt stage by stage in the working build
+folder, each stage redone because its inputs changed. Section 4 gives the
+clean rebuild that followed.
+
+4 Clean rebuild
+===============
+
+``make signoff`` then ran in one piece from a clean clone of commit c28405d,
+whose RTL, constraints and flow equal those of 8a9ca3a. It rebuilt every
+stage and the hand-off views, gave ``SIGNOFF PASS ccu: 29 passed`` (the
+record check now compared against runs/signoff.csv) and passed the six
+project checks, with the same figures as the table above. Its verdict lines
+are in runs/reports/make_signoff_clean.txt.
