@@ -1841,14 +1841,6 @@ module ccu_tb;
     check_counters();
   endtask
 
-  function automatic longint floor_div(input longint num, input longint den);
-    longint q;
-    q = num / den;
-    if ((num % den != 0) && ((num < 0) != (den < 0)))
-      q = q - 1;
-    return q;
-  endfunction
-
   // Sphere of about 10 px whose exact left (or right) edge lies just across
   // the pixel boundary, by at most a quarter of the move that 0.25 px of fx
   // makes at that edge; found is 0 when the depth gives none
@@ -1866,11 +1858,11 @@ module ccu_tb;
     z_edge = longint'(z - s.r);
     target = 16 * longint'(boundary) * z_edge - longint'(cam.cx) * z_edge;
     if (right) begin
-      lever = -floor_div(-target, cam.fx);
+      lever = -reference::floor_div(-target, cam.fx);
       s.x   = int'(lever) - s.r;
       gap   = longint'(cam.fx) * lever - target;
     end else begin
-      lever = floor_div(target - 1, cam.fx);
+      lever = reference::floor_div(target - 1, cam.fx);
       s.x   = int'(lever) + s.r;
       gap   = target - longint'(cam.fx) * lever;
       lever = -lever;
