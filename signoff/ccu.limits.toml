@@ -64,3 +64,9 @@ max = 8.0
 [[goal]]
 figure = "bench_descent_step_cycles"
 max = 4
+
+# Outline frozen with the RTL: 1.6:1 at 54% starting utilization,
+# 256.608 x 160.380 um
+[[goal]]
+figure = "die_area_um2"
+max = 41155
