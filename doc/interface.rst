@@ -118,7 +118,9 @@ Bits     Field
 16       blocked
 19:17    index of the first blocked sphere (0 when clear)
 20       no-frame: blocked because no complete frame was readable
-23:21    0
+21       no-camera: blocked because no camera set was committed since
+         the last register reset
+23:22    0
 31:24    low 8 bits of the number of the frame used (0 with no-frame)
 =======  ===========================================================
 
@@ -162,6 +164,12 @@ i-1 are clear, and clear when all eight are clear. Before the first complete
 frame, and after a core reset until a frame completes, every primitive is
 blocked with no-frame set.
 
+A primitive whose first beat is accepted while no COMMIT has been written
+since the last register reset (or since power-up) is blocked with no-camera
+set and index 0, whatever its spheres. Its no-frame bit and frame number
+are given as for any other primitive. A core reset alone does not clear the
+committed set or its no-camera state.
+
 6 Registers
 ===========
 
@@ -182,7 +190,8 @@ Address  Name             Type  Reset        Function
 0x24     NEAR             RW    0x0040       [15:0] near limit, 8 fraction bits
 0x28     COMMIT           WO    0            bit 0: commit the staging set
 0x2C     STATUS           RO    0x2          bit 0 frame readable, bit 1 commit
-                                             pending, [15:8] read frame number
+                                             pending, bit 2 camera committed,
+                                             [15:8] read frame number
 0x30     FRAMES_DONE      RO    0            [15:0] complete frames
 0x34     FRAMES_DROPPED   RO    0            [15:0] aborted frames
 0x38     BEATS_DROPPED    RO    0            [15:0] beats outside a frame
@@ -194,7 +203,9 @@ FX to NEAR form the staging set. A write of 1 to COMMIT bit 0 copies the whole
 staging set into the committed set at one reg_clk edge. Each primitive uses
 the committed set as it stands in the cycle in which the primitive's first
 beat is accepted, and all eight of its spheres use that set. Later writes to
-the staging set never reach a commit that was already made. STATUS bit 1 is
+the staging set never reach a commit that was already made. STATUS bit 2 is
+set by a COMMIT write and cleared by a register reset, and while it is 0
+every primitive is answered with no-camera. STATUS bit 1 is
 high while the set in use by the core differs from the committed set, and
 after a core reset until the first primitive has loaded a set. The counters wrap at 16 bits and are cleared by a core reset.
 
@@ -212,6 +223,14 @@ edge after the pin rises (the third, when the pin changes within the setup
 window of an edge). The minimum pulse is four cycles of the domain's
 clock. While a domain is in reset its ready and valid outputs are 0.
 
+Both edges of a reset are synchronous, so a reset takes effect only while
+its clock runs. Each clock must run for at least the minimum pulse with its
+reset pin low, at power-up as at any other reset, and a pulse given while
+the clock is stopped is lost. From power-up, the ready and valid outputs of
+a domain are undefined until the second rising edge of its clock with its
+reset pin low, and are 0 from then until the domain leaves reset. The
+partners must keep their own valid and ready signals low until that edge.
+
 ============  ==================================================================
 Reset         Effect
 ============  ==================================================================
@@ -222,8 +241,9 @@ core_rst_n    The pyramid is emptied (no frame readable, no-frame verdicts until
               registers keep their values, and the committed set is loaded
               before the next primitive.
 reg_rst_n     The registers and the committed set return to their reset values,
-              and an AXI4-Lite transaction in progress is dropped without a
-              response. The core accepts no primitive while it lasts, and goes
+              STATUS bit 2 is cleared, so primitives are answered with
+              no-camera until the next COMMIT, and an AXI4-Lite transaction
+              in progress is dropped without a response. The core accepts no primitive while it lasts, and goes
               on with frames and with primitives already accepted.
 ============  ==================================================================
 
