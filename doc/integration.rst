@@ -9,8 +9,9 @@ CCU integration notes
 1 Block
 =======
 
-The ``ccu`` is one flat ASAP7 hard block of about 50,000 standard cells and
-22 ``fakeram_256x64`` macros. It abuts the stereo engine on its west edge,
+The ``ccu`` is one flat ASAP7 hard block of 37,390 standard cells after
+synthesis and 43,342 after placement (planned at about 50,000), and 22
+``fakeram_256x64`` macros. It abuts the stereo engine on its west edge,
 takes primitives from and returns verdicts to the vision fabric on its east
 edge, and is configured over AXI4-Lite from the north. Its function, clocks
 and budgets are given in CCU specification, and its ports and registers in

@@ -15,8 +15,9 @@ builder reduces each 1280x800 frame into a maximum pyramid held in two copies,
 a projection pipeline turns each swept-volume sphere into a tile rectangle and
 a disparity threshold, a descent engine tests one 64-entry window of the
 pyramid per cycle against that threshold, and a verdict unit returns one word
-per primitive in arrival order. The block is one flat ASAP7 partition of about
-50,000 standard cells (estimate) and 22 single-port ``fakeram_256x64`` macros,
+per primitive in arrival order. The block is one flat ASAP7 partition of
+37,390 standard cells after synthesis (planned at about 50,000, section 8.2)
+and 22 single-port ``fakeram_256x64`` macros,
 clocked at 1.067 GHz. The withdrawn ``fakeram_256x128`` must not appear in
 a netlist. The ports and registers are specified in CCU interface
 specification, and the units and the signals between them in CCU
@@ -392,25 +393,76 @@ entries, so the depth is 48 (37,643 cells). An entry holds the window and a
 moves the cell area by about 500 um2. The outline is taken from the depth-48
 netlist.
 
+By section 7.2 no legal input ever writes an entry above the sixteenth, so
+entries 17 to 48 (indices 16 to 47) hold no state that a test can observe,
+and a fault in them shows at no port. The depth still stays 48 for two
+reasons. It is the size that the plan sets within the accepted 24 to 48, and
+it leaves a margin of three times the bound over a proof that was done by
+hand. The assertion ``queue_in_bound`` in the descent engine guards that
+proof in every simulation, and fails the run if the queue ever holds more
+than 16 entries.
+
 8 Area and outline
 ==================
 
-The macro area is 22 x 16.72 x 42.0 um = 15,449 um2. The cells are about
-7,000 um2 at the 50,000-cell estimate. At the specification's 54% starting
-utilization, counted as cells plus macros over the core, the core is derived
-as follows.
+8.1 Outline
+-----------
+
+The outline is derived once, from the netlist synthesized at RTL freeze, and
+is fixed from then on. Its cells and the 22 macros (22 x 16.72 x 42.0 um)
+fill the specification's 54% of a 1.6:1 core, as the following table gives.
+The core height is a whole number of 0.270 um rows and the width a multiple
+of four 0.054 um sites. Margins of five rows at the bottom and top, and 1.6
+times that at the sides, keep the die at the core's aspect.
 
 ========================================  ===================
 Quantity                                  Value
 ========================================  ===================
-Cells plus macros                         22,449 um2
-Core area at 54%                          41,600 um2
-Core, 1.6:1                               258 x 161 um
-Die                                       about 262 x 163 um
+Cells of the frozen netlist               6,056.3 um2
+Macros                                    15,449.3 um2
+Cells plus macros                         21,505.6 um2
+Core area at 54%                          39,825 um2
+Core, 1.6:1 (584 rows)                    252.288 x 157.680 um
+Margins, x and y                          2.160 and 1.350 um
+Die                                       256.608 x 160.380 um
+Die area                                  41,154.8 um2
+Utilization at the floorplan              54.06%
 ========================================  ===================
 
-These are estimates. The final outline is set from the synthesis after the
-queue depth is chosen, and is frozen with the RTL.
+The floorplan script sets these numbers, and the layout check holds the
+placed design to exactly this die and core. A later change of the RTL, or
+an ECO, moves the utilization at the floorplan and not the outline. The
+earlier plan of about 262 x 163 um rested on 7,000 um2 of cells at the
+50,000-cell estimate.
+
+8.2 Planned and measured size
+-----------------------------
+
+The plan estimated about 50,000 standard cells. The netlist at RTL freeze
+has 37,390 cells after synthesis, and the placed block of the same run
+43,342, which adds taps, port buffers, scan and timing repair. No logic was
+added to reach the estimate. The following table compares the plan's
+estimate by unit with the first synthesis (32-entry queue, run record First
+synthesis).
+
+==================================  ========  ===========
+Unit                                Plan      Synthesis
+==================================  ========  ===========
+Pyramid builder and flop levels     11,000    6,623
+Read path and pyramid memory        7,000     6,218
+Projection pipeline                 12,000    10,745
+Descent engine, 32 entries          14,000    7,865
+Primitive input, verdicts, others   6,000     5,029
+Total                               50,000    36,480
+==================================  ========  ===========
+
+The estimate did not foresee three things. The flop levels 6 to 8 are not
+stored, because no window starts above level 5 (section 5.2), and the builder's maximum trees map onto few cells. A descent queue entry
+holds the window and a mask of children not yet issued, 43 bits, with no
+per-entry compare logic, so 32 entries took about half the planned cells.
+The projection's divider is a reciprocal table with one Newton step rather
+than a long division. The depth was then set to 48, the end of the accepted
+range nearest 50,000 (section 7.3).
 
 9 Power and threshold voltage
 =============================

@@ -34,14 +34,19 @@ proc snap {value grid} {
 # Outline
 # ----------------------------------------------------------------------------
 
-# Cells and macros of the synthesized netlist fill 54 % of a 1.6:1 core.
-# The die margins are in the same ratio, so the die keeps the core's aspect.
-set utilization 0.54
-set aspect      1.6
-set row_height  0.270
-set site_width  0.054
-set margin_y    [expr {5 * $row_height}]
-set margin_x    [expr {$aspect * $margin_y}]
+# The outline was derived from the netlist frozen with the RTL, whose cells
+# and macros filled 54 % of a 1.6:1 core (CCU specification, section 8). It
+# is fixed from then on, so that later changes and ECOs keep the outline.
+set core_width  252.288
+set core_height 157.680
+set margin_x    2.160
+set margin_y    1.350
+set die_width   [expr {$core_width + 2 * $margin_x}]
+set die_height  [expr {$core_height + 2 * $margin_y}]
+set core_lx     $margin_x
+set core_ly     $margin_y
+set core_ux     [expr {$margin_x + $core_width}]
+set core_uy     [expr {$margin_y + $core_height}]
 
 set cell_area  0.0
 set macro_area 0.0
@@ -55,22 +60,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-set core_height [snap [expr {sqrt(($cell_area + $macro_area) / $utilization / $aspect)}] $row_height]
-set core_width  [snap [expr {$aspect * $core_height}] [expr {4 * $site_width}]]
-set die_width   [expr {$core_width + 2 * $margin_x}]
-set die_height  [expr {$core_height + 2 * $margin_y}]
-set core_lx     $margin_x
-set core_ly     $margin_y
-set core_ux     [expr {$margin_x + $core_width}]
-set core_uy     [expr {$margin_y + $core_height}]
-
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $core_lx $core_ly $core_ux $core_uy] \
   -site      asap7sc7p5t
 source $kit_dir/openRoad/make_tracks.tcl
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f %%" \
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f %% against 54 %%" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 

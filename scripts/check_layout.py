@@ -14,7 +14,8 @@ from collections import defaultdict
 UTILIZATION = 54.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.6
-ASPECT_TOLERANCE = 0.01
+DIE = (256.608, 160.380)
+CORE = (2.160, 1.350, 254.448, 159.030)
 CHANNEL = 12.0
 CHANNEL_TOLERANCE = 0.5
 CHAINS = 8
@@ -200,11 +201,23 @@ def check_utilization(report, floorplan, lef):
                   f"{utilization:.2f} % at the floorplan, target {UTILIZATION} +- {UTILIZATION_TOLERANCE}")
 
 
-def check_aspect(report, layout):
+def check_outline(report, layout, lef):
+    # The outline is frozen with the RTL, so it must match exactly
+    dbu = layout["dbu"]
     x0, y0, x1, y1 = layout["die"]
-    aspect = (x1 - x0) / (y1 - y0)
-    report.result("aspect", abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE,
-                  f"die {(x1 - x0) / layout['dbu']:.3f} x {(y1 - y0) / layout['dbu']:.3f} um, {aspect:.4f}:1")
+    die = ((x1 - x0) / dbu, (y1 - y0) / dbu)
+    core = core_box(layout, sram_macros(layout, lef, dbu), dbu)
+    aspect = (core[2] - core[0]) / (core[3] - core[1])
+    faults = []
+    if (x0, y0) != (0, 0) or any(abs(a - b) > 0.5 / dbu for a, b in zip(die, DIE)):
+        faults.append(f"die {die[0]:.3f} x {die[1]:.3f} um at ({x0 / dbu}, {y0 / dbu})")
+    if any(abs(a - b) > 0.5 / dbu for a, b in zip(core, CORE)):
+        faults.append("core " + " ".join(f"{v:.3f}" for v in core))
+    if abs(aspect - ASPECT) > 0.5e-3:
+        faults.append(f"core aspect {aspect:.4f}:1")
+    report.result("outline", not faults,
+                  f"die {die[0]:.3f} x {die[1]:.3f} um, core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, "
+                  f"{aspect:.4f}:1, frozen {DIE[0]} x {DIE[1]} um; faults: {faults}")
 
 
 def check_keepouts(report, layout, lef, halo):
@@ -475,7 +488,7 @@ def main():
     floorplan = read_def(args.floorplan)
     report = Report()
     check_utilization(report, floorplan, lef)
-    check_aspect(report, placed)
+    check_outline(report, placed, lef)
     check_keepouts(report, placed, lef, halo)
     check_pins(report, placed)
     check_macros(report, placed, lef)

@@ -74,12 +74,23 @@ def untapped_channel(lines):
     return removed > 0
 
 
+def moved_outline(lines):
+    # The die grows by one placement site to the east
+    for index, line in enumerate(lines):
+        match = re.match(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;", line)
+        if match:
+            lines[index] = f"DIEAREA ( 0 0 ) ( {int(match.group(1)) + 54} {match.group(2)} ) ;\n"
+            return True
+    return False
+
+
 FAULTS = {
     "flipped_macro": flip_macro,
     "cell_in_halo": cell_in_halo,
     "broken_chain": break_chain,
     "untapped_channel": untapped_channel,
     "off_grid_macro": off_grid_macro,
+    "moved_outline": moved_outline,
 }
 
 

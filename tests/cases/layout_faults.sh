@@ -15,7 +15,7 @@ scripts/check_layout.py --placed "$placed" > "$work/good.log" || {
   exit 1
 }
 
-for fault in flipped_macro cell_in_halo broken_chain untapped_channel off_grid_macro; do
+for fault in flipped_macro cell_in_halo broken_chain untapped_channel off_grid_macro moved_outline; do
   tests/cases/layout_faults.py "$fault" "$placed" "$work/$fault.def"
   if scripts/check_layout.py --placed "$work/$fault.def" > "$work/$fault.log"; then
     echo "layout_faults: $fault was not refused"
