@@ -204,7 +204,7 @@ staging set into the committed set at one reg_clk edge. Each primitive uses
 the committed set as it stands in the cycle in which the primitive's first
 beat is accepted, and all eight of its spheres use that set. Later writes to
 the staging set never reach a commit that was already made. STATUS bit 2 is
-set by a COMMIT write and cleared by a register reset, and while it is 0
+set by a write of 1 to COMMIT bit 0 and cleared by a register reset, and while it is 0
 every primitive is answered with no-camera. STATUS bit 1 is
 high while the set in use by the core differs from the committed set, and
 after a core reset until the first primitive has loaded a set. The counters wrap at 16 bits and are cleared by a core reset.
@@ -228,8 +228,10 @@ its clock runs. Each clock must run for at least the minimum pulse with its
 reset pin low, at power-up as at any other reset, and a pulse given while
 the clock is stopped is lost. From power-up, the ready and valid outputs of
 a domain are undefined until the second rising edge of its clock with its
-reset pin low, and are 0 from then until the domain leaves reset. The
-partners must keep their own valid and ready signals low until that edge.
+reset pin low, and are 0 from then until the domain leaves reset.
+``s_prim_tready`` also stays 0 while the register domain is in reset
+(section 4). The partners must keep their own valid and ready signals low
+until that edge.
 
 ============  ==================================================================
 Reset         Effect
@@ -241,8 +243,9 @@ core_rst_n    The pyramid is emptied (no frame readable, no-frame verdicts until
               registers keep their values, and the committed set is loaded
               before the next primitive.
 reg_rst_n     The registers and the committed set return to their reset values,
-              STATUS bit 2 is cleared, so primitives are answered with
-              no-camera until the next COMMIT, and an AXI4-Lite transaction
+              STATUS bit 2 is cleared, so primitives whose first beat is
+              accepted from then until the next COMMIT are answered with
+              no-camera, and an AXI4-Lite transaction
               in progress is dropped without a response. The core accepts no primitive while it lasts, and goes
               on with frames and with primitives already accepted.
 ============  ==================================================================
