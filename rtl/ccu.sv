@@ -79,6 +79,7 @@ module ccu (
   logic [15:0] cam_cy;
   logic [15:0] cam_fb;
   logic [15:0] cam_near;
+  logic        cam_committed;
   logic [7:0]  invalid_code;
 
   logic        frame_valid;
@@ -117,6 +118,7 @@ module ccu (
     .cam_cy              (cam_cy),
     .cam_fb              (cam_fb),
     .cam_near            (cam_near),
+    .cam_committed       (cam_committed),
     .invalid_code        (invalid_code),
     .frame_valid         (frame_valid),
     .read_frame          (read_frame),
@@ -267,6 +269,7 @@ module ccu (
 
   logic              alloc_valid;
   logic [15:0]       alloc_id;
+  logic              alloc_nocamera;
   logic              alloc_ready;
   logic [1:0]        alloc_slot;
 
@@ -305,9 +308,11 @@ module ccu (
     .cam_cy              (cam_cy),
     .cam_fb              (cam_fb),
     .cam_near            (cam_near),
+    .cam_committed       (cam_committed),
     .commit_pending      (commit_pending),
     .alloc_valid         (alloc_valid),
     .alloc_id            (alloc_id),
+    .alloc_nocamera      (alloc_nocamera),
     .alloc_ready         (alloc_ready),
     .alloc_slot          (alloc_slot),
     .sph_valid           (sph_valid),
@@ -442,6 +447,7 @@ module ccu (
     .rst_n            (core_rst_sync_n),
     .alloc_valid      (alloc_valid),
     .alloc_id         (alloc_id),
+    .alloc_nocamera   (alloc_nocamera),
     .alloc_ready      (alloc_ready),
     .alloc_slot       (alloc_slot),
     .bind_valid       (bind_valid),

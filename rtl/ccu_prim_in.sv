@@ -21,10 +21,12 @@ module ccu_prim_in (
   input  logic [15:0]       cam_cy,
   input  logic [15:0]       cam_fb,
   input  logic [15:0]       cam_near,
+  input  logic              cam_committed,
   output logic              commit_pending,
 
   output logic              alloc_valid,
   output logic [15:0]       alloc_id,
+  output logic              alloc_nocamera,
   input  logic              alloc_ready,
   input  logic [1:0]        alloc_slot,
 
@@ -107,6 +109,7 @@ module ccu_prim_in (
 
   // One gate per beat of each entry
   logic [1:0][95:0] entry_camera;
+  logic [1:0]       entry_committed;
 
   for (genvar entry = 0; entry < 2; entry++) begin : g_entry
     for (genvar beat = 0; beat < 4; beat++) begin : g_beat
@@ -132,14 +135,17 @@ module ccu_prim_in (
       if (beat == 0) begin : g_first
         logic [15:0] id;
         logic [95:0] camera;
+        logic        committed;
 
         always_ff @(posedge beat_clk) begin
-          id     <= s_prim_tuser;
-          camera <= {cam_fx, cam_fy, cam_cx, cam_cy, cam_fb, cam_near};
+          id        <= s_prim_tuser;
+          camera    <= {cam_fx, cam_fy, cam_cx, cam_cy, cam_fb, cam_near};
+          committed <= cam_committed;
         end
 
-        assign entry_id[entry]     = id;
-        assign entry_camera[entry] = camera;
+        assign entry_id[entry]        = id;
+        assign entry_camera[entry]    = camera;
+        assign entry_committed[entry] = committed;
       end
     end
   end
@@ -247,9 +253,10 @@ module ccu_prim_in (
   assign start_open  = ~issuing | (issue_index == 3'd7 & ~start_waiting);
   assign start_set   = load_needed ? ~current_set : current_set;
 
-  assign alloc_valid = entry_full[next_entry] & start_open & set_ready;
-  assign alloc_id    = entry_id[next_entry];
-  assign start_fire  = alloc_valid & alloc_ready;
+  assign alloc_valid    = entry_full[next_entry] & start_open & set_ready;
+  assign alloc_id       = entry_id[next_entry];
+  assign alloc_nocamera = ~entry_committed[next_entry];
+  assign start_fire     = alloc_valid & alloc_ready;
 
   logic [1:0] full_next;
   logic       fill_next;

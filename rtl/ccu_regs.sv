@@ -31,6 +31,7 @@ module ccu_regs (
   output logic [15:0] cam_cy,
   output logic [15:0] cam_fb,
   output logic [15:0] cam_near,
+  output logic        cam_committed,
   output logic [7:0]  invalid_code,
 
   input  logic        frame_valid,
@@ -181,21 +182,25 @@ module ccu_regs (
     .gated_clk   (commit_clk)
   );
 
+  // The reset values were never committed, so cam_committed falls with them
+  // and rises only at the edge that copies a staging set.
   always_ff @(posedge commit_clk) begin
     if (!rst_n) begin
-      cam_fx   <= RESET_FX;
-      cam_fy   <= RESET_FY;
-      cam_cx   <= RESET_CX;
-      cam_cy   <= RESET_CY;
-      cam_fb   <= RESET_FB;
-      cam_near <= RESET_NEAR;
+      cam_fx        <= RESET_FX;
+      cam_fy        <= RESET_FY;
+      cam_cx        <= RESET_CX;
+      cam_cy        <= RESET_CY;
+      cam_fb        <= RESET_FB;
+      cam_near      <= RESET_NEAR;
+      cam_committed <= 1'b0;
     end else begin
-      cam_fx   <= stage_fx;
-      cam_fy   <= stage_fy;
-      cam_cx   <= stage_cx;
-      cam_cy   <= stage_cy;
-      cam_fb   <= stage_fb;
-      cam_near <= stage_near;
+      cam_fx        <= stage_fx;
+      cam_fy        <= stage_fy;
+      cam_cx        <= stage_cx;
+      cam_cy        <= stage_cy;
+      cam_fb        <= stage_fb;
+      cam_near      <= stage_near;
+      cam_committed <= 1'b1;
     end
   end
 
@@ -237,7 +242,7 @@ module ccu_regs (
       WORD_CY:              read_value[15:0] = stage_cy;
       WORD_FB:              read_value[15:0] = stage_fb;
       WORD_NEAR:            read_value[15:0] = stage_near;
-      WORD_STATUS:          read_value[15:0] = {read_frame, 6'b0, commit_pending, frame_valid};
+      WORD_STATUS:          read_value[15:0] = {read_frame, 5'b0, cam_committed, commit_pending, frame_valid};
       WORD_FRAMES_DONE:     read_value[15:0] = cnt_frames_done;
       WORD_FRAMES_DROPPED:  read_value[15:0] = cnt_frames_dropped;
       WORD_BEATS_DROPPED:   read_value[15:0] = cnt_beats_dropped;

@@ -8,6 +8,7 @@ module ccu_verdict (
 
   input  logic        alloc_valid,
   input  logic [15:0] alloc_id,
+  input  logic        alloc_nocamera,
   output logic        alloc_ready,
   output logic [1:0]  alloc_slot,
 
@@ -42,6 +43,7 @@ module ccu_verdict (
   logic [SLOTS-1:0]       slot_allocated;
   logic [SLOTS-1:0]       slot_bound;
   logic [SLOTS-1:0]       slot_noframe;
+  logic [SLOTS-1:0]       slot_nocamera;
   logic [SLOTS-1:0]       slot_copy;
   logic [SLOTS-1:0][15:0] slot_id;
   logic [SLOTS-1:0][7:0]  slot_frame;
@@ -112,8 +114,10 @@ module ccu_verdict (
     end
 
     always_ff @(posedge clk) begin
-      if (alloc_here)
-        slot_id[slot] <= alloc_id;
+      if (alloc_here) begin
+        slot_id[slot]       <= alloc_id;
+        slot_nocamera[slot] <= alloc_nocamera;
+      end
       if (bind_here) begin
         slot_copy[slot]  <= bind_copy;
         slot_frame[slot] <= bind_noframe ? 8'd0 : bind_frame;
@@ -128,6 +132,9 @@ module ccu_verdict (
   // The first sphere that is not yet clear decides the primitive once it is
   // blocked. Later results cannot change that, so the decision is taken
   // straight from the masks.
+  //
+  // A primitive without a frame or a committed camera is blocked at sphere 0,
+  // but only once bound, so that its word carries the frame of its bind.
   //
   // prim_decided stays high after the word has left and until the slot is
   // allocated again. Spheres of the primitive that are still on their way
@@ -154,7 +161,7 @@ module ccu_verdict (
         end
       end
 
-      if (slot_noframe[slot]) begin
+      if (slot_noframe[slot] || slot_nocamera[slot]) begin
         slot_decided[slot]        = 1'b1;
         slot_result_blocked[slot] = 1'b1;
         slot_result_index[slot]   = 3'd0;
@@ -211,7 +218,8 @@ module ccu_verdict (
 
   function automatic logic [31:0] pack_word(input logic [1:0] slot);
     return {slot_frame[slot],
-            3'b000,
+            2'b00,
+            slot_nocamera[slot],
             slot_noframe[slot],
             slot_result_index[slot],
             slot_result_blocked[slot],
