@@ -162,7 +162,8 @@ Widths are bits. Direction is from the unit named first.
 --------------------------------------------------------------------
 
 ``cam_fx, cam_fy, cam_cx, cam_cy, cam_fb [15:0]``, ``cam_near [15:0]``: the
-committed camera set. ``invalid_code [7:0]``. ``reg_rst_n``: the register
+committed camera set. ``cam_committed``: a set was committed since the last
+register reset. ``invalid_code [7:0]``. ``reg_rst_n``: the register
 domain's synchronizer output. Core status read by ``ccu_regs``:
 ``frame_valid``, ``read_frame [7:0]``, ``commit_pending``, counters
 ``cnt_frames_done, cnt_frames_dropped, cnt_beats_dropped, cnt_prims_discarded,
@@ -219,8 +220,8 @@ that copy then.
 6.5 ccu_prim_in to ccu_verdict and ccu_projection
 -------------------------------------------------
 
-- ``alloc_valid, alloc_id [15:0]``, ``alloc_ready``, ``alloc_slot [1:0]``
-  (the verdict unit's tail slot).
+- ``alloc_valid, alloc_id [15:0], alloc_nocamera``, ``alloc_ready``,
+  ``alloc_slot [1:0]`` (the verdict unit's tail slot).
 - spheres: ``sph_valid``, ``sph_ready`` (from projection), ``sph_x, sph_y,
   sph_z, sph_r [15:0]`` (signed, 8 fraction bits), ``sph_prim [1:0]``,
   ``sph_index [2:0]``, ``sph_set`` (camera set index).
@@ -256,3 +257,12 @@ primitive's first beat and kept with it in the buffer. When the primitive
 issues sphere 0, that sample is loaded into the other active set if it
 differs from the current one, once ``set_in_use`` is 0 for the other set.
 After a core reset the first primitive always loads.
+
+``cam_committed`` is cleared by the register reset and set by the commit
+edge in the same gated register as the set. It is sampled into the buffer
+entry with the set at the first beat, but it stays out of the active sets
+and of the compares behind ``commit_pending``. It leaves with the ID as
+``alloc_nocamera`` and is held in the verdict slot. A slot with
+``slot_nocamera`` is decided blocked at index 0 once bound, like a no-frame
+slot, and its spheres still pass through projection and descent until
+``prim_decided`` drops them.

@@ -71,6 +71,14 @@ soon as its lowest blocked sphere is known and all lower spheres are clear, or
 when all eight are clear. It then releases its pyramid copy, and its word
 waits for the verdict port with the number of the frame it used.
 
+Two cases are decided whatever the spheres. A primitive is blocked at sphere 0
+with the no-frame bit when no frame was readable at the admission of its
+sphere 0, and with the no-camera bit when no camera set had been committed
+since the last register reset at the acceptance of its first beat. Both
+are decided at the admission of sphere 0, so a no-camera word carries the
+no-frame bit and the frame number as any other word. The bits of the word
+are given in CCU interface specification, section 4.
+
 2.5 Throughput
 --------------
 
@@ -131,6 +139,9 @@ cap is kept for the balance with the stereo engine and the fabric ports.
 4 Resets
 ========
 
+4.1 Synchronizers
+-----------------
+
 Each reset pin passes through a two-flop synchronizer of its own clock, with
 the pin as data and no asynchronous clear, so both the assertion and the
 release are synchronous. Every ready and valid output is gated by the clocked
@@ -170,6 +181,45 @@ The release passes the same two stages, so a domain leaves reset at the
 second rising edge after its pin rises. Each reset may come alone, in any
 order and at any point of a transfer.
 
+4.2 Clocks during reset
+-----------------------
+
+A synchronous assertion takes effect only at edges of its own clock. For
+the first edges after power-up the synchronizer flops hold unknown values,
+and so do the ready and valid outputs gated by them, among them
+``m_verdict_tvalid`` and ``s_prim_tready``. A pulse given while the clock
+of its domain is stopped never reaches the domain. The assertion is kept
+synchronous all the same, because an asynchronous one would reach live
+ready and valid logic between edges and let a partner see ready fall within
+a cycle (CCU design review, case AR-3). The system must therefore keep the
+following rules, at power-up as at any other reset (CCU design review, case
+AR-6):
+
+- Each clock runs for at least the minimum reset length of section 4.1
+  with its reset pin low.
+- The ready and valid outputs of a domain are undefined until the second
+  rising edge of its own clock with its reset pin low, and are 0 from that
+  edge until the domain leaves reset.
+- The partners keep their own valid and ready signals low until that edge.
+
+The outputs of each domain are given in the following table.
+
+=========  ================================================================
+Domain     Ready and valid outputs
+=========  ================================================================
+core_clk   ``s_disp_tready``, ``s_prim_tready``, ``m_verdict_tvalid``
+reg_clk    ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``,
+           ``s_axil_arready``, ``s_axil_rvalid``
+=========  ================================================================
+
+Note that ``s_prim_tready`` is also gated by the register domain's
+synchronizer. It is 0 while the core domain is in reset, and after the core
+leaves reset it is defined only once the register domain's synchronizer has
+been clocked with its pin low.
+
+4.3 Committed camera set
+------------------------
+
 The camera constants cross from the register domain as a committed set. A
 commit copies the whole staging set into the committed set at one reg_clk
 edge. The core loads only the committed set, at a primitive boundary and
@@ -177,6 +227,16 @@ after each core reset, so later staging writes cannot reach a sphere and a
 commit survives a core reset. Core events are counted in the core domain and
 read by the register file as levels, because a pulse of one core cycle can
 fall between reg_clk edges.
+
+The register reset returns the committed set to its reset values, which
+software never committed. A camera-committed bit therefore stands beside the
+set in the register domain and is read as STATUS bit 2. The register reset
+clears it, and a COMMIT write of 1 sets it at the edge that copies the set.
+It reaches the core as the other committed fields do and is sampled with a
+primitive's first beat. A primitive whose sample is 0 is answered with
+no-camera (section 2.4), so no primitive is judged with a set that was not
+committed since the last register reset. A core reset alone does not clear
+the bit.
 
 5 Pyramid memory
 ================
@@ -514,4 +574,8 @@ queue                                    entries (section 7.2)
 A queue entry holds a mask of children   the same children in the same order, in 43 bits
 not yet issued, not a hot mask and a     rather than about 89
 cursor
+A camera-committed bit beside the        a register reset alone returned the committed set
+committed set, cleared by the register   to values never committed, and primitives were
+reset and set by COMMIT, answers         judged with them (CCU design review, case AR-5)
+primitives with no-camera while it is 0
 =======================================  ==================================================
