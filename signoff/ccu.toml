@@ -103,3 +103,60 @@ name      = ["scan_in*", "scan_out*", "s_disp_*", "s_prim_*", "m_verdict_*", "s_
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# ----------------------------------------------------------------------------
+# Faults for the project's own checks
+# ----------------------------------------------------------------------------
+
+# Each command runs the check's make target with -o on the stage that holds
+# the planted file. A stale stamp would otherwise build that stage again and
+# overwrite the fault.
+
+[[fault]]
+name    = "withdrawn_macro"
+build   = "tests/faults/withdrawn_macro.sh build/synth/ccu.v"
+command = "make -o synth check-withdrawn"
+says    = "FAIL build/synth/ccu.v: 1 lines name fakeram_256x128"
+needs   = ["build/synth/ccu.v"]
+
+[[fault]]
+name    = "slvt_share"
+build   = "tests/faults/slvt_swap.py build/ccu/6_final.v --units u_descent,u_proj"
+command = "make -o finish check-vt"
+says    = "vt_share: FAIL SLVT"
+needs   = ["build/ccu/6_final.v"]
+
+[[fault]]
+name    = "clock_detour"
+build   = "tests/faults/clock_detour.py build/ccu/6_final.spef --clock core_clk --factor 2"
+command = "make -o finish check-clock"
+says    = "limit 350 ps: FAIL"
+needs   = ["build/ccu/6_final.def", "build/ccu/6_final.spef"]
+
+[[fault]]
+name    = "flipped_macro"
+build   = "tests/cases/layout_faults.py flipped_macro build/ccu/3_place.def build/ccu/3_place.def"
+command = "make -o place check-layout"
+says    = "FAIL  macros"
+needs   = ["build/ccu/3_place.def", "build/ccu/1_floorplan.def"]
+
+[[fault]]
+name    = "scan_link_cut"
+build   = "tests/faults/scan_cut.py link build/ccu/6_final.v"
+command = "make -o place check-scan SCAN_NETLIST=build/ccu/6_final.v"
+says    = "SCAN SHIFT FAIL: the chains do not trace"
+needs   = ["build/ccu/6_final.v"]
+
+# The chain still traces, so only the shift simulation can see this one.
+[[fault]]
+name    = "scan_enable_cut"
+build   = "tests/faults/scan_cut.py enable build/ccu/6_final.v"
+command = "make -o place check-scan SCAN_NETLIST=build/ccu/6_final.v"
+says    = "SCAN SHIFT FAIL: 1 of 8 chains wrong"
+needs   = ["build/ccu/6_final.v"]
+
+[[fault]]
+name    = "verdict_valid_reset"
+patch   = "tests/faults/verdict_valid_reset.patch"
+command = "make check-four-state"
+says    = "unknown control outputs in"
