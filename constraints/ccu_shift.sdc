@@ -62,7 +62,7 @@ set reg_outside  [at_mean_arrival reg_clk]
 # Scan ports (south, both clocks)
 # ----------------------------------------------------------------------------
 
-# A chain holds either core_clk or reg_clk flops, and both clocks come from
+# Chain 7 starts on reg_clk and ends on core_clk, and both clocks come from
 # the one shift clock, so every scan port is timed against both.
 set scan_budget 2000
 set scan_in  [get_ports scan_in*]

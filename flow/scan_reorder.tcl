@@ -2,16 +2,20 @@
 # scan_reorder.tcl   Scan chains reordered by clock leaf
 # ============================================================================
 
-# Sourced by cts.tcl once the tree is built. Each chain keeps its flops and
-# its ends. Flops that share a leaf net are stitched in a row, because two
-# neighbours on different leaves can see 20 ps or more of skew, which hold
-# repair would otherwise pad with buffers on the SI pin.
+# Sourced by cts.tcl once the tree is built. Each chain keeps its flops, its
+# ends and its lockup latches. Flops that share a leaf net are stitched in a
+# row, because two neighbours on different leaves can see 20 ps or more of
+# skew, which hold repair would otherwise pad with buffers on the SI pin.
 
 set block [ord::get_db_block]
 
 # Repair may leave a buffer or an inverter pair between a QN and the next SI
 proc is_repeater {inst} {
   return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
+}
+
+proc is_lockup {inst} {
+  return [regexp {^DLL} [[$inst getMaster] getName]]
 }
 
 proc drives_scan_out {inst} {
@@ -36,8 +40,8 @@ proc loads {net} {
   return $found
 }
 
-# SI pins behind a net, through repeaters that keep the polarity, and the
-# input of a repeater that drives a scan output
+# SI pins and lockup latch inputs behind a net, through repeaters that keep
+# the polarity, and the input of a repeater that drives a scan output
 proc scan_loads {net {inverted 0} {depth 0}} {
   set found {}
   if {$depth > 8} {
@@ -46,7 +50,7 @@ proc scan_loads {net {inverted 0} {depth 0}} {
   foreach iterm [loads $net] {
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SI" || [drives_scan_out $inst]} {
+    if {$pin eq "SI" || ($pin eq "D" && [is_lockup $inst]) || [drives_scan_out $inst]} {
       if {!$inverted} {
         lappend found $iterm
       }
@@ -109,10 +113,12 @@ proc take_nearest {itemsVar point} {
 # Chains as stitched
 # ----------------------------------------------------------------------------
 
+# A chain is cut into segments at its lockup latches. Each segment ends on the
+# D pin of a latch or on the scan output's buffer.
 set chains {}
 for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
-  set head [[$block findBTerm "scan_in\[$index\]"] getNet]
-  set net $head
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set segments {}
   set flops {}
   set tail NULL
   while {$tail eq "NULL"} {
@@ -120,58 +126,60 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
     if {[llength $next] != 1} {
       error "scan_reorder: chain $index branches or stops after [llength $flops] flops"
     }
-    set inst [[lindex $next 0] getInst]
-    if {[[[lindex $next 0] getMTerm] getName] ne "SI"} {
-      set tail [lindex $next 0]
-    } else {
+    set iterm [lindex $next 0]
+    set inst  [$iterm getInst]
+    set pin   [[$iterm getMTerm] getName]
+    if {$pin eq "SI"} {
       lappend flops $inst
       set net [[$inst findITerm QN] getNet]
+    } elseif {$pin eq "D" && [is_lockup $inst]} {
+      lappend segments [list $flops $iterm]
+      set flops {}
+      set net [[$inst findITerm Q] getNet]
+    } else {
+      set tail $iterm
+      lappend segments [list $flops $iterm]
     }
   }
-  set head [[[lindex $flops 0] findITerm SI] getNet]
-  lappend chains [list $index $head $tail $flops]
+  lappend chains [list $index $segments]
 }
 
 # ----------------------------------------------------------------------------
 # Order and stitching
 # ----------------------------------------------------------------------------
 
-set crossings_before 0
-set crossings_after  0
-foreach chain $chains {
-  lassign $chain index head tail flops
-
-  set leaf_of [dict create]
-  set previous ""
+# Leaves are visited nearest first from an anchor flop, and the flops of a
+# leaf likewise from where the last leaf ended. The anchor is the first flop
+# of a segment. Where a lockup latch follows, it is the last flop and the
+# order is reversed, so that the latch keeps the flop it was placed by.
+proc leaf_order {flops anchor} {
+  set members [dict create]
   foreach inst $flops {
-    set leaf [[[$inst findITerm CLK] getNet] getName]
-    dict lappend members $index,$leaf $inst
-    dict set leaf_of $inst $leaf
-    if {$previous ne "" && $leaf ne $previous} {
-      incr crossings_before
-    }
-    set previous $leaf
+    dict lappend members [[[$inst findITerm CLK] getNet] getName] $inst
   }
-
-  # Leaves are visited nearest first from the chain's own start, and the
-  # flops of a leaf likewise from where the last leaf ended.
+  set anchor_leaf [[[$anchor findITerm CLK] getNet] getName]
   set groups {}
-  foreach key [dict keys $members $index,*] {
+  dict for {leaf insts} $members {
     set sum_x 0.0
     set sum_y 0.0
-    foreach inst [dict get $members $key] {
+    foreach inst $insts {
       lassign [centre $inst] x y
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
-    set count [llength [dict get $members $key]]
-    lappend groups [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $key]
+    set count [llength $insts]
+    set group [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $leaf]
+    if {$leaf eq $anchor_leaf} {
+      set first $group
+    } else {
+      lappend groups $group
+    }
   }
 
-  set point [centre [lindex $flops 0]]
+  set point [centre $anchor]
   set order {}
-  while {[llength $groups] > 0} {
-    set group [take_nearest groups $point]
+  set group $first
+  while {1} {
     set items {}
     foreach inst [dict get $members [lindex $group 2]] {
       lappend items [concat [centre $inst] [list $inst]]
@@ -181,37 +189,72 @@ foreach chain $chains {
       lappend order [lindex $item 2]
       set point [lrange $item 0 1]
     }
+    if {[llength $groups] == 0} {
+      break
+    }
+    set group [take_nearest groups $point]
   }
+  return $order
+}
 
-  set previous $head
-  set leaf ""
-  foreach inst $order {
-    set si [$inst findITerm SI]
-    set old [$si getNet]
+proc leaf_changes {flops} {
+  set changes 0
+  set previous ""
+  foreach inst $flops {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr changes
+    }
+    set previous $leaf
+  }
+  return $changes
+}
+
+set crossings_before 0
+set crossings_after  0
+foreach chain $chains {
+  lassign $chain index segments
+  set length 0
+  foreach segment $segments {
+    lassign $segment flops tail
+    if {[llength $flops] == 0} {
+      error "scan_reorder: chain $index has an empty segment before [[$tail getInst] getName]"
+    }
+    incr crossings_before [leaf_changes $flops]
+
+    if {[is_lockup [$tail getInst]]} {
+      set order [lreverse [leaf_order $flops [lindex $flops end]]]
+    } else {
+      set order [leaf_order $flops [lindex $flops 0]]
+    }
+    incr crossings_after [leaf_changes $order]
+
+    set previous [[[lindex $flops 0] findITerm SI] getNet]
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      set old [$si getNet]
+      if {$old ne $previous} {
+        $si disconnect
+        $si connect $previous
+        drop_unloaded $old
+      }
+      set previous [[$inst findITerm QN] getNet]
+    }
+
+    # The scan output's port buffer is marked to stay, and is released for
+    # the move alone
+    set old [$tail getNet]
     if {$old ne $previous} {
-      $si disconnect
-      $si connect $previous
+      set end_cell [$tail getInst]
+      set kept [$end_cell isDoNotTouch]
+      $end_cell setDoNotTouch 0
+      $tail disconnect
+      $tail connect $previous
+      $end_cell setDoNotTouch $kept
       drop_unloaded $old
     }
-    if {$leaf ne "" && [dict get $leaf_of $inst] ne $leaf} {
-      incr crossings_after
-    }
-    set leaf [dict get $leaf_of $inst]
-    set previous [[$inst findITerm QN] getNet]
+    incr length [llength $order]
   }
-  # The scan output's port buffer is marked to stay, and is released for
-  # the move alone
-  set old [$tail getNet]
-  if {$old ne $previous} {
-    set port_buffer [$tail getInst]
-    set kept [$port_buffer isDoNotTouch]
-    $port_buffer setDoNotTouch 0
-    $tail disconnect
-    $tail connect $previous
-    $port_buffer setDoNotTouch $kept
-    drop_unloaded $old
-  }
-  unset members
-  puts "scan_reorder: chain $index, [llength $order] flops"
+  puts "scan_reorder: chain $index, $length flops in [llength $segments] segments"
 }
 puts "scan_reorder: neighbours on different leaves, $crossings_before before and $crossings_after after"

@@ -42,7 +42,8 @@ proc clock_source {inst} {
   return ""
 }
 
-set flops [dict create core_clk {} reg_clk {}]
+set flops    [dict create core_clk {} reg_clk {}]
+set clock_of [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
@@ -55,15 +56,8 @@ foreach inst [$block getInsts] {
     error "scan_stitch: [$inst getName] is clocked from '$clock'"
   }
   dict lappend flops $clock $inst
+  dict set clock_of $inst $clock
 }
-set core_count [llength [dict get $flops core_clk]]
-set reg_count  [llength [dict get $flops reg_clk]]
-set total      [expr {$core_count + $reg_count}]
-
-# The reg_clk flops get the share of the eight chains nearest to their share
-# of the flops, and at least one chain.
-set reg_chains  [expr {max(1, round(double($chains) * $reg_count / $total))}]
-set core_chains [expr {$chains - $reg_chains}]
 
 # ----------------------------------------------------------------------------
 # Serpentine order
@@ -74,8 +68,14 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc gap {first second} {
+  lassign [centre $first] x0 y0
+  lassign [centre $second] x1 y1
+  return [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
+}
+
 # Bands about two flop pitches high run west to east and back, from the south
-# edge up. The list is then cut into equal runs, one a chain.
+# edge up.
 proc serpentine {insts} {
   set die  [$::block getDieArea]
   set band [expr {max(1080, int(2.0 * sqrt(double([$die dx]) * [$die dy] / max(1, [llength $insts]))))}]
@@ -92,21 +92,63 @@ proc serpentine {insts} {
   return $ordered
 }
 
-proc split_even {insts parts} {
-  set runs {}
-  set count [llength $insts]
-  for {set part 0} {$part < $parts} {incr part} {
-    lappend runs [lrange $insts [expr {$part * $count / $parts}] [expr {($part + 1) * $count / $parts - 1}]]
-  }
-  return $runs
-}
+# ----------------------------------------------------------------------------
+# Runs of equal length
+# ----------------------------------------------------------------------------
+
+# The reg_clk flops of the north strip follow the core_clk flops, whose order
+# ends in the north. Eight runs cut from that order differ by one flop at
+# most, and only the last run holds both clocks.
+set order [concat [serpentine [dict get $flops core_clk]] [serpentine [dict get $flops reg_clk]]]
+set total [llength $order]
 
 set runs {}
-foreach run [split_even [serpentine [dict get $flops core_clk]] $core_chains] {
-  lappend runs [list core_clk $run]
+for {set part 0} {$part < $chains} {incr part} {
+  set run [lrange $order [expr {$part * $total / $chains}] [expr {($part + 1) * $total / $chains - 1}]]
+  set segments {}
+  foreach inst $run {
+    set clock [dict get $clock_of $inst]
+    if {[llength $segments] == 0 || [lindex $segments end 0] ne $clock} {
+      lappend segments [list $clock {}]
+    }
+    lset segments end 1 [concat [lindex $segments end 1] [list $inst]]
+  }
+  lappend runs $segments
 }
-foreach run [split_even [serpentine [dict get $flops reg_clk]] $reg_chains] {
-  lappend runs [list reg_clk $run]
+
+# ----------------------------------------------------------------------------
+# Mixed run
+# ----------------------------------------------------------------------------
+
+# The reg_clk segment leads, so the lockup latch hangs on the reg_clk tree.
+# Its insertion spreads over about 10 ps, so the latch closes with the flop
+# that feeds it, and it opens half a shift period ahead of any core_clk leaf.
+# Each segment is turned so that the two meet at their nearest ends.
+set mixed 0
+for {set index 0} {$index < $chains} {incr index} {
+  set segments [lindex $runs $index]
+  if {[llength $segments] == 1} {
+    continue
+  }
+  if {[llength $segments] != 2 || [lindex $segments 1 0] ne "reg_clk"} {
+    error "scan_stitch: run $index has segments [lmap segment $segments {lindex $segment 0}]"
+  }
+  set leading  [lindex $segments 1 1]
+  set trailing [lindex $segments 0 1]
+  set best {}
+  foreach first [list $leading [lreverse $leading]] {
+    foreach second [list $trailing [lreverse $trailing]] {
+      set length [gap [lindex $first end] [lindex $second 0]]
+      if {$best eq "" || $length < [lindex $best 0]} {
+        set best [list $length $first $second]
+      }
+    }
+  }
+  lset runs $index [list [list reg_clk [lindex $best 1]] [list core_clk [lindex $best 2]]]
+  incr mixed
+}
+if {$mixed > 1} {
+  error "scan_stitch: $mixed runs hold both clocks, one expected"
 }
 
 # ----------------------------------------------------------------------------
@@ -143,26 +185,52 @@ proc distance {inst bterm} {
 }
 
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set latch_master  [$db findMaster DLLx1_ASAP7_75t_L]
 set chain_file [open $build_dir/scan_chains.txt w]
-puts $chain_file "# Each flop shifts the complement of SI to QN. A scan output is the last QN through a buffer."
-set index 0
-foreach item $runs {
-  lassign $item clock run
+puts $chain_file "# Each flop shifts the complement of SI to QN. A lockup latch passes its D to Q while its clock is low."
+puts $chain_file "# A scan output is the last QN through a buffer."
+for {set index 0} {$index < $chains} {incr index} {
+  set segments [lindex $runs $index]
   set scan_in  [port_net "scan_in\[$index\]"]
   set scan_out [port_net "scan_out\[$index\]"]
 
-  # A run starts at the end nearer its scan input
+  # A run of one clock starts at the end nearer its scan input
   set in_pin [$block findBTerm "scan_in\[$index\]"]
-  if {[distance [lindex $run end] $in_pin] < [distance [lindex $run 0] $in_pin]} {
-    set run [lreverse $run]
+  if {[llength $segments] == 1} {
+    set run [lindex $segments 0 1]
+    if {[distance [lindex $run end] $in_pin] < [distance [lindex $run 0] $in_pin]} {
+      lset segments 0 1 [lreverse $run]
+    }
   }
 
   set previous $scan_in
-  foreach inst $run {
-    set si [$inst findITerm SI]
-    $si disconnect
-    $si connect $previous
-    set previous [output_net $inst]
+  set last     ""
+  set members  {}
+  foreach segment $segments {
+    lassign $segment clock run
+
+    # Lockup latch on the clock of the flop before it, placed by that flop
+    if {$last ne ""} {
+      set latch [odb::dbInst_create $block $latch_master "scan_lockup_$index"]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+      set previous [odb::dbNet_create $block "scan_lockup_${index}_q"]
+      [$latch findITerm Q] connect $previous
+      lassign [$last getLocation] x y
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      lappend members "lockup [$latch getName] $last_clock"
+    }
+
+    foreach inst $run {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [output_net $inst]
+      lappend members [string map {\\ {}} [$inst getName]]
+    }
+    set last       [lindex $run end]
+    set last_clock $clock
   }
 
   # The output drops its constant driver and takes a buffer from the last QN
@@ -182,16 +250,17 @@ foreach item $runs {
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $scan_out
-  lassign [[lindex $run end] getLocation] x y
+  lassign [$last getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 
-  puts $chain_file "chain $index $clock [llength $run]"
-  foreach inst $run {
-    puts $chain_file "  [string map {\\ {}} [$inst getName]]"
+  set summary [join [lmap segment $segments {format "%s %d" [lindex $segment 0] [llength [lindex $segment 1]]}] ", "]
+  set length  [llength [concat {*}[lmap segment $segments {lindex $segment 1}]]]
+  puts $chain_file "chain $index $length flops: $summary"
+  foreach member $members {
+    puts $chain_file "  $member"
   }
-  puts "scan_stitch: chain $index on $clock, [llength $run] flops"
-  incr index
+  puts "scan_stitch: chain $index, $length flops ($summary)"
 }
 close $chain_file
 
