@@ -18,7 +18,9 @@ ASPECT_TOLERANCE = 0.01
 CHANNEL = 12.0
 CHANNEL_TOLERANCE = 0.5
 CHAINS = 8
-CHAIN_SPREAD = 0.10
+CHAIN_SPREAD = 2
+LATCH = re.compile(r"D[HL]Lx\d")
+LOCKUP = re.compile(r"DLLx\d")
 TOP_SIGNAL_LAYER = 7
 CLOCK_PIN_SPAN = 10.0
 SYNCHRONIZER = re.compile(r"u_(core|reg)_rst.sync_stage")
@@ -365,11 +367,13 @@ def check_chains(report, layout, lef):
     components = layout["components"]
     flops = {n for n, c in components.items() if c["master"].startswith("SDF")}
     lengths = {}
-    clocks = {}
+    paths = {}
+    changes = 0
     faults = []
     seen = set()
+
     def successors(net):
-        # SI pins and scan outputs behind the buffers that repair put on a net
+        # SI pins, latch inputs and scan outputs behind the buffers that repair put on a net
         found = []
         pending = [net]
         visited = set()
@@ -382,9 +386,10 @@ def check_chains(report, layout, lef):
                 if component == "PIN" and pin.startswith("scan_out["):
                     found.append(("PIN", pin))
             for component, pin in loads[current]:
-                if pin == "SI":
+                master = components[component]["master"]
+                if pin == "SI" or (pin == "D" and LATCH.match(master)):
                     found.append((component, pin))
-                elif pin == "A" and re.match(r"(BUF|INV)", components[component]["master"]):
+                elif pin == "A" and re.match(r"(BUF|INV)", master):
                     pending.append(pin_net.get((component, "Y")))
         return found
 
@@ -405,27 +410,55 @@ def check_chains(report, layout, lef):
                 break
             seen.add(component)
             chain.append(component)
-            net = pin_net.get((component, "QN"))
-        if not chain or not reached:
-            faults.append(f"chain {index} does not reach scan_out[{index}] ({len(chain)} flops)")
-        if chain and SYNCHRONIZER.search(chain[-1]):
+            net = pin_net.get((component, "QN" if pin == "SI" else "Q"))
+        chain_flops = [c for c in chain if c in flops]
+        if not chain_flops or not reached:
+            faults.append(f"chain {index} does not reach scan_out[{index}] ({len(chain_flops)} flops)")
+        if chain_flops and SYNCHRONIZER.search(chain_flops[-1]):
             faults.append(f"chain {index} ends on a synchronizer")
-        if any(SYNCHRONIZER.search(flop) for flop in chain):
+        if any(SYNCHRONIZER.search(flop) for flop in chain_flops):
             faults.append(f"chain {index} holds a synchronizer")
-        chain_clocks = {clock_of(layout, lef, drivers, flop) for flop in chain}
-        if len(chain_clocks) != 1:
-            faults.append(f"chain {index} mixes clocks {sorted(map(str, chain_clocks))}")
-        lengths[index] = len(chain)
-        clocks[index] = sorted(map(str, chain_clocks))[0] if chain_clocks else None
+
+        # Every change of clock between two flops needs one lockup latch between
+        # them, open while the launching clock is low and clocked from it
+        launch = None
+        latches = []
+        path = ""
+        for component in chain:
+            clock = clock_of(layout, lef, drivers, component)
+            if component not in flops:
+                latches.append((component, clock))
+                continue
+            if launch is not None and clock != launch:
+                changes += 1
+                path += f">{clock}"
+                if len(latches) != 1:
+                    faults.append(f"chain {index} changes from {launch} to {clock} at {component} "
+                                  f"with {len(latches)} lockup latches")
+                elif not LOCKUP.match(components[latches[0][0]]["master"]):
+                    faults.append(f"chain {index} lockup {latches[0][0]} is open while its clock is high")
+                elif latches[0][1] != launch:
+                    faults.append(f"chain {index} lockup {latches[0][0]} is clocked from {latches[0][1]}, not {launch}")
+            elif latches:
+                faults.append(f"chain {index} has a latch {latches[0][0]} without a clock change")
+            if launch is None:
+                path = str(clock)
+            launch = clock
+            latches = []
+        lengths[index] = len(chain_flops)
+        paths[index] = path
     missing = flops - seen
     if missing:
         faults.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[:3]}")
-    # Chains of one clock are held to each other, since reg_clk has chains of its own
-    for clock in set(clocks.values()):
-        group = [lengths[i] for i in lengths if clocks[i] == clock]
-        if group and max(group) > (1 + CHAIN_SPREAD) * min(group):
-            faults.append(f"{clock} chains of {min(group)} to {max(group)} flops")
-    summary = ", ".join(f"{i}:{clocks[i]}:{lengths[i]}" for i in sorted(lengths))
+
+    # All eight chains are held to each other, and the clocks meet once at most
+    if lengths and max(lengths.values()) - min(lengths.values()) > CHAIN_SPREAD:
+        faults.append(f"chains of {min(lengths.values())} to {max(lengths.values())} flops, "
+                      f"{CHAIN_SPREAD} apart at most")
+    clocks = {clock_of(layout, lef, drivers, flop) for flop in flops}
+    if changes > len(clocks) - 1:
+        faults.append(f"{changes} clock changes along the chains, {len(clocks) - 1} at most")
+    summary = ", ".join(f"{i}:{paths[i]}:{lengths[i]}" for i in sorted(lengths))
     report.result("scan chains", not faults, f"{summary}; faults: {faults[:5]}")
 
 

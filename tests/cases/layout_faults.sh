@@ -15,11 +15,12 @@ scripts/check_layout.py --placed "$placed" > "$work/good.log" || {
   exit 1
 }
 
-for fault in flipped_macro cell_in_halo broken_chain untapped_channel off_grid_macro; do
+for fault in flipped_macro cell_in_halo broken_chain untapped_channel off_grid_macro \
+             unlocked_crossing high_lockup unbalanced_chains synchronizer_on_chain; do
   tests/cases/layout_faults.py "$fault" "$placed" "$work/$fault.def"
   if scripts/check_layout.py --placed "$work/$fault.def" > "$work/$fault.log"; then
     echo "layout_faults: $fault was not refused"
     exit 1
   fi
-  echo "layout_faults: $fault refused: $(grep '^FAIL' "$work/$fault.log" | cut -c1-100 | paste -sd ' ')"
+  echo "layout_faults: $fault refused: $(grep '^FAIL' "$work/$fault.log" | sed -E 's/^FAIL +//; s/ {2,}/: /; s/: .*faults: /: /' | cut -c1-160 | paste -sd ' ')"
 done
