@@ -17,6 +17,7 @@ CHAINS = 8
 BUFFER = re.compile(r'^(BUF|HB\d)')
 INVERTER = re.compile(r'^INV')
 SCAN_FLOP = re.compile(r'^SDF[HL]x')
+LOCKUP = re.compile(r'^DLLx')
 
 STATEMENT = re.compile(r'^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$', re.S)
 PIN = re.compile(r'\.(\w+)\s*\(\s*((?:\\\S+\s*|[^()\s]+)?)\s*\)')
@@ -60,6 +61,8 @@ def main():
     for name, (master, pins) in cells.items():
         if SCAN_FLOP.match(master) and 'SI' in pins:
             loads[pins['SI']].append(('flop', name))
+        elif LOCKUP.match(master) and 'D' in pins:
+            loads[pins['D']].append(('lockup', name))
         elif (BUFFER.match(master) or INVERTER.match(master)) and 'A' in pins:
             loads[pins['A']].append(('buffer', name))
     for left, right in aliases.items():
@@ -79,8 +82,8 @@ def main():
             if current in output_port:
                 found.append(('port', current, inversions))
             for kind, name in loads[current]:
-                if kind == 'flop':
-                    found.append(('flop', name, inversions))
+                if kind in ('flop', 'lockup'):
+                    found.append((kind, name, inversions))
                     continue
                 if kind == 'alias':
                     following, extra = name, 0
@@ -99,6 +102,7 @@ def main():
     for index in range(CHAINS):
         net = f'scan_in[{index}]'
         length = 0
+        lockups = 0
         inversions = 0
         while True:
             found = reached(net)
@@ -113,23 +117,29 @@ def main():
                     failures.append(f'chain {index}: ends on {name}')
                 break
             if name in visited:
-                failures.append(f'chain {index}: flop {name} is reached twice')
+                failures.append(f'chain {index}: {kind} {name} is reached twice')
                 break
             visited.add(name)
-            length += 1
-            inversions += 1
-            net = cells[name][1].get('QN')
+            # A lockup latch adds neither a shift cycle nor an inversion
+            if kind == 'lockup':
+                lockups += 1
+                net = cells[name][1].get('Q')
+            else:
+                length += 1
+                inversions += 1
+                net = cells[name][1].get('QN')
             if net is None:
-                failures.append(f'chain {index}: flop {name} has no QN net')
+                failures.append(f'chain {index}: {kind} {name} has no output net')
                 break
         invert = inversions % 2
-        print(f'chain {index}: {length} flops, {inversions} inversions, output {"inverted" if invert else "true"}')
+        print(f'chain {index}: {length} flops, {lockups} lockup latch{"" if lockups == 1 else "es"}, '
+              f'{inversions} inversions, output {"inverted" if invert else "true"}')
         plusargs += [f'+length_{index}={length}', f'+invert_{index}={invert}']
 
     left_out = sorted(scan_flops - visited)
     if left_out:
         failures.append(f'{len(left_out)} scan flops are in no chain, for example {left_out[0]}')
-    print(f'{len(visited)} of {len(scan_flops)} scan flops in {CHAINS} chains')
+    print(f'{len(visited & scan_flops)} of {len(scan_flops)} scan flops in {CHAINS} chains')
 
     with open(sys.argv[2], 'w') as handle:
         handle.write('\n'.join(plusargs) + '\n')

@@ -123,18 +123,21 @@ module ccu_scan_shift_tb;
   end
 
   task automatic report();
-    int failed;
-    failed = 0;
+    int    failed;
+    string lengths;
+    failed  = 0;
+    lengths = "";
     for (int chain = 0; chain < CHAINS; chain++) begin
       $display("chain %0d: length %0d, %0d bits compared, %0d mismatches", chain, length[chain],
                compared[chain], mismatches[chain]);
       if (mismatches[chain] != 0 || compared[chain] < EXTRA_BITS)
         failed++;
+      lengths = {lengths, $sformatf("%s%0d", chain == 0 ? "" : " ", length[chain])};
     end
     if (failed == 0)
-      $display("SCAN SHIFT PASS: %0d chains shifted %0d bits each", CHAINS, EXTRA_BITS);
+      $display("SCAN SHIFT PASS: %0d chains of %s flops, %0d shift cycles", CHAINS, lengths, cycles);
     else begin
-      $display("SCAN SHIFT FAIL: %0d of %0d chains wrong", failed, CHAINS);
+      $display("SCAN SHIFT FAIL: %0d of %0d chains wrong, lengths %s", failed, CHAINS, lengths);
       $error("scan shift mismatch");
     end
   endtask
