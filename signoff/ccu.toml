@@ -43,11 +43,16 @@ model = ["tb/ccu_sram_probe_pkg.sv", "tb/fakeram_256x64.sv"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, and the chains and their lockup latch are stitched after global placement"
 
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where scan chain 7 passes from its reg_clk flops to its core_clk flops, open while reg_clk is low; it drives only a scan input"
 
 [[allow]]
 what   = "constant_output"
