@@ -252,4 +252,9 @@ reg_rst_n     The registers and the committed set return to their reset values,
 
 In shift mode both clock ports carry the 100 MHz shift clock, ``scan_en`` is
 1 and both resets are held released. The flops form eight chains from
-``scan_in[k]`` to ``scan_out[k]``. The reset synchronizers are not scanned.
+``scan_in[k]`` to ``scan_out[k]``, whose lengths differ by one flop at most
+(CCU specification, section 11.1). The reset synchronizers are not scanned.
+A bit that chain k takes from ``scan_in[k]`` at a rising edge appears at
+``scan_out[k]`` after the next L - 1 rising edges, where L is the length of
+the chain. It is complemented when L is odd, because every scan flop has an
+inverted output only.

@@ -479,12 +479,68 @@ with only the delay that balances it to the core tree.
 11 Test
 =======
 
+11.1 Chains
+-----------
+
 The block is fully scanned in eight chains from ``scan_in[k]`` to
-``scan_out[k]``. The reg_clk flops take chain 7 alone, and the core_clk flops
-are balanced over chains 0 to 6. Flops are swapped for scan flops after the
-floorplan and stitched by location after the first global placement. Every
-clock gate takes ``scan_en`` on its test enable. The four reset synchronizer
-flops are not scanned.
+``scan_out[k]``. Flops are swapped for scan flops after the floorplan and
+stitched by location after the first global placement. Every clock gate
+takes ``scan_en`` on its test enable. The four reset synchronizer flops are
+not scanned, so no chain holds a synchronizer stage or ends on one.
+
+The chains are cut from one order of all scan flops, in which the core_clk
+flops run in serpentine bands from the south edge up and the reg_clk flops of
+the north strip follow them. The chains therefore differ in length by one
+flop at most, and only chain 7 holds both clocks. The following table gives
+the chains of the current netlist, which has 11,298 scan flops. A pattern
+shifts in 1,413 cycles.
+
+==================  ==============  =============  ======
+Chain               core_clk flops  reg_clk flops  Length
+==================  ==============  =============  ======
+0 to 2, 4 to 6      1,412           0              1,412
+3                   1,413           0              1,413
+7                   1,177           236            1,413
+==================  ==============  =============  ======
+
+The placed layout is held to the following chain rules:
+
+- the longest and the shortest chain differ by 2 flops at most
+- a change of clock along a chain passes exactly one lockup latch, which is
+  open while the clock of the flop before it is low and is clocked from that
+  clock
+- the chains change clock once in all
+- no chain holds or ends on a synchronizer flop
+
+After the clock tree is built, the flops between two chain ends or latches
+are reordered so that the flops of one clock leaf follow each other. The flop
+that feeds a lockup latch keeps its place, so the latch stays beside it.
+
+11.2 Lockup latch
+-----------------
+
+Chain 7 shifts through its 236 reg_clk flops first, then through the lockup
+latch ``scan_lockup_7`` (DLLx1), then through its 1,177 core_clk flops. The
+latch is clocked from the leaf of the last reg_clk flop and is placed beside
+that flop. It passes the flop's new state only once the clock falls, half a
+shift period after the edge that launched it, so the first core_clk flop
+captures it with half a shift period of hold margin at any skew between the
+two trees. The latch adds no shift cycle.
+
+The reg_clk segment leads because of the insertion of the two trees at SS.
+The reg_clk tree reaches its flops within about 10 ps (265 to 275 ps in the
+routed layout), and the core_clk leaves spread over about 35 ps (255 to
+291 ps). Clocked from reg_clk, the latch closes within a few ps of the flop
+that feeds it, so its own hold check is as easy as any link between two
+flops. The spread of core_clk then falls on the path from the latch to the
+core_clk flop, which has half a shift period. With the core_clk segment
+first, the latch would sit on a core_clk leaf that can arrive 35 ps after the
+flop that feeds it, and would need hold buffers ahead of it.
+
+Note that the scan paths are also timed in the functional mode. There the
+falling edge of reg_clk coincides with a rising edge of core_clk, so the path
+from the latch to the first core_clk flop has the hold check of an ordinary
+link, and hold repair pads it like the others.
 
 12 Changes from the architecture
 ================================
