@@ -11,3 +11,5 @@ route_first,finish,0.0185,0.0,0.0080,19,0,
 depth48_first_route,finish,0.0240,0.0,0.0053,,0,23518
 signoff_whole_first,finish,0.0328,0.0,0.0031,25,0,23111
 signoff_8a9ca3a,finish,0.0187,0.0,0.0072,,0,23090
+scan_before_6a6d8d9,finish,0.0211,0.0,0.0080,37,0,23090
+scan_balance,finish,0.0249,0.0,0.0083,47,0,23077
