@@ -193,12 +193,17 @@ RTL of the depth-48 netlist.
      - verdicts, workload (pass)
    * - DP-3
      - Eight chains of similar length cannot also keep the reg_clk flops on
-       chains of their own, because the block has about 240 reg_clk flops
-       against 10,800 core_clk flops.
+       chains of their own, because the block has 236 reg_clk flops against
+       about 11,060 core_clk flops. With chain 7 for the reg_clk flops alone,
+       every pattern shifts about 1,580 cycles where 1,413 would do.
      - low
-     - Chain 7 holds the reg_clk flops alone, and the core_clk flops are
-       balanced over chains 0 to 6. Shift time follows the longest chain.
-     - scan shift simulation, layout check of chain lengths
+     - The eight chains are cut from one order and differ by one flop at
+       most (1,412 or 1,413). Chain 7 shifts its reg_clk flops first, then
+       passes to 1,177 core_clk flops through one lockup latch clocked from
+       reg_clk and open while it is low.
+     - scan shift simulation, layout check of chain balance and lockup
+       latches with its seeded faults, shift timing through the latch at SS
+       and FF (pass)
    * - DP-4
      - A queue entry with a 64-bit hot mask and a cursor (about 89 bits) is
        larger than the enumeration needs.

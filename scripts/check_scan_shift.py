@@ -15,7 +15,7 @@ CHAINS = 8
 
 # Cells that pass the chain on, and whether they invert it
 BUFFER = re.compile(r'^(BUF|HB\d)')
-INVERTER = re.compile(r'^INV')
+INVERTER = re.compile(r'^(INV|CKINV)')
 SCAN_FLOP = re.compile(r'^SDF[HL]x')
 LOCKUP = re.compile(r'^DLLx')
 
