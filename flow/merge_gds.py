@@ -81,6 +81,10 @@ for index in list(top.each_child_cell()):
 if missing:
     sys.exit(f"merge_gds: no layout for {len(missing)} cells: {' '.join(sorted(missing)[:10])}")
 
+# The GDS is written without timestamps, so that a rebuild is equal byte for
+# byte and its checksum in the hand-off manifest repeats.
 layout.cleanup()
-layout.write(gds_file)
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"merge_gds: {replaced} cells from the kit's GDS, {len(empty)} left empty ({' '.join(sorted(empty))}), wrote {gds_file}")
