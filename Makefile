@@ -100,8 +100,15 @@ place: scan
 BACKEND_SCRIPTS := flow/corners.tcl
 VIEW_FILES      := $(BUILD_DIR)/ccu.lef $(BUILD_DIR)/ccu_ss.lib $(BUILD_DIR)/ccu_ff.lib \
                    $(BUILD_DIR)/6_final_func.sdc $(BUILD_DIR)/6_final_shift.sdc
+HANDOFF_DIR     := build/handoff
+HANDOFF_FILES   := $(addprefix $(HANDOFF_DIR)/,ccu.gds ccu.lef ccu_ss.lib ccu_ff.lib ccu.v \
+                   ccu_ss.spef ccu_ff.spef ccu_func.sdc ccu_shift.sdc setup_kit.sh macro_map.rst)
+SIGNOFF_LOG     := build/signoff/ccu.log
 
-.PHONY: cts route finish views check-clock check-vt test-vt-share
+export HANDOFF_DIR
+
+.PHONY: cts route finish views handoff release-views check-lef test-lef \
+        check-clock check-vt test-vt-share
 
 cts: place
 	$(call stage,$(BUILD_DIR)/cts.stamp,$(BUILD_DIR)/place.stamp $(BACKEND_SCRIPTS) flow/cts.tcl flow/scan_reorder.tcl,$(BUILD_DIR)/4_cts.odb,$(PNR) -log $(BUILD_DIR)/cts.log flow/cts.tcl)
@@ -118,6 +125,40 @@ finish: route
 # Liberty and LEF views, the others the timing reports and SDC of the mode.
 views: finish
 	$(call stage,$(BUILD_DIR)/views.stamp,$(BUILD_DIR)/finish.stamp $(BACKEND_SCRIPTS) flow/views.tcl $(SDC) $(SHIFT_SDC),$(VIEW_FILES),for corner in ss ff; do for mode in func shift model; do CORNER=$$corner MODE=$$mode $(PNR) -log $(BUILD_DIR)/views_$${mode}_$$corner.log flow/views.tcl || exit 1; done; done)
+
+# The hand-off folder takes every view from the routed database that the
+# sign-off judges, with SPEF extracted for each RC corner in a session of its
+# own. The manifest written here names no verdict; make signoff writes it
+# again after the sign-off command, with that run's last line.
+handoff: views
+	$(call stage,$(BUILD_DIR)/handoff.stamp,$(BUILD_DIR)/views.stamp flow/extract.tcl scripts/check_lef.py flow/setup_kit.sh doc/macro_map.rst,$(HANDOFF_FILES),\
+	  scripts/check_lef.py $(BUILD_DIR)/ccu.lef && \
+	  for corner in ss ff; do CORNER=$$corner $(PNR) -log $(BUILD_DIR)/extract_$$corner.log flow/extract.tcl || exit 1; done && \
+	  cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/ccu.gds && \
+	  cp $(BUILD_DIR)/ccu.lef $(BUILD_DIR)/ccu_ss.lib $(BUILD_DIR)/ccu_ff.lib $(HANDOFF_DIR)/ && \
+	  cp $(BUILD_DIR)/6_final.v $(HANDOFF_DIR)/ccu.v && \
+	  cp $(BUILD_DIR)/6_final_func.sdc $(HANDOFF_DIR)/ccu_func.sdc && \
+	  cp $(BUILD_DIR)/6_final_shift.sdc $(HANDOFF_DIR)/ccu_shift.sdc && \
+	  cp flow/setup_kit.sh doc/macro_map.rst $(HANDOFF_DIR)/)
+	scripts/handoff_manifest.sh $(HANDOFF_DIR)
+
+# Copies the built LEF and Liberty into views/ for the release commit.
+release-views: handoff
+	cp $(HANDOFF_DIR)/ccu.lef $(HANDOFF_DIR)/ccu_ss.lib $(HANDOFF_DIR)/ccu_ff.lib views/
+
+check-lef: views
+	scripts/check_lef.py $(BUILD_DIR)/ccu.lef views/ccu.lef
+
+# The LEF check must refuse every seeded fault and pass the committed abstract.
+test-lef:
+	@report=$$(scripts/check_lef.py tests/cases/bad_abstract.lef) && { \
+	  echo "test-lef: tests/cases/bad_abstract.lef was not refused"; exit 1; }; \
+	for rule in "signal pins" "supply VDD" "blockages to M7" "open above M7"; do \
+	  grep -q "^FAIL $$rule:" <<< "$$report" || { \
+	    echo "$$report"; echo "test-lef: the seeded fault of '$$rule' was not refused"; exit 1; }; \
+	done; \
+	echo "test-lef: tests/cases/bad_abstract.lef refused on every seeded fault"
+	scripts/check_lef.py views/ccu.lef
 
 check-clock: finish
 	openroad -exit -no_init -no_splash scripts/report_clock.tcl
@@ -212,18 +253,26 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	(( failed == 0 ))
 
-# The whole sign-off rebuilds every stage, writes the views and runs the
-# command and the project's own checks on the final layout.
-signoff: views
-	@passed=0; failed=0; \
+# The whole sign-off rebuilds every stage, gathers the hand-off and runs the
+# command and the project's own checks on the final layout. The hand-off
+# manifest then takes the command's last line. The command stands on a recipe
+# line of its own, because make -n runs every line that names $(MAKE).
+SIGNOFF_COUNTS := build/signoff/own_checks.txt
+
+signoff: handoff
+	@mkdir -p $(dir $(SIGNOFF_LOG)); passed=0; failed=0; \
 	for step in check-withdrawn check-clock check-vt check-four-state; do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
 	done; \
 	if $(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(BUILD_DIR)/6_final.v; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "signoff: check-scan failed"; fi; \
-	if signoff run signoff/ccu.toml; then passed=$$((passed + 1)); \
+	echo "$$passed $$failed" > $(SIGNOFF_COUNTS)
+	@read passed failed < $(SIGNOFF_COUNTS); \
+	signoff run signoff/ccu.toml 2>&1 | tee $(SIGNOFF_LOG); \
+	if (( PIPESTATUS[0] == 0 )); then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "signoff: the sign-off command failed"; fi; \
+	scripts/handoff_manifest.sh $(HANDOFF_DIR) "$$(tail -n 1 $(SIGNOFF_LOG))" || failed=$$((failed + 1)); \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	(( failed == 0 ))
 

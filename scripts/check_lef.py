@@ -1,0 +1,147 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_lef.py   Pin sides, layers and blockages of the block abstract
+# ============================================================================
+
+import argparse
+import re
+import sys
+
+MACRO = "ccu"
+SIGNAL_LAYERS = {f"M{level}" for level in range(2, 8)}
+BLOCKED_LAYERS = [f"M{level}" for level in range(1, 8)]
+SUPPLY_LAYERS = {"M8", "M9"}
+
+# Edge of each interface, first match wins
+PIN_SIDES = [
+    (re.compile(r"^s_disp_"), "west"),
+    (re.compile(r"^(s_prim_|m_verdict_)"), "east"),
+    (re.compile(r"^(s_axil_|core_clk|reg_clk|core_rst_n|reg_rst_n)"), "north"),
+    (re.compile(r"^scan_"), "south"),
+]
+
+SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+
+    def result(self, name, passed, detail):
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+        if not passed:
+            self.failed += 1
+
+
+def rectangles(text):
+    """(layer, x1, y1, x2, y2) for every RECT, under the LAYER before it."""
+    layer = None
+    for line in text.splitlines():
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "RECT" and len(words) >= 5:
+            yield (layer, *map(float, words[-4:]))
+
+
+def parse(text):
+    macro = re.search(rf"^MACRO {MACRO}\s*$(.*?)^END {MACRO}\s*$", text, re.S | re.M)
+    if not macro:
+        raise ValueError(f"no MACRO {MACRO}")
+    body = macro.group(1)
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body, re.M)
+    if not size:
+        raise ValueError("no SIZE")
+    pins = {}
+    for match in re.finditer(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", body, re.S | re.M):
+        name, pin_body = match.groups()
+        use = re.search(r"^\s*USE (\w+)", pin_body, re.M)
+        direction = re.search(r"^\s*DIRECTION (\w+)", pin_body, re.M)
+        pins[name] = {
+            "use": use.group(1) if use else "SIGNAL",
+            "direction": direction.group(1) if direction else None,
+            "shapes": list(rectangles(pin_body)),
+        }
+    obstruction = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", body, re.S | re.M)
+    blocked = list(rectangles(obstruction.group(1))) if obstruction else []
+    return float(size.group(1)), float(size.group(2)), pins, blocked
+
+
+def side_of(shape, width, height):
+    _, x1, y1, x2, y2 = shape
+    touching = []
+    if x1 == 0.0:
+        touching.append("west")
+    if x2 == width:
+        touching.append("east")
+    if y1 == 0.0:
+        touching.append("south")
+    if y2 == height:
+        touching.append("north")
+    return touching[0] if len(touching) == 1 else "inside" if not touching else "corner"
+
+
+def check(path):
+    report = Report()
+    try:
+        text = open(path).read()
+        width, height, pins, blocked = parse(text)
+    except (OSError, ValueError) as error:
+        report.result("read", False, f"{path}: {error}")
+        return report
+
+    # Signal pins
+    wrong = []
+    signals = {name: pin for name, pin in pins.items() if pin["use"] in ("SIGNAL", "CLOCK")}
+    for name, pin in sorted(signals.items()):
+        expected = next((side for pattern, side in PIN_SIDES if pattern.match(name)), None)
+        if expected is None:
+            wrong.append(f"{name} has no expected side")
+            continue
+        if not pin["shapes"]:
+            wrong.append(f"{name} has no shape")
+        for shape in pin["shapes"]:
+            side = side_of(shape, width, height)
+            if side != expected or shape[0] not in SIGNAL_LAYERS:
+                wrong.append(f"{name} {side} {shape[0]}")
+    report.result("signal pins", signals and not wrong,
+                  f"{len(signals)} pins, off their edge or M2 to M7: {wrong[:5]}")
+
+    # Supply pins
+    for name, use in SUPPLIES.items():
+        pin = pins.get(name)
+        layers = {shape[0] for shape in pin["shapes"]} if pin else set()
+        report.result(f"supply {name}", pin is not None and pin["use"] == use and layers == SUPPLY_LAYERS,
+                      f"use {pin['use'] if pin else None}, layers {sorted(layers)}")
+    others = [name for name, pin in pins.items() if pin["use"] in ("POWER", "GROUND") and name not in SUPPLIES]
+    report.result("supply names", not others, f"other supply pins: {others}")
+
+    # Blockages
+    whole = {shape[0] for shape in blocked if shape[1:] == (0.0, 0.0, width, height)}
+    missing = [layer for layer in BLOCKED_LAYERS if layer not in whole]
+    report.result("blockages to M7", not missing, f"layers not blocked over the die: {missing}")
+    above = sorted({shape[0] for shape in blocked if shape[0] in SUPPLY_LAYERS})
+    report.result("open above M7", not above, f"blocked supply layers: {above}")
+
+    # Header
+    first = text.splitlines()[0] if text else ""
+    report.result("header", first.startswith("# Generated by make"), f"first line {first[:60]!r}")
+    return report
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold the block's LEF abstract to its pin and layer rules.")
+    parser.add_argument("lef", nargs="+", help="LEF abstract of the block")
+    arguments = parser.parse_args()
+    failed = 0
+    for path in arguments.lef:
+        print(f"check_lef: {path}")
+        failed += check(path).failed
+    print(f"check_lef: {'PASS' if failed == 0 else 'FAIL'}, {failed} rule(s) broken")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
