@@ -86,6 +86,23 @@ reason = "outside reset pins, both edges taken through a two-flop synchronizer o
 workload = "test=workload"
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# make release-views copies the built views into views/
+[[rebuilt]]
+committed = "views/ccu.lef"
+built     = "build/handoff/ccu.lef"
+
+[[rebuilt]]
+committed = "views/ccu_ss.lib"
+built     = "build/handoff/ccu_ss.lib"
+
+[[rebuilt]]
+committed = "views/ccu_ff.lib"
+built     = "build/handoff/ccu_ff.lib"
+
+# ----------------------------------------------------------------------------
 # Port budgets set by the project
 # ----------------------------------------------------------------------------
 
