@@ -107,7 +107,7 @@ SIGNOFF_LOG     := build/signoff/ccu.log
 
 export HANDOFF_DIR
 
-.PHONY: cts route finish views handoff release-views check-lef test-lef \
+.PHONY: cts route finish views handoff release-views check-lef test-lef check-views \
         check-clock check-vt test-vt-share
 
 cts: place
@@ -159,6 +159,22 @@ test-lef:
 	done; \
 	echo "test-lef: tests/cases/bad_abstract.lef refused on every seeded fault"
 	scripts/check_lef.py views/ccu.lef
+
+# The views in a wrapper at SS and FF, one corner a session, against the
+# port slacks of the flat routed block.
+VIEWS_CHECK_DIR ?= build/views_check
+VIEWS_READ      ?= $(HANDOFF_DIR)
+
+check-views: handoff
+	scripts/check_views.py prepare $(VIEWS_READ) $(VIEWS_CHECK_DIR)
+	for corner in ss ff; do \
+	  CORNER=$$corner ROLE=flat VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) \
+	    $(PNR) -log $(VIEWS_CHECK_DIR)/flat_$$corner.log scripts/check_views.tcl || exit 1; \
+	  CORNER=$$corner ROLE=views VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_DIR=$(VIEWS_READ) \
+	    openroad -exit -no_init -no_splash -threads $(THREADS) -log $(VIEWS_CHECK_DIR)/views_$$corner.log \
+	    scripts/check_views.tcl || exit 1; \
+	done
+	scripts/check_views.py compare $(VIEWS_READ) $(VIEWS_CHECK_DIR)
 
 check-clock: finish
 	openroad -exit -no_init -no_splash scripts/report_clock.tcl
