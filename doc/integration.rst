@@ -147,3 +147,21 @@ figures are not available, and the figures in this document are the
 specification's budgets, not measurements. If the block is handed over from
 its best routed database instead, the README states that it is not signed
 off, and the sign-off misses are listed in ``signoff/pending``.
+
+10 Rebuilding the views
+=======================
+
+``make handoff`` writes every view into ``build/handoff`` from the routed
+database that the sign-off judges, and ``make signoff`` runs it before the
+sign-off command. The LEF and the two Liberty files are committed under
+``views/`` and must equal a rebuild, which the sign-off checks. ``make
+release-views`` copies the built ones there for the release commit.
+
+The folder holds ``manifest.txt``, which gives the commit, whether the work
+tree was clean, the sign-off verdict line of the run and the SHA-256 of the
+routed DEF and database and of every file in the folder. ``make check-views``
+times the LEF and Liberty in a wrapper against the flat block. The SoC must
+time the block with propagated clocks, because with ideal clocks the timer
+takes the block's clock tree out of its checks. It must also apply its cell
+derates to the block's arcs, because the Liberty's output arcs are at
+nominal delay.
