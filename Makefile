@@ -108,7 +108,7 @@ SIGNOFF_LOG     := build/signoff/ccu.log
 export HANDOFF_DIR
 
 .PHONY: cts route finish views handoff release-views check-lef test-lef check-views \
-        check-clock check-vt test-vt-share
+        check-clock check-clock-ff check-vt test-vt-share
 
 cts: place
 	$(call stage,$(BUILD_DIR)/cts.stamp,$(BUILD_DIR)/place.stamp $(BACKEND_SCRIPTS) flow/cts.tcl flow/scan_reorder.tcl,$(BUILD_DIR)/4_cts.odb,$(PNR) -log $(BUILD_DIR)/cts.log flow/cts.tcl)
@@ -178,6 +178,10 @@ check-views: handoff
 
 check-clock: finish
 	openroad -exit -no_init -no_splash scripts/report_clock.tcl
+
+# The same figures at FF, for the SoC's hold balance
+check-clock-ff: finish
+	CLOCK_CORNER=FF openroad -exit -no_init -no_splash scripts/report_clock.tcl
 
 check-vt: finish
 	scripts/check_vt_share.py $(BUILD_DIR)/6_final.v
@@ -277,7 +281,7 @@ SIGNOFF_COUNTS := build/signoff/own_checks.txt
 
 signoff: handoff
 	@mkdir -p $(dir $(SIGNOFF_LOG)); passed=0; failed=0; \
-	for step in check-withdrawn check-clock check-vt check-four-state; do \
+	for step in check-withdrawn check-clock check-clock-ff check-vt check-four-state; do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
 	done; \

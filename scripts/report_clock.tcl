@@ -1,5 +1,5 @@
 # ============================================================================
-# report_clock.tcl   Clock insertion, balance and slew at SS
+# report_clock.tcl   Clock insertion, balance and slew by corner
 # ============================================================================
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -16,6 +16,7 @@ set sdc_file      [setting SDC constraints/ccu_func.sdc]
 set max_insertion [setting MAX_INSERTION_PS 350]
 set max_spread    [setting MAX_SPREAD_PS 30]
 set max_slew      [setting MAX_CLOCK_SLEW_PS 60]
+set corner        [setting CLOCK_CORNER SS]
 set clocks        {core_clk reg_clk}
 set macro_count   22
 
@@ -26,8 +27,11 @@ proc fail {message} {
 }
 
 # ----------------------------------------------------------------------------
-# Design at SS
+# Design at one corner
 # ----------------------------------------------------------------------------
+
+# The limits are the specification's at SS. At FF the same figures are
+# reported for the SoC's hold balance, and pass far inside them.
 
 if {[catch {
   read_lef $kit_dir/lef/asap7_tech_1x_201209.lef
@@ -37,7 +41,7 @@ if {[catch {
   read_lef $kit_dir/lef/fakeram_256x64.lef
 
   foreach vt {LVT RVT SLVT} {
-    foreach file [glob $kit_dir/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*] {
+    foreach file [glob $kit_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*] {
       read_liberty $file
     }
   }
@@ -109,8 +113,8 @@ foreach clock $clocks {
     set verdict FAIL
     incr misses
   }
-  puts [format "clock: %s insertion %.1f to %.1f ps, mean %.1f ps, over %d pins (%d macros), latest %s, limit %s ps: %s" \
-    $clock $earliest $latest $mean($clock) [llength $pins] $macros $latest_pin $max_insertion $verdict]
+  puts [format "clock: %s at %s insertion %.1f to %.1f ps, mean %.1f ps, over %d pins (%d macros), latest %s, limit %s ps: %s" \
+    $clock $corner $earliest $latest $mean($clock) [llength $pins] $macros $latest_pin $max_insertion $verdict]
 
   if {$clock eq "core_clk" && $macros != $macro_count} {
     puts "clock: FAIL core_clk reaches $macros macro clock pins, $macro_count expected"
