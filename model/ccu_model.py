@@ -387,14 +387,64 @@ def sphere_blocked(pyramid, rect, threshold: int) -> bool:
                for col in range(x0, x1 + 1))
 
 
+BLOCKED = 1 << 16
+NO_FRAME = 1 << 20
+NO_CAMERA = 1 << 21
+
+
 def primitive_verdict(spheres, camera, pyramid, frame_number: int,
-                      ident: int) -> int:
+                      ident: int, camera_committed: bool = True) -> int:
+    """Verdict word of one primitive.
+
+    A primitive without a committed camera is blocked at index 0 whatever
+    its spheres, and keeps its no-frame bit and frame number.
+    """
     word = ident & 0xFFFF
     if pyramid is None:
-        return word | 1 << 16 | 1 << 20
+        word |= BLOCKED | NO_FRAME
+    else:
+        word |= (frame_number & 0xFF) << 24
+    if not camera_committed:
+        return word | BLOCKED | NO_CAMERA
+    if pyramid is None:
+        return word
     for index, sphere in enumerate(spheres):
         projected = project_fixed(sphere, camera)
         rect = (projected.x0, projected.x1, projected.y0, projected.y1)
         if projected.blocked or sphere_blocked(pyramid, rect, projected.threshold):
-            return word | 1 << 16 | index << 17 | (frame_number & 0xFF) << 24
-    return word | (frame_number & 0xFF) << 24
+            return word | BLOCKED | index << 17
+    return word
+
+
+# ----------------------------------------------------------------------------
+# Committed camera
+# ----------------------------------------------------------------------------
+
+@dataclass
+class CameraRegisters:
+    """Staging and committed camera sets and the camera-committed bit."""
+    staging: Camera = Camera()
+    committed: Camera = Camera()
+    camera_committed: bool = False
+
+    def write(self, **fields) -> None:
+        self.staging = self.staging._replace(**fields)
+
+    def commit(self) -> None:
+        self.committed = self.staging
+        self.camera_committed = True
+
+    def register_reset(self) -> None:
+        self.staging = Camera()
+        self.committed = Camera()
+        self.camera_committed = False
+
+    def core_reset(self) -> None:
+        """A core reset alone leaves the registers and the committed set."""
+
+    def status_camera_bit(self) -> int:
+        return int(self.camera_committed) << 2
+
+    def sample(self) -> tuple:
+        """What a primitive takes with its first beat."""
+        return self.committed, self.camera_committed

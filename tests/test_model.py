@@ -14,8 +14,9 @@ sys.path.insert(0, str(ROOT / "model"))
 sys.path.insert(0, str(ROOT / "tests"))
 
 from ccu_model import (  # noqa: E402
-    Camera, DIVERGENCES, RECIP_MARGIN, TILE, build_pyramid, primitive_verdict,
-    project_exact, project_fixed, reciprocal, sphere_blocked, start_level)
+    BLOCKED, NO_CAMERA, NO_FRAME, Camera, CameraRegisters, DIVERGENCES, RECIP_MARGIN, TILE,
+    build_pyramid, primitive_verdict, project_exact, project_fixed, reciprocal, sphere_blocked,
+    start_level)
 import sphere_cases  # noqa: E402
 
 RANDOM_CASES = 12000
@@ -173,6 +174,60 @@ def test_pyramid_and_verdicts():
     word = primitive_verdict(spheres, camera, pyramid, 3, 0x0042)
     assert word == 0x03000042 | 1 << 16 | 3 << 17
     assert primitive_verdict(spheres, camera, None, 3, 0x0042) == 0x00110042
+
+
+# ----------------------------------------------------------------------------
+# Committed camera
+# ----------------------------------------------------------------------------
+
+def pole_pyramid():
+    """Disparity 60 at tile columns 127 to 137 over a background of 2."""
+    line = bytearray([2]) * 1280
+    line[127 * TILE:138 * TILE] = bytes([60]) * (11 * TILE)
+    return build_pyramid([line] * 800, invalid=0)
+
+
+def test_register_reset_answers_no_camera():
+    pyramid = pole_pyramid()
+    sphere = (256, 0, 512, 26)
+    filler = (-256, 64, 512, 13)
+    spheres = [filler] * 3 + [sphere] + [filler] * 4
+    registers = CameraRegisters()
+    registers.write(fx=800 * 16, fy=800 * 16, fb=80 * 16)
+
+    # Power-up: nothing committed yet
+    assert registers.status_camera_bit() == 0
+    camera, committed = registers.sample()
+    assert primitive_verdict(spheres, camera, pyramid, 7, 0x0101, committed) == \
+        0x07000101 | BLOCKED | NO_CAMERA
+    assert primitive_verdict(spheres, camera, None, 7, 0x0101, committed) == \
+        0x00000101 | BLOCKED | NO_FRAME | NO_CAMERA
+
+    # The committed camera sees the pole
+    registers.commit()
+    assert registers.status_camera_bit() == 4
+    camera, committed = registers.sample()
+    assert primitive_verdict(spheres, camera, pyramid, 7, 0x0102, committed) == \
+        0x07000102 | BLOCKED | 3 << 17
+
+    # The reset values miss it, which a register reset must never give
+    assert primitive_verdict(spheres, Camera(), pyramid, 7, 0x0103) == 0x07000103
+
+    registers.register_reset()
+    assert registers.status_camera_bit() == 0
+    camera, committed = registers.sample()
+    assert camera == Camera()
+    assert primitive_verdict(spheres, camera, pyramid, 7, 0x0104, committed) == \
+        0x07000104 | BLOCKED | NO_CAMERA
+
+    # A core reset alone keeps the committed set
+    registers.write(fx=800 * 16, fy=800 * 16, fb=80 * 16)
+    registers.commit()
+    registers.core_reset()
+    camera, committed = registers.sample()
+    assert committed and registers.status_camera_bit() == 4
+    assert primitive_verdict(spheres, camera, None, 0, 0x0105, committed) == \
+        0x00000105 | BLOCKED | NO_FRAME
 
 
 # ----------------------------------------------------------------------------
