@@ -250,9 +250,11 @@ module ccu_tb;
   logic [7:0]  model_invalid = 8'h00;
 
   // Committed sets by version, each in force from the core edge after
-  // the reg_clk edge that made it
+  // the reg_clk edge that made it. A version made by a register reset
+  // carries no camera until the next COMMIT.
   camera_t     committed_set   [$];
   longint      committed_cycle [$];
+  bit          committed_valid [$];
   camera_t     in_use_set;
   bit          in_use_valid    = 1'b0;
 
@@ -313,6 +315,7 @@ module ccu_tb;
         if (strobe[0] && data[0]) begin
           committed_set.push_back(staging);
           committed_cycle.push_back(cycle);
+          committed_valid.push_back(1'b1);
         end
       default: ;
     endcase
@@ -366,6 +369,7 @@ module ccu_tb;
   int           stat_blocked    = 0;
   int           stat_clear      = 0;
   int           stat_no_frame   = 0;
+  int           stat_no_camera  = 0;
   int           stat_ambiguous  = 0;
   int           stat_versions   = 0;
 
@@ -496,6 +500,11 @@ module ccu_tb;
     return !in_use_valid || !same_camera(in_use_set, committed_set[committed_set.size() - 1]);
   endfunction
 
+  // STATUS bit 2
+  function automatic bit camera_committed();
+    return committed_valid[committed_valid.size() - 1];
+  endfunction
+
   function automatic string classes_text(input sphere_class_t classes [8]);
     string text;
     text = "";
@@ -508,6 +517,8 @@ module ccu_tb;
     expect_t        entry;
     bit             blocked;
     bit             no_frame;
+    bit             no_camera;
+    bit             camera_expected;
     int             index;
     int             frame_byte;
     int             low_frame;
@@ -529,12 +540,26 @@ module ccu_tb;
     blocked    = word[16];
     index      = int'(word[19:17]);
     no_frame   = word[20];
+    no_camera  = word[21];
     frame_byte = int'(word[31:24]);
 
     if (word[15:0] != entry.id)
       error($sformatf("verdict ID %04h, expected %04h", word[15:0], entry.id));
-    if (word[23:21] != 3'b000)
-      error($sformatf("verdict %08h has bits 23:21 set", word));
+    if (word[23:22] != 2'b00)
+      error($sformatf("verdict %08h has bits 23:22 set", word));
+
+    // No camera committed since the last register reset at the first beat
+    version_low     = version_at(entry.first_cycle);
+    version_high    = version_low;
+    camera_expected = committed_valid[version_low];
+    if (no_camera == camera_expected)
+      error($sformatf("verdict %08h has no-camera %0d, expected %0d", word, no_camera,
+                      !camera_expected));
+    if (no_camera) begin
+      stat_no_camera++;
+      if (!blocked || index != 0)
+        error($sformatf("no-camera verdict %08h is not blocked at 0", word));
+    end
 
     // Newest frame that was surely readable when sphere 0 could be admitted
     low_frame = 0;
@@ -568,10 +593,10 @@ module ccu_tb;
     slot = number % SLOTS;
     if (!blocked && index != 0)
       error($sformatf("clear verdict %08h has index %0d", word, index));
+    if (no_camera || !camera_expected)
+      return;
 
     // The committed set in the cycle of the first beat
-    version_low  = version_at(entry.first_cycle);
-    version_high = version_low;
     matched = 1'b0;
     tried   = "";
     for (int v = version_low; v <= version_high && !matched; v++) begin
@@ -786,6 +811,7 @@ module ccu_tb;
         reg_reset_count++;
         committed_set.push_back(default_camera);
         committed_cycle.push_back(cycle);
+        committed_valid.push_back(1'b0);
       end
       registers_to_reset();
       writes_pending = 0;
@@ -1105,15 +1131,21 @@ module ccu_tb;
     axil_read(address, data, done);
   endtask
 
+  // The staging set as it stands becomes the committed set
+  task automatic commit_camera();
+    reg_write(ADDR_COMMIT, 32'h1);
+  endtask
+
   task automatic write_camera(input camera_t cam, input bit commit = 1'b1);
-    reg_write(ADDR_FX, 32'(cam.fx));
-    reg_write(ADDR_FY, 32'(cam.fy));
-    reg_write(ADDR_CX, 32'(cam.cx));
-    reg_write(ADDR_CY, 32'(cam.cy));
-    reg_write(ADDR_FB, 32'(cam.fb));
-    reg_write(ADDR_NEAR, 32'(cam.near));
-    if (commit)
-      reg_write(ADDR_COMMIT, 32'h1);
+    logic [7:0] addresses [$] = '{ADDR_FX, ADDR_FY, ADDR_CX, ADDR_CY, ADDR_FB, ADDR_NEAR,
+                                  ADDR_COMMIT};
+    int         values    [$];
+
+    values = '{cam.fx, cam.fy, cam.cx, cam.cy, cam.fb, cam.near, 1};
+    if (!commit)
+      void'(addresses.pop_back());
+    foreach (addresses[k])
+      reg_write(addresses[k], 32'(values[k]));
   endtask
 
   task automatic expect_register(input logic [7:0] address, input logic [31:0] want,
@@ -1127,16 +1159,34 @@ module ccu_tb;
       error($sformatf("%s reads %08h, expected %08h", name, data & mask, want & mask));
   endtask
 
-  // Counters and status after the core has gone quiet
+  // Counters and status after the core has gone quiet. The reads go through
+  // one loop over a queue, so that the simulator compiles the read once for
+  // each call rather than six times.
   task automatic check_counters();
+    logic [7:0]  addresses [$] = '{ADDR_DONE, ADDR_DROPPED, ADDR_BEATS, ADDR_DISCARDED,
+                                   ADDR_VERDICTS, ADDR_STATUS};
+    string       names     [$] = '{"FRAMES_DONE", "FRAMES_DROPPED", "BEATS_DROPPED",
+                                   "PRIMS_DISCARDED", "VERDICTS", "STATUS"};
+    logic [31:0] want;
+    logic [31:0] mask;
+
     core_wait(16);
-    expect_register(ADDR_DONE,      32'(count_frames_done)     & 32'hFFFF, 32'hFFFF, "FRAMES_DONE");
-    expect_register(ADDR_DROPPED,   32'(count_frames_dropped)  & 32'hFFFF, 32'hFFFF, "FRAMES_DROPPED");
-    expect_register(ADDR_BEATS,     32'(count_beats_dropped)   & 32'hFFFF, 32'hFFFF, "BEATS_DROPPED");
-    expect_register(ADDR_DISCARDED, 32'(count_prims_discarded) & 32'hFFFF, 32'hFFFF, "PRIMS_DISCARDED");
-    expect_register(ADDR_VERDICTS,  32'(count_verdicts)        & 32'hFFFF, 32'hFFFF, "VERDICTS");
-    expect_register(ADDR_STATUS, {16'h0, 8'(newest_frame), 6'h0, commit_pending(),
-                    newest_frame != 0}, 32'h0000_FF03, "STATUS");
+    foreach (addresses[k]) begin
+      mask = 32'hFFFF;
+      case (addresses[k])
+        ADDR_DONE:      want = 32'(count_frames_done);
+        ADDR_DROPPED:   want = 32'(count_frames_dropped);
+        ADDR_BEATS:     want = 32'(count_beats_dropped);
+        ADDR_DISCARDED: want = 32'(count_prims_discarded);
+        ADDR_VERDICTS:  want = 32'(count_verdicts);
+        default: begin
+          want = {16'h0, 8'(newest_frame), 5'h0, camera_committed(), commit_pending(),
+                  newest_frame != 0};
+          mask = 32'h0000_FF07;
+        end
+      endcase
+      expect_register(addresses[k], want & mask, mask, names[k]);
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1506,6 +1556,7 @@ module ccu_tb;
     real    per_prim;
 
     watchdog_cycles = 700000;
+    commit_camera();
     scene_fill(2);
     scene_box(70, 70, 40, 40, 100);
     scene_box(120, 130, 20, 30, 60);
@@ -1556,6 +1607,7 @@ module ccu_tb;
 
   task automatic test_verdicts();
     watchdog_cycles = 700000;
+    commit_camera();
     scene_random(60, 12);
     fork send_frame(); join_none
     send_random_prims(10);
@@ -1586,6 +1638,7 @@ module ccu_tb;
     logic [511:0] spheres;
 
     watchdog_cycles = 1200000;
+    commit_camera();
     disp_gap_pct = 1;
     scene_random(40, 8);
 
@@ -1645,6 +1698,7 @@ module ccu_tb;
     sphere_t spheres [8];
 
     watchdog_cycles = 700000;
+    commit_camera();
     scene_fill(2);
     scene_box(40, 41, 30, 31, 120);
     fork send_frame(); join_none
@@ -2023,6 +2077,7 @@ module ccu_tb;
     sphere_t      blocked [8];
 
     watchdog_cycles = 700000;
+    commit_camera();
     scene_random(30, 5);
     fork send_frame(); join_none
     wait_frame(1);
@@ -2191,6 +2246,7 @@ module ccu_tb;
 
   task automatic test_backpressure();
     watchdog_cycles = 700000;
+    commit_camera();
     scene_random(40, 6);
     fork send_frame(); join_none
     wait_frame(1);
@@ -2384,6 +2440,7 @@ module ccu_tb;
     expect_register(ADDR_FB, 32'h0400, 32'hFFFF_FFFF, "FB after register reset");
     expect_register(ADDR_CY, 32'h1800, 32'hFFFF_FFFF, "CY written after register reset");
     reg_write(ADDR_CY, 32'h0000_1900);
+    commit_camera();
     send_random_prims(30);
     drain();
     check_counters();
@@ -2395,6 +2452,7 @@ module ccu_tb;
     int          kind;
 
     watchdog_cycles = 600000;
+    commit_camera();
     scene_random(30, 4);
     fork send_frame(); join_none
     wait_frame(1);
@@ -2405,6 +2463,8 @@ module ccu_tb;
     for (int order = 0; order < 3; order++)
       for (int phase = 0; phase < 4; phase++) begin
         kind = (order == 0) ? 2 : (order == 1) ? 1 : 3;
+        if (kind == 1)
+          commit_camera();
         fork
           send_random_prims(6);
           begin
@@ -2577,6 +2637,7 @@ module ccu_tb;
     registers_to_reset();
     committed_set.push_back(default_camera);
     committed_cycle.push_back(0);
+    committed_valid.push_back(1'b0);
     stimulus::aim_camera = default_camera;
     void'($value$plusargs("test=%s", test_name));
     trace = $test$plusargs("trace");
@@ -2606,9 +2667,9 @@ module ccu_tb;
     endcase
 
     drain();
-    $display("%s: %0d verdicts (%0d blocked, %0d clear, %0d no-frame), %0d ambiguous, %0d cycles",
-             test_name, stat_verdicts, stat_blocked, stat_clear, stat_no_frame, stat_ambiguous,
-             core_cycle);
+    $display("%s: %0d verdicts (%0d blocked, %0d clear, %0d no-frame, %0d no-camera), %0d ambiguous, %0d cycles",
+             test_name, stat_verdicts, stat_blocked, stat_clear, stat_no_frame, stat_no_camera,
+             stat_ambiguous, core_cycle);
     foreach (rule_count[message]) begin
       $display("rule broken %0d times: %s", rule_count[message], message);
       error_count++;
