@@ -57,15 +57,15 @@
     "plusargs": [
       "+test=workload",
       "+test=verdicts +seed=1",
-      "+test=frames",
+      "+test=frames,start_error",
       "+test=copy_switch",
       "+test=limits",
       "+test=framing",
       "+test=commit",
       "+test=backpressure",
       "+test=core_reset",
-      "+test=reg_reset",
-      "+test=resets +seed=2",
+      "+test=camera_reset,reg_reset",
+      "+test=power_up,resets +seed=2 +verilator+rand+reset+2",
       "+test=registers"
     ]
   },

@@ -96,6 +96,7 @@ module ccu_tb;
   string  first_error = "";
   longint watchdog_cycles = 400000;
   longint core_cycle      = 0;
+  longint test_start      = 0;
 
   // Port rules are counted by kind, so that one broken rule does not hide
   // the rest of the run
@@ -333,6 +334,10 @@ module ccu_tb;
 
   expect_t      expected [$];
 
+  // Directed runs may name the exact flags and index (bits 21:16) that a
+  // primitive ID must get, on top of the reference's freedom
+  logic [21:16] exact_flags [logic [15:0]];
+
   // Frames complete in the current core epoch, by number
   longint       frame_done_cycle [int];
   int           newest_frame     = 0;
@@ -547,6 +552,12 @@ module ccu_tb;
       error($sformatf("verdict ID %04h, expected %04h", word[15:0], entry.id));
     if (word[23:22] != 2'b00)
       error($sformatf("verdict %08h has bits 23:22 set", word));
+    if (exact_flags.exists(entry.id)) begin
+      if (word[21:16] != exact_flags[entry.id])
+        error($sformatf("verdict %08h, expected bits 21:16 of %02h", word,
+                        exact_flags[entry.id]));
+      exact_flags.delete(entry.id);
+    end
 
     // No camera committed since the last register reset at the first beat
     version_low     = version_at(entry.first_cycle);
@@ -623,6 +634,22 @@ module ccu_tb;
   endfunction
 
   // ==========================================================================
+  // Power-up state
+  // ==========================================================================
+
+  // The monitors judge a domain once the bench has seen it in reset. Edges
+  // of each clock with its reset pin low, and edges since the pin rose.
+  bit  powering_up       = 1'b0;
+  bit  core_judging      = 1'b1;
+  bit  reg_judging       = 1'b1;
+  int  core_low_edges    = 0;
+  int  core_high_edges   = 0;
+  int  reg_low_edges     = 0;
+  int  reg_high_edges    = 0;
+  int  core_edges_judged = 0;
+  int  reg_edges_judged  = 0;
+
+  // ==========================================================================
   // Core domain monitor
   // ==========================================================================
 
@@ -652,13 +679,15 @@ module ccu_tb;
     disp_fire         = 1'b0;
     prim_fire         = 1'b0;
     verdict_fire      = 1'b0;
+    if (core_in_reset)
+      core_judging = 1'b1;
 
-    if (core_cycle > watchdog_cycles) begin
+    if (core_cycle - test_start > watchdog_cycles) begin
       $display("BENCH FAIL watchdog at cycle %0d", core_cycle);
       $finish;
     end
 
-    if (core_cycle >= 4) begin
+    if (core_cycle >= 4 && core_judging) begin
       // Control outputs known once reset has acted
       if ($isunknown({s_disp_tready, s_prim_tready, m_verdict_tvalid}))
         rule("core control output unknown");
@@ -723,7 +752,7 @@ module ccu_tb;
         core_reset_count++;
       core_reset_model();
       core_was_in_reset = 1'b1;
-    end else begin
+    end else if (core_judging) begin
       core_was_in_reset = 1'b0;
 
       if (s_disp_tvalid && s_disp_tready) begin
@@ -793,12 +822,14 @@ module ccu_tb;
     reg_edges++;
     cycle        = edge_index($realtime);
     reg_in_reset = !reg_sync_2;
+    if (reg_in_reset)
+      reg_judging = 1'b1;
     aw_fire      = 1'b0;
     ar_fire      = 1'b0;
     b_fire       = 1'b0;
     r_fire       = 1'b0;
 
-    if (reg_edges >= 4) begin
+    if (reg_edges >= 4 && reg_judging) begin
       if ($isunknown({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid}))
         rule("register control output unknown");
       if (reg_in_reset && (s_axil_awready || s_axil_wready || s_axil_bvalid || s_axil_arready ||
@@ -818,7 +849,7 @@ module ccu_tb;
       bvalid_due     = 1'b0;
       reads_pending.delete();
       reg_was_in_reset = 1'b1;
-    end else if (reg_edges >= 4) begin
+    end else if (reg_edges >= 4 && reg_judging) begin
       reg_was_in_reset = 1'b0;
 
       // Response channel rules
@@ -2628,29 +2659,374 @@ module ccu_tb;
   endtask
 
   // ==========================================================================
+  // Exact verdicts and camera status
+  // ==========================================================================
+
+  // Bits 21:16 of a verdict word
+  function automatic logic [21:16] verdict_flags(input bit blocked, input int index,
+                                                 input bit no_frame = 1'b0,
+                                                 input bit no_camera = 1'b0);
+    return {no_camera, no_frame, 3'(index), blocked};
+  endfunction
+
+  task automatic send_exact(input logic [511:0] spheres, input logic [21:16] flags,
+                            input int gap_pct = -1);
+    exact_flags[next_id] = flags;
+    send_prim(spheres, gap_pct);
+  endtask
+
+  task automatic expect_camera_bit(input bit want, input string name);
+    expect_register(ADDR_STATUS, 32'(want) << 2, 32'h4, name);
+  endtask
+
+  // ==========================================================================
+  // Camera after a register reset
+  // ==========================================================================
+
+  // With fx = fy = 800 px and fb = 80 px m the sphere at x = 1.0 m, z = 2.0 m,
+  // r = 0.1 m covers tile columns 122 to 138 at a threshold of 39, in front
+  // of a pole at columns 127 to 137 of disparity 60. The reset values would
+  // put it at columns 114 to 126 and clear it.
+  camera_t pole_camera;
+
+  function automatic sphere_t pole_sphere();
+    return '{x: 256, y: 0, z: 512, r: 26};
+  endfunction
+
+  function automatic sphere_t pole_filler();
+    return '{x: -256, y: 64, z: 512, r: 13};
+  endfunction
+
+  // Three spheres clear under either camera, then the pole sphere
+  function automatic logic [511:0] pole_prim();
+    sphere_t spheres [8];
+    foreach (spheres[k])
+      spheres[k] = pole_filler();
+    spheres[3] = pole_sphere();
+    return pack_prim(spheres);
+  endfunction
+
+  task automatic test_camera_reset();
+    int no_camera_seen;
+    int verdicts_seen;
+
+    watchdog_cycles = 500000;
+    pole_camera    = default_camera;
+    pole_camera.fx = 800 * 16;
+    pole_camera.fy = 800 * 16;
+    pole_camera.fb = 80 * 16;
+
+    scene_fill(2);
+    scene_box(127, 137, 0, 99, 60);
+    fork send_frame(); join_none
+    wait_frame(1);
+    wait_disp_idle();
+    core_wait(FRAME_SLACK);
+    if (classify(pole_camera, pole_sphere(), newest_frame % SLOTS) != MUST_BLOCK)
+      error("the pole does not block the sphere under the committed camera");
+    if (classify(pole_camera, pole_filler(), newest_frame % SLOTS) != MUST_CLEAR ||
+        classify(default_camera, pole_filler(), newest_frame % SLOTS) != MUST_CLEAR)
+      error("the filler sphere is not clear under both cameras");
+
+    // Nothing committed since power-up
+    expect_camera_bit(1'b0, "STATUS camera bit after power-up");
+    write_camera(pole_camera, 1'b0);
+    no_camera_seen = stat_no_camera;
+    send_exact(pole_prim(), verdict_flags(1'b1, 0, 1'b0, 1'b1));
+    send_random_prims(6);
+    drain();
+    if (stat_no_camera - no_camera_seen != 7)
+      error("primitives before the first COMMIT were not all answered no-camera");
+
+    // Committed
+    commit_camera();
+    expect_camera_bit(1'b1, "STATUS camera bit after COMMIT");
+    send_exact(pole_prim(), verdict_flags(1'b1, 3));
+    drain();
+
+    // Register reset alone at its minimum length, with primitives and a
+    // frame streaming
+    no_camera_seen = stat_no_camera;
+    fork
+      send_frame();
+      send_random_prims(40);
+      begin
+        core_wait(200);
+        pulse_resets(1'b0, 1'b1);
+      end
+    join
+    while (!reg_sync_2)
+      @(negedge core_clk);
+    expect_camera_bit(1'b0, "STATUS camera bit after register reset");
+    send_exact(pole_prim(), verdict_flags(1'b1, 0, 1'b0, 1'b1));
+    drain();
+    if (stat_no_camera - no_camera_seen < 2)
+      error("no primitive of the stream was answered no-camera after the register reset");
+
+    // The next COMMIT, with primitives accepted on both sides of it
+    write_camera(pole_camera, 1'b0);
+    no_camera_seen = stat_no_camera;
+    verdicts_seen  = stat_verdicts;
+    fork
+      for (int k = 0; k < 12; k++)
+        send_prim(pole_prim(), 10);
+      begin
+        core_wait(20);
+        commit_camera();
+      end
+    join
+    drain();
+    if (stat_no_camera == no_camera_seen || stat_verdicts - verdicts_seen == stat_no_camera - no_camera_seen)
+      error("the COMMIT did not fall between two primitives of the stream");
+    expect_camera_bit(1'b1, "STATUS camera bit after the next COMMIT");
+    send_exact(pole_prim(), verdict_flags(1'b1, 3));
+    drain();
+
+    // A core reset alone keeps the committed camera
+    pulse_resets(1'b1, 1'b0);
+    wait_out_of_reset();
+    expect_camera_bit(1'b1, "STATUS camera bit after core reset");
+    send_exact(pole_prim(), verdict_flags(1'b1, 0, 1'b1));
+    drain();
+    fork send_frame(); join_none
+    wait_frame(1);
+    wait_disp_idle();
+    core_wait(FRAME_SLACK);
+    send_exact(pole_prim(), verdict_flags(1'b1, 3));
+    send_random_prims(10);
+    drain();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Start of frame that is a framing error
+  // ==========================================================================
+
+  // A start of frame with tlast is a line of one beat, so its frame is
+  // aborted at once and the copy it took must be free again
+  task automatic test_start_error();
+    watchdog_cycles = 900000;
+    commit_camera();
+    scene_random(30, 5);
+    fork send_frame(); join_none
+    send_random_prims(4);
+    wait_frame(1);
+    wait_disp_idle();
+    core_wait(FRAME_SLACK);
+    send_random_prims(8);
+    drain();
+
+    // Outside a frame, with frame 1 readable
+    disp_gap_pct = 0;
+    send_lines(0, 1, 1'b1, 0, 1);
+    stray_beats(3);
+    check_counters();
+
+    // Inside a frame, which it aborts along with its own
+    send_lines(0, 6, 1'b1);
+    send_lines(0, 1, 1'b1, 0, 1);
+    stray_beats(2);
+    check_counters();
+
+    // Two whole frames, so that both copies are written again
+    for (int number = 2; number <= 3; number++) begin
+      scene_random(30, 5);
+      fork send_frame(); join_none
+      send_random_prims(4);
+      wait_frame(number);
+      wait_disp_idle();
+      core_wait(FRAME_SLACK);
+      send_random_prims(10);
+      drain();
+      if (!frames_in_verdicts.exists(number))
+        error($sformatf("frame %0d after a start of frame with tlast never reached a verdict",
+                        number));
+    end
+    check_counters();
+
+    // From an empty pyramid after a core reset
+    pulse_resets(1'b1, 1'b0);
+    wait_out_of_reset();
+    send_lines(0, 1, 1'b1, 0, 1);
+    stray_beats(1);
+    for (int number = 1; number <= 2; number++) begin
+      fork send_frame(); join_none
+      wait_frame(number);
+      wait_disp_idle();
+      core_wait(FRAME_SLACK);
+      send_random_prims(6);
+      drain();
+      if (!frames_in_verdicts.exists(number))
+        error($sformatf("frame %0d after a core reset and a start of frame with tlast never reached a verdict",
+                        number));
+    end
+    check_counters();
+    disp_gap_pct = 3;
+  endtask
+
+  // ==========================================================================
+  // Power-up
+  // ==========================================================================
+
+  // From the third edge with the pin low until the domain leaves reset at
+  // the second edge after the pin rises, no handshake may complete. The
+  // partners hold valid and ready high, so ready and valid must be 0.
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else if (core_low_edges > 0) begin
+      core_high_edges++;
+    end
+    if (powering_up && core_low_edges >= 3 && core_high_edges <= 2) begin
+      core_edges_judged++;
+      if (s_disp_tvalid === 1'b1 && s_disp_tready !== 1'b0)
+        rule("disparity beat taken in the power-up reset");
+      if (s_prim_tvalid === 1'b1 && s_prim_tready !== 1'b0)
+        rule("primitive beat taken in the power-up reset");
+      if (m_verdict_tready === 1'b1 && m_verdict_tvalid !== 1'b0)
+        rule("verdict taken in the power-up reset");
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      reg_low_edges++;
+      reg_high_edges = 0;
+    end else if (reg_low_edges > 0) begin
+      reg_high_edges++;
+    end
+    if (powering_up && reg_low_edges >= 3 && reg_high_edges <= 2) begin
+      reg_edges_judged++;
+      if (s_axil_awvalid === 1'b1 && s_axil_awready !== 1'b0)
+        rule("write address taken in the power-up reset");
+      if (s_axil_wvalid === 1'b1 && s_axil_wready !== 1'b0)
+        rule("write data taken in the power-up reset");
+      if (s_axil_bready === 1'b1 && s_axil_bvalid !== 1'b0)
+        rule("write response given in the power-up reset");
+      if (s_axil_arvalid === 1'b1 && s_axil_arready !== 1'b0)
+        rule("read address taken in the power-up reset");
+      if (s_axil_rready === 1'b1 && s_axil_rvalid !== 1'b0)
+        rule("read data given in the power-up reset");
+    end
+  end
+
+  // The synchronizer flops start at 1, which the bench gives them by holding
+  // both pins high for two edges of each clock, because it cannot deposit a
+  // value inside the design. The rest of the state starts as the simulator
+  // leaves it (random in the run of design.json).
+  task automatic power_up_reset();
+    powering_up  = 1'b1;
+    core_judging = 1'b0;
+    reg_judging  = 1'b0;
+    core_sync_1  = 1'b1;
+    core_sync_2  = 1'b1;
+    reg_sync_1   = 1'b1;
+    reg_sync_2   = 1'b1;
+    core_rst_n   = 1'b1;
+    reg_rst_n    = 1'b1;
+
+    // Every partner offers a transfer from the start
+    verdict_ready_pct = 100;
+    m_verdict_tready  = 1'b1;
+    s_disp_tdata      = {8{8'h5A}};
+    s_disp_tuser      = 1'b1;
+    s_disp_tvalid     = 1'b1;
+    s_prim_tdata      = {2{pack_sphere('{x: 0, y: 0, z: 2560, r: 10})}};
+    s_prim_tuser      = 16'hFFFF;
+    s_prim_tvalid     = 1'b1;
+    s_axil_awaddr     = ADDR_COMMIT;
+    s_axil_wdata      = 32'h1;
+    s_axil_wstrb      = 4'hF;
+    s_axil_awvalid    = 1'b1;
+    s_axil_wvalid     = 1'b1;
+    s_axil_araddr     = ADDR_STATUS;
+    s_axil_arvalid    = 1'b1;
+    s_axil_bready     = 1'b1;
+    s_axil_rready     = 1'b1;
+
+    repeat (2) @(posedge reg_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    reg_rst_n  = 1'b0;
+
+    // Both pins low for the minimum register reset, then released together
+    repeat (8) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    reg_rst_n  = 1'b1;
+
+    // Each partner lets go in the cycle after its domain leaves reset
+    while (core_high_edges < 2)
+      @(negedge core_clk);
+    s_disp_tvalid     = 1'b0;
+    s_disp_tuser      = 1'b0;
+    s_prim_tvalid     = 1'b0;
+    verdict_ready_pct = 80;
+    while (reg_high_edges < 2)
+      @(negedge core_clk);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid  = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_bready  = 1'b0;
+    s_axil_rready  = 1'b0;
+    @(negedge core_clk);
+    powering_up = 1'b0;
+    $display("power-up: %0d core_clk and %0d reg_clk edges judged from the third edge with the pin low",
+             core_edges_judged, reg_edges_judged);
+    if (core_edges_judged < 8 || reg_edges_judged < 4)
+      error("too few edges judged in the power-up reset");
+    wait_out_of_reset();
+  endtask
+
+  // The write of COMMIT offered during the reset must not have reached the
+  // registers, so primitives are answered no-camera until a COMMIT
+  task automatic test_power_up();
+    int no_camera_seen;
+
+    watchdog_cycles = 400000;
+    check_counters();
+    expect_register(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after power-up");
+    no_camera_seen = stat_no_camera;
+    send_random_prims(3);
+    drain();
+    if (stat_no_camera - no_camera_seen != 3)
+      error("primitives after power-up were not answered no-camera");
+    commit_camera();
+    scene_random(30, 4);
+    fork send_frame(); join_none
+    wait_frame(1);
+    wait_disp_idle();
+    core_wait(FRAME_SLACK);
+    send_random_prims(20);
+    drain();
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
-  initial begin
-    int seed;
-
-    registers_to_reset();
-    committed_set.push_back(default_camera);
-    committed_cycle.push_back(0);
-    committed_valid.push_back(1'b0);
+  // Both resets at their minimum length, and the bench's own settings back
+  // to their start, so that the next test begins as after power-up
+  task automatic reset_between_tests();
+    drain();
+    core_wait(16);
+    pulse_resets(1'b1, 1'b1);
+    wait_out_of_reset();
+    exact_flags.delete();
+    disp_gap_pct         = 3;
+    prim_gap_pct         = 20;
+    verdict_ready_pct    = 80;
+    source_invalid       = 8'h00;
+    disp_abort           = 1'b0;
+    prim_abort           = 1'b0;
+    watchdog_cycles      = 400000;
     stimulus::aim_camera = default_camera;
-    void'($value$plusargs("test=%s", test_name));
-    trace = $test$plusargs("trace");
-    if ($value$plusargs("seed=%d", seed))
-      void'($urandom(seed));
+  endtask
 
-    // The design's own assertions wait for the first reset, because from a
-    // random start state their invariants do not hold before it
-    $assertoff;
-    initial_reset();
-    $asserton;
-
-    case (test_name)
+  task automatic run_test(input string name);
+    test_start = core_cycle;
+    case (name)
       "workload":     test_workload();
       "verdicts":     test_verdicts();
       "frames":       test_frames();
@@ -2663,8 +3039,55 @@ module ccu_tb;
       "reg_reset":    test_reg_reset();
       "resets":       test_resets();
       "registers":    test_registers();
-      default:        error($sformatf("unknown test %s", test_name));
+      "power_up":     test_power_up();
+      "camera_reset": test_camera_reset();
+      "start_error":  test_start_error();
+      default:        error($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    int    seed;
+    string tests [$];
+    int    from;
+
+    registers_to_reset();
+    committed_set.push_back(default_camera);
+    committed_cycle.push_back(0);
+    committed_valid.push_back(1'b0);
+    stimulus::aim_camera = default_camera;
+    void'($value$plusargs("test=%s", test_name));
+    trace = $test$plusargs("trace");
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+
+    // A run may name several tests, separated by commas, which follow one
+    // another after a reset of both domains
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+
+    // The design's own assertions wait for the first reset, because from a
+    // random start state their invariants do not hold before it
+    $assertoff;
+    if (tests[0] == "power_up")
+      power_up_reset();
+    else
+      initial_reset();
+    $asserton;
+
+    foreach (tests[n]) begin
+      if (n > 0 && tests[n] == "power_up")
+        error("power_up can only be the first test of a run");
+      else begin
+        if (n > 0)
+          reset_between_tests();
+        run_test(tests[n]);
+      end
+    end
 
     drain();
     $display("%s: %0d verdicts (%0d blocked, %0d clear, %0d no-frame, %0d no-camera), %0d ambiguous, %0d cycles",

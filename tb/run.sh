@@ -3,7 +3,8 @@
 # run.sh   Build the testbench once and run every test
 # ============================================================================
 # Usage: tb/run.sh [--four-state] [--random-start] [TEST...]
-#   TEST is a run's name such as workload; all runs of design.json otherwise.
+#   TEST is a test such as workload, or tests joined by commas as a run of
+#   design.json lists them (camera_reset,reg_reset); all runs otherwise.
 #   --four-state runs the named tests, or the registers test, in the
 #   four-state simulator through tools/sim.sh instead of Verilator.
 #   --random-start starts every Verilator run from random register values.
