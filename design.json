@@ -59,7 +59,7 @@
       "+test=verdicts +seed=1",
       "+test=frames,start_error",
       "+test=copy_switch",
-      "+test=limits",
+      "+test=limits,rounding,queue_peak",
       "+test=framing",
       "+test=commit",
       "+test=backpressure",

@@ -1325,31 +1325,19 @@ module ccu_tb;
   int descent_step_max   = 0;
   int read_latency_max   = 0;
 
-  task automatic measure_descent(input logic [511:0] spheres);
-    window_read_t                 windows [$];
+  // One window per level and cycle, at its lowest row, from the recorded
+  // macro reads
+  function automatic void recorded_windows(ref window_read_t windows [$], output int reads);
     window_read_t                 entry;
     ccu_sram_probe_pkg::access_t  access;
     longint                       cycle;
     int                           level;
     int                           word;
     int                           row;
-    int                           parent_word;
-    int                           parent_row;
-    int                           step;
-    int                           steps_seen;
     int                           latency;
-    int                           reads;
     bit                           merged;
 
-    drain();
-    core_wait(32);
-    ccu_sram_probe_pkg::start_recording();
-    send_prim(spheres, 0);
-    drain();
-    core_wait(8);
-    ccu_sram_probe_pkg::stop_recording();
-
-    // One window per level and cycle, at its lowest row
+    windows.delete();
     reads = 0;
     foreach (ccu_sram_probe_pkg::accesses[i]) begin
       access = ccu_sram_probe_pkg::accesses[i];
@@ -1379,6 +1367,24 @@ module ccu_tb;
         windows.push_back(entry);
       end
     end
+  endfunction
+
+  task automatic measure_descent(input logic [511:0] spheres);
+    window_read_t windows [$];
+    int           parent_word;
+    int           parent_row;
+    int           step;
+    int           steps_seen;
+    int           reads;
+
+    drain();
+    core_wait(32);
+    ccu_sram_probe_pkg::start_recording();
+    send_prim(spheres, 0);
+    drain();
+    core_wait(8);
+    ccu_sram_probe_pkg::stop_recording();
+    recorded_windows(windows, reads);
 
     // From each parent read to the first read of one of its children
     steps_seen = 0;
@@ -2679,6 +2685,18 @@ module ccu_tb;
     expect_register(ADDR_STATUS, 32'(want) << 2, 32'h4, name);
   endtask
 
+  // Writes the fields that differ from the staging set, then commits
+  task automatic load_camera(input camera_t cam);
+    logic [7:0] addresses [$] = '{ADDR_FX, ADDR_FY, ADDR_CX, ADDR_CY, ADDR_FB, ADDR_NEAR};
+    int         values    [$];
+
+    values = '{cam.fx, cam.fy, cam.cx, cam.cy, cam.fb, cam.near};
+    foreach (addresses[k])
+      if (32'(values[k]) != camera_field(addresses[k]))
+        reg_write(addresses[k], 32'(values[k]));
+    commit_camera();
+  endtask
+
   // ==========================================================================
   // Camera after a register reset
   // ==========================================================================
@@ -2865,6 +2883,459 @@ module ccu_tb;
   endtask
 
   // ==========================================================================
+  // Rectangle rounding at divergence D1
+  // ==========================================================================
+
+  // One probe is one primitive: the probe sphere at index 0 and seven
+  // negative radii, so the verdict is blocked at 0 when the probe tile is in
+  // front of the sphere and blocked at 1 when it is not. Every probe moves
+  // its sphere by whole tiles with cx and cy, which enter the edges only in
+  // the last sum, and places one tile against one edge or at the threshold.
+  typedef struct {
+    camera_t cam;
+    sphere_t s;
+    int      col;
+    int      row;
+    int      value;
+    bit      blocks;
+  } probe_t;
+
+  localparam string EDGE_LABEL [4] = '{"u low", "u high", "v low", "v high"};
+
+  // First sphere with fx = fy = focal whose edges that round up lie one LSB
+  // below a rounding step; magnitude is the edge offset |x - r|
+  function automatic bit step_sphere(output int focal, output int depth, output int radius,
+                                     output int magnitude);
+    int          focals [4] = '{'h2803, 'h27FD, 'h2A35, 'h2801};
+    int          radii [3]  = '{5, 9, 13};
+    longint      near_m;
+    longint      far_m;
+    int          near_e;
+    int          far_e;
+    longint      near_q;
+    longint      far_q;
+    fixed_edge_t side;
+
+    foreach (focals[n])
+      for (int z = 500; z < 1500; z += 3)
+        foreach (radii[k]) begin
+          reference::normalize16(z - radii[k], near_m, near_e);
+          reference::normalize16(z + radii[k], far_m, far_e);
+          near_q = reference::reciprocal(near_m);
+          far_q  = reference::reciprocal(far_m);
+          for (int m = 40; m < 250; m++) begin
+            side = reference::fixed_edge(radii[k] - m, radii[k], 1'b1, focals[n], 0, near_q,
+                                         near_e, far_q, far_e);
+            if (reference::on_rounding_step(side)) begin
+              focal     = focals[n];
+              depth     = z;
+              radius    = radii[k];
+              magnitude = m;
+              return 1'b1;
+            end
+          end
+        end
+    return 1'b0;
+  endfunction
+
+  // Centre register of an edge, cx or cy
+  function automatic int centre_of(input camera_t cam, input int side);
+    return (side < 2) ? cam.cx : cam.cy;
+  endfunction
+
+  function automatic camera_t with_centre(input camera_t cam, input int side, input int centre);
+    camera_t moved;
+    moved = cam;
+    if (side < 2)
+      moved.cx = centre;
+    else
+      moved.cy = centre;
+    return moved;
+  endfunction
+
+  // The sphere placed for one edge. Unless widened, it is the step sphere
+  // with its fixed edge on a tile boundary. Widened, the edge offset grows
+  // from there until the fixed edge lies a whole sixteenth of a pixel or more
+  // beyond the exact one, and the sphere is placed with the exact edge less
+  // than a sixteenth inside a tile and the fixed edge in the tile beyond.
+  task automatic border_case(input int side, input bit widened, input int focal,
+                             input int depth, input int radius, input int magnitude,
+                             output camera_t cam, output sphere_t s);
+    fixed_t      f;
+    bit          low;
+    bit          found;
+    int          offset;
+    int          centre;
+    longint      numerator;
+    longint      denominator;
+    longint      exact_floor;
+    longint      target;
+    longint      base;
+    longint      exact_tile;
+    longint      fixed_tile;
+
+    low         = (side % 2) == 0;
+    denominator = depth - radius;
+    cam         = default_camera;
+    if (side < 2)
+      cam.fx = focal;
+    else
+      cam.fy = focal;
+    centre = centre_of(cam, side);
+    found  = 1'b0;
+    for (int m = magnitude; m < magnitude + 400 && !found; m++) begin
+      offset = low ? radius - m : m - radius;
+      s      = '{x: 0, y: 0, z: depth, r: radius};
+      if (side < 2)
+        s.x = offset;
+      else
+        s.y = offset;
+      f           = project_fixed(cam, s);
+      numerator   = longint'(focal) * (low ? offset - radius : offset + radius);
+      exact_floor = reference::floor_div(numerator, denominator);
+      if (!widened)
+        found = 1'b1;
+      else if (low)
+        found = exact_floor > f.edges[side].position - centre;
+      else
+        found = exact_floor + 1 <= f.edges[side].position - centre;
+    end
+    if (!found)
+      error($sformatf("no sphere for the widened %s edge", EDGE_LABEL[side]));
+    if (!widened && !reference::on_rounding_step(f.edges[side]))
+      error($sformatf("%s edge of the step sphere is not on a rounding step", EDGE_LABEL[side]));
+
+    // Exact edge in sixteenths is the centre plus numerator / denominator
+    target = low ? 0 : 127;
+    if (widened)
+      base = longint'(centre) + exact_floor;
+    else
+      base = f.edges[side].position;
+    centre = centre + int'((target - base) & 127);
+    cam    = with_centre(cam, side, centre);
+
+    f          = project_fixed(cam, s);
+    exact_tile = reference::floor_div(longint'(centre) * denominator + numerator, 128 * denominator);
+    fixed_tile = f.edges[side].position >>> 7;
+    if (widened && exact_tile == fixed_tile)
+      error($sformatf("%s edge is not widened by D1 at its border", EDGE_LABEL[side]));
+    if (!widened && (f.edges[side].position & 127) != target)
+      error($sformatf("%s edge is not on a tile boundary", EDGE_LABEL[side]));
+  endtask
+
+  // Ten probes of one placed sphere: a tile just outside and just inside each
+  // edge, and the threshold and one below it. Each takes the first free
+  // patch of 16 by 10 tiles that its centre registers can reach.
+  bit patch_used [100];
+
+  task automatic add_probes(input camera_t cam, input sphere_t s, ref probe_t probes [$]);
+    fixed_t  f;
+    fixed_t  moved;
+    probe_t  probe;
+    camera_t placed;
+    longint  first_col;
+    longint  first_row;
+    int      patch;
+    int      patch_col;
+    int      patch_row;
+    int      mid_col;
+    int      mid_row;
+    bit      fits;
+    int      cols [10];
+    int      rows [10];
+    int      values [10];
+    bit      blocks [10];
+
+    f         = project_fixed(cam, s);
+    first_col = f.edges[U_LOW].position >>> 7;
+    first_row = f.edges[V_LOW].position >>> 7;
+    for (int n = 0; n < 10; n++) begin
+      fits = 1'b0;
+      for (patch = 0; patch < 100 && !fits; patch++) begin
+        if (patch_used[patch])
+          continue;
+        patch_col = 16 * (patch % 10);
+        patch_row = 10 * (patch / 10);
+        placed    = cam;
+        placed.cx = cam.cx + 128 * (patch_col + 3 - int'(first_col));
+        placed.cy = cam.cy + 128 * (patch_row + 2 - int'(first_row));
+        if (placed.cx < 0 || placed.cx > 'hFFFF || placed.cy < 0 || placed.cy > 'hFFFF)
+          continue;
+        moved = project_fixed(placed, s);
+        fits  = !moved.blocked && moved.x0 == patch_col + 3 && moved.y0 == patch_row + 2 &&
+                moved.threshold == f.threshold && moved.x1 + 1 <= patch_col + 15 &&
+                moved.y1 + 1 <= patch_row + 9 && moved.threshold >= 3 && moved.threshold <= 250;
+        if (fits)
+          patch_used[patch] = 1'b1;
+      end
+      if (!fits) begin
+        error("no free patch for a probe");
+        return;
+      end
+      mid_col = (moved.x0 + moved.x1) / 2;
+      mid_row = (moved.y0 + moved.y1) / 2;
+      cols   = '{moved.x0 - 1, moved.x1 + 1, mid_col, mid_col, mid_col,
+                 moved.x0, moved.x1, mid_col, mid_col, mid_col};
+      rows   = '{mid_row, mid_row, moved.y0 - 1, moved.y1 + 1, mid_row,
+                 mid_row, mid_row, moved.y0, moved.y1, mid_row};
+      values = '{250, 250, 250, 250, moved.threshold - 1,
+                 250, 250, 250, 250, moved.threshold};
+      blocks = '{0, 0, 0, 0, 0, 1, 1, 1, 1, 1};
+      probe.cam    = placed;
+      probe.s      = s;
+      probe.col    = cols[n];
+      probe.row    = rows[n];
+      probe.value  = values[n];
+      probe.blocks = blocks[n];
+      probes.push_back(probe);
+    end
+  endtask
+
+  task automatic test_rounding();
+    probe_t       probes [$];
+    sphere_t      spheres [8];
+    camera_t      cam;
+    sphere_t      s;
+    fixed_t       f;
+    int           focal;
+    int           depth;
+    int           radius;
+    int           magnitude;
+    int           blocked_count;
+
+    watchdog_cycles = 400000;
+    if (!step_sphere(focal, depth, radius, magnitude)) begin
+      error("no sphere found on a rounding step");
+      return;
+    end
+    $display("rounding: focal %04h, z %0d, r %0d, edge offset %0d", focal, depth, radius,
+             magnitude);
+    for (int side = 0; side < 4; side++)
+      for (int widened = 0; widened < 2; widened++) begin
+        border_case(side, widened[0], focal, depth, radius, magnitude, cam, s);
+        add_probes(cam, s, probes);
+      end
+
+    // One probe tile in each patch over a background of 1
+    scene_fill(1);
+    foreach (probes[n])
+      scene_box(probes[n].col, probes[n].col, probes[n].row, probes[n].row, probes[n].value);
+    commit_camera();
+    fork send_frame(); join_none
+    wait_frame(1);
+    wait_disp_idle();
+    core_wait(FRAME_SLACK);
+
+    // The fixed-width reference decides each probe
+    blocked_count = 0;
+    foreach (probes[n]) begin
+      f = project_fixed(probes[n].cam, probes[n].s);
+      if ((probes[n].col >= f.x0 && probes[n].col <= f.x1 && probes[n].row >= f.y0 &&
+           probes[n].row <= f.y1 && probes[n].value >= f.threshold) != probes[n].blocks)
+        error($sformatf("probe %0d is not what the fixed-width reference gives", n));
+      foreach (spheres[k]) begin
+        spheres[k]   = probes[n].s;
+        spheres[k].r = -1;
+      end
+      spheres[0] = probes[n].s;
+      load_camera(probes[n].cam);
+      send_exact(pack_prim(spheres), verdict_flags(1'b1, probes[n].blocks ? 0 : 1), 0);
+      blocked_count += probes[n].blocks;
+    end
+    drain();
+    $display("rounding: %0d probes over the four edges, %0d blocked", probes.size(),
+             blocked_count);
+    write_camera(default_camera);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Descent queue at its bound
+  // ==========================================================================
+
+  // Four tall spheres start at level 5, each inside one 32-column block.
+  // Columns of near tiles two or three tiles outside each rectangle make its
+  // coarse entries hot while its base tiles stay below the threshold, so that
+  // every window on each first way down has two or more children.
+  camera_t peak_camera;
+  sphere_t peak_spheres [4];
+  int      hidden_col;
+  int      hidden_row;
+
+  function automatic logic [511:0] peak_prim();
+    sphere_t spheres [8];
+    foreach (spheres[k])
+      spheres[k] = '{x: 0, y: 0, z: 2560, r: -1};
+    foreach (peak_spheres[k])
+      spheres[k] = peak_spheres[k];
+    return pack_prim(spheres);
+  endfunction
+
+  // A sphere of the block whose rectangle keeps two tiles from the block's
+  // near columns at every level
+  function automatic bit peak_sphere(input int block, output sphere_t found);
+    fixed_t      f;
+    projection_t p;
+    int          left;
+    int          right;
+    for (int x = -3000; x <= 3000; x += 4) begin
+      found = '{x: x, y: 0, z: 2560, r: 256};
+      f     = project_fixed(peak_camera, found);
+      p     = project(peak_camera, found);
+      left  = p.col_lo & ~3;
+      right = p.col_hi | 3;
+      if (!f.blocked && f.level == 5 && !p.early_block && !p.off_image &&
+          p.col_lo >= 32 * block + 2 && p.col_lo <= 32 * block + 15 &&
+          p.col_hi >= 32 * block + 16 && p.col_hi <= 32 * block + 29 &&
+          p.col_lo - left >= 2 && right - p.col_hi >= 2 && f.x0 > left && f.x1 < right &&
+          (f.x0 >> 2) == (left >> 2) && (f.x1 >> 2) == (right >> 2) &&
+          (f.y0 >> 5) <= 1 && (f.y1 >> 5) >= 2)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // The loop as the queue rules drive it, against the window reads at the
+  // macro pins, up to the select cycle of the first blocked sphere
+  task automatic check_queue_peak(input string name);
+    descent_loop  loop;
+    loop_cycle_t  cycles [$];
+    window_read_t windows [$];
+    int           seen [longint];
+    fixed_t       f;
+    loop_sphere_t s;
+    int           reads;
+    int           block_cycle;
+    int           first;
+    longint       offset;
+    int           peak;
+    int           peak_cycle;
+    int           compared;
+    int           wrong;
+
+    loop = new(newest_frame % SLOTS);
+    foreach (peak_spheres[k]) begin
+      f = project_fixed(committed_set[committed_set.size() - 1], peak_spheres[k]);
+      s = '{x0: f.x0, x1: f.x1, y0: f.y0, y1: f.y1, threshold: f.threshold, level: f.level};
+      loop.spheres.push_back(s);
+    end
+    loop.run(cycles, block_cycle);
+    recorded_windows(windows, reads);
+
+    first = -1;
+    foreach (cycles[c])
+      if (first < 0 && cycles[c].issued && cycles[c].window.level <= 3)
+        first = c;
+    if (first < 0 || windows.size() == 0) begin
+      error($sformatf("queue probe %s: no window read to compare", name));
+      return;
+    end
+    offset = windows[0].cycle - first;
+    foreach (windows[k])
+      seen[windows[k].cycle - offset] = k;
+
+    peak       = 0;
+    peak_cycle = 0;
+    compared   = 0;
+    wrong      = 0;
+    foreach (cycles[c]) begin
+      if (cycles[c].queued > peak) begin
+        peak       = cycles[c].queued;
+        peak_cycle = c;
+      end
+      if (cycles[c].issued && cycles[c].window.level <= 3) begin
+        compared++;
+        if (!seen.exists(c) || windows[seen[c]].level != cycles[c].window.level ||
+            windows[seen[c]].word != cycles[c].window.col ||
+            windows[seen[c]].row != cycles[c].window.row) begin
+          wrong++;
+          if (wrong <= 3)
+            error($sformatf("queue probe %s: cycle %0d should read level %0d window (%0d,%0d) of sphere %0d",
+                            name, c, cycles[c].window.level, cycles[c].window.col,
+                            cycles[c].window.row, cycles[c].window.sphere));
+        end
+      end else if (seen.exists(c)) begin
+        wrong++;
+        if (wrong <= 3)
+          error($sformatf("queue probe %s: cycle %0d reads level %0d window (%0d,%0d) out of turn",
+                          name, c, windows[seen[c]].level, windows[seen[c]].word,
+                          windows[seen[c]].row));
+      end
+    end
+    $display("queue probe %s: %0d window reads match the queue rules, peak %0d entries in cycle %0d%s",
+             name, compared - wrong, peak, peak_cycle,
+             (block_cycle >= 0) ? $sformatf(", block at select in cycle %0d", block_cycle) : "");
+    if (block_cycle < 0 && windows.size() != compared)
+      error($sformatf("queue probe %s: %0d window reads for %0d in the loop", name,
+                      windows.size(), compared));
+    if (peak != 16)
+      error($sformatf("queue probe %s: peak of %0d entries, expected the bound of 16", name, peak));
+    if (name == "threshold 100")
+      $display("FIGURE queue_peak_entries %0d", peak);
+  endtask
+
+  task automatic test_queue_peak();
+    fixed_t  f;
+    camera_t cam;
+
+    watchdog_cycles = 400000;
+    peak_camera    = default_camera;
+    peak_camera.fx = 500 * 16;
+    peak_camera.fy = 'hCF04;
+    peak_camera.cy = 384 * 16;
+    peak_camera.fb = 1100 * 16;
+    foreach (peak_spheres[k])
+      if (!peak_sphere(k, peak_spheres[k]))
+        error($sformatf("no level-5 sphere found for block %0d", k));
+
+    // Near columns at 200, background 2, and one tile of 50 in sphere 1's
+    // second level-1 window of row 0
+    scene_fill(2);
+    foreach (peak_spheres[k]) begin
+      f = project_fixed(peak_camera, peak_spheres[k]);
+      scene_box(f.x0 & ~3, f.x0 & ~3, 0, 99, 200);
+      scene_box(f.x1 | 3, f.x1 | 3, 0, 99, 200);
+      if (k == 1) begin
+        hidden_col = 32 * (f.x0 >> 5) + 18;
+        hidden_row = f.y0 + 1;
+        if (hidden_col < f.x0 || hidden_col > f.x1 || hidden_row > 3)
+          error("the tile of sphere 1 is outside its rectangle");
+      end
+    end
+    scene_box(hidden_col, hidden_col, hidden_row, hidden_row, 50);
+    write_camera(peak_camera);
+    fork send_frame(); join_none
+    wait_frame(1);
+    wait_disp_idle();
+    core_wait(FRAME_SLACK);
+    drain();
+    core_wait(32);
+
+    // Threshold 100: nothing blocks, and every sphere descends to the end
+    ccu_sram_probe_pkg::start_recording();
+    send_exact(peak_prim(), verdict_flags(1'b1, 4), 0);
+    drain();
+    core_wait(8);
+    ccu_sram_probe_pkg::stop_recording();
+    check_queue_peak("threshold 100");
+
+    // Threshold 40: the tile of 50 blocks sphere 1, and only the second child
+    // of its level-2 entry, the fourteenth in the queue, leads to it
+    cam    = peak_camera;
+    cam.fb = 440 * 16;
+    write_camera(cam);
+    core_wait(32);
+    ccu_sram_probe_pkg::start_recording();
+    send_exact(peak_prim(), verdict_flags(1'b1, 1), 0);
+    drain();
+    core_wait(8);
+    ccu_sram_probe_pkg::stop_recording();
+    check_queue_peak("threshold 40");
+    write_camera(default_camera);
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // Power-up
   // ==========================================================================
 
@@ -3042,6 +3513,8 @@ module ccu_tb;
       "power_up":     test_power_up();
       "camera_reset": test_camera_reset();
       "start_error":  test_start_error();
+      "rounding":     test_rounding();
+      "queue_peak":   test_queue_peak();
       default:        error($sformatf("unknown test %s", name));
     endcase
   endtask
