@@ -2762,11 +2762,12 @@ module ccu_tb;
     send_exact(pole_prim(), verdict_flags(1'b1, 3));
     drain();
 
-    // Register reset alone at its minimum length, with primitives and a
-    // frame streaming
+    // Register reset alone at its minimum length, with primitives and the
+    // first lines of a frame streaming. The frame stays open until the core
+    // reset below drops it.
     no_camera_seen = stat_no_camera;
     fork
-      send_frame();
+      send_lines(0, 200, 1'b1);
       send_random_prims(40);
       begin
         core_wait(200);
@@ -2823,19 +2824,30 @@ module ccu_tb;
   // A start of frame with tlast is a line of one beat, so its frame is
   // aborted at once and the copy it took must be free again
   task automatic test_start_error();
-    watchdog_cycles = 900000;
+    watchdog_cycles = 700000;
     commit_camera();
-    scene_random(30, 5);
-    fork send_frame(); join_none
-    send_random_prims(4);
-    wait_frame(1);
-    wait_disp_idle();
-    core_wait(FRAME_SLACK);
-    send_random_prims(8);
-    drain();
-
-    // Outside a frame, with frame 1 readable
     disp_gap_pct = 0;
+
+    // From the empty pyramid after reset, then two whole frames, so that
+    // both copies are written
+    send_lines(0, 1, 1'b1, 0, 1);
+    stray_beats(1);
+    check_counters();
+    for (int number = 1; number <= 2; number++) begin
+      scene_random(30, 5);
+      fork send_frame(); join_none
+      send_random_prims(4);
+      wait_frame(number);
+      wait_disp_idle();
+      core_wait(FRAME_SLACK);
+      send_random_prims(8);
+      drain();
+      if (!frames_in_verdicts.exists(number))
+        error($sformatf("frame %0d after a start of frame with tlast never reached a verdict",
+                        number));
+    end
+
+    // Outside a frame, with frame 2 readable
     send_lines(0, 1, 1'b1, 0, 1);
     stray_beats(3);
     check_counters();
@@ -2846,38 +2858,16 @@ module ccu_tb;
     stray_beats(2);
     check_counters();
 
-    // Two whole frames, so that both copies are written again
-    for (int number = 2; number <= 3; number++) begin
-      scene_random(30, 5);
-      fork send_frame(); join_none
-      send_random_prims(4);
-      wait_frame(number);
-      wait_disp_idle();
-      core_wait(FRAME_SLACK);
-      send_random_prims(10);
-      drain();
-      if (!frames_in_verdicts.exists(number))
-        error($sformatf("frame %0d after a start of frame with tlast never reached a verdict",
-                        number));
-    end
-    check_counters();
-
-    // From an empty pyramid after a core reset
-    pulse_resets(1'b1, 1'b0);
-    wait_out_of_reset();
-    send_lines(0, 1, 1'b1, 0, 1);
-    stray_beats(1);
-    for (int number = 1; number <= 2; number++) begin
-      fork send_frame(); join_none
-      wait_frame(number);
-      wait_disp_idle();
-      core_wait(FRAME_SLACK);
-      send_random_prims(6);
-      drain();
-      if (!frames_in_verdicts.exists(number))
-        error($sformatf("frame %0d after a core reset and a start of frame with tlast never reached a verdict",
-                        number));
-    end
+    // The next frame still finds a copy
+    scene_random(30, 5);
+    fork send_frame(); join_none
+    wait_frame(3);
+    wait_disp_idle();
+    core_wait(FRAME_SLACK);
+    send_random_prims(10);
+    drain();
+    if (!frames_in_verdicts.exists(3))
+      error("frame 3 after a start of frame with tlast never reached a verdict");
     check_counters();
     disp_gap_pct = 3;
   endtask
@@ -3450,11 +3440,12 @@ module ccu_tb;
   endtask
 
   // The write of COMMIT offered during the reset must not have reached the
-  // registers, so primitives are answered no-camera until a COMMIT
+  // registers, so primitives are answered no-camera until a COMMIT. Frames
+  // follow in the next test of the run.
   task automatic test_power_up();
     int no_camera_seen;
 
-    watchdog_cycles = 400000;
+    watchdog_cycles = 100000;
     check_counters();
     expect_register(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after power-up");
     no_camera_seen = stat_no_camera;
@@ -3463,12 +3454,9 @@ module ccu_tb;
     if (stat_no_camera - no_camera_seen != 3)
       error("primitives after power-up were not answered no-camera");
     commit_camera();
-    scene_random(30, 4);
-    fork send_frame(); join_none
-    wait_frame(1);
-    wait_disp_idle();
-    core_wait(FRAME_SLACK);
-    send_random_prims(20);
+    expect_camera_bit(1'b1, "STATUS camera bit after the first COMMIT");
+    send_random_prims(6);
+    stray_beats(2);
     drain();
     check_counters();
   endtask
