@@ -2815,6 +2815,17 @@ module ccu_tb;
     send_random_prims(10);
     drain();
     check_counters();
+
+    // With the reset values in use, a register reset leaves a committed set
+    // equal to them, so STATUS shows nothing pending and no camera
+    write_camera(default_camera);
+    send_prim(pole_prim());
+    drain();
+    pulse_resets(1'b0, 1'b1);
+    wait_out_of_reset();
+    check_counters();
+    send_exact(pole_prim(), verdict_flags(1'b1, 0, 1'b0, 1'b1));
+    drain();
   endtask
 
   // ==========================================================================
