@@ -2903,8 +2903,8 @@ module ccu_tb;
 
   localparam string EDGE_LABEL [4] = '{"u low", "u high", "v low", "v high"};
 
-  // First sphere with fx = fy = focal whose edges that round up lie one LSB
-  // below a rounding step; magnitude is the edge offset |x - r|
+  // First focal length and sphere whose edges that round up lie one LSB below
+  // a rounding step. The magnitude is the offset of the low edge, r - x.
   function automatic bit step_sphere(output int focal, output int depth, output int radius,
                                      output int magnitude);
     int          focals [4] = '{'h2803, 'h27FD, 'h2A35, 'h2801};
