@@ -409,9 +409,10 @@ package ccu_ref_pkg;
   localparam int LEVEL_COLS [6] = '{160, 80, 40, 20, 10, 5};
   localparam int LEVEL_ROWS [6] = '{100, 50, 25, 13, 7, 4};
 
-  // The descent loop cycle by cycle, with the four stages, the issue order
-  // (first child from select, next child of the newest queue entry, then a
-  // root onto an empty queue) and the children of the specification
+  // The descent loop cycle by cycle, with the four stages, the order in
+  // which windows enter (first child from select, next child of the newest
+  // queue entry, then a root onto an empty queue) and the children of the
+  // specification
   class descent_loop;
 
     byte unsigned pyramid [6][TILE_ROWS][TILE_COLS];
@@ -489,7 +490,7 @@ package ccu_ref_pkg;
       return w.level == 0 && any_hot(w.sphere, 0, 16 * w.col, 16 * w.col + 15, w.row, w.row + 3);
     endfunction
 
-    // Children of the groups with a hot entry, in issue order
+    // Children of the groups with a hot entry, in the order they enter
     function automatic void children(input loop_window_t w, ref loop_window_t found [$]);
       int k;
       found.delete();
@@ -528,7 +529,7 @@ package ccu_ref_pkg;
     // A window at the macro pins in cycle t is at select in cycle t+3, and
     // the roots are free to enter from cycle 0. The run ends when the loop is
     // empty, or at the select cycle of the first base window that blocks its
-    // sphere, because the issue after it depends on how the block reaches
+    // sphere, because what enters after it depends on how the block reaches
     // the queue.
     function automatic void run(ref loop_cycle_t cycles [$], output int block_cycle);
       loop_window_t queue_window [$];
