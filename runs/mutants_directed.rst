@@ -56,13 +56,13 @@ input writes either, by the same proof, so both survivors stay.
 3 Before and after
 ==================
 
-The mutant check ran with ``--only mutants`` on commit bb8cf68, which holds
+The mutant check ran with ``--only mutants`` on commit 2c665ee, which holds
 the new runs and the no-camera RTL, and the bench and coverage checks ran on
-commit a3063fb. The following table compares them with the sign-off pass of
+commit 1eeb4c4. The following table compares them with the sign-off pass of
 c28405d.
 
 ==============================  ===================  ===================
-Figure                          c28405d              bb8cf68, a3063fb
+Figure                          c28405d              2c665ee, 1eeb4c4
 ==============================  ===================  ===================
 Mutants over all modules        86.7 % (26 of 30)    93.3 % (28 of 30)
 Mutants in control logic        95 % (19 of 20)      95 % (19 of 20)
@@ -86,12 +86,12 @@ window bit of entry 13) and by frames,start_error (the framing check).
 Survivor 26 is new with the no-camera change: primitives after a register
 reset no longer use the committed set, so its reset values show only in
 STATUS bit 1. camera_reset now reads STATUS after a register reset with the
-reset camera in use (commit a3063fb).
+reset camera in use (commit 1eeb4c4).
 
 4 Not run
 =========
 
-The mutant check was not repeated after commit a3063fb. A copy of the RTL
+The mutant check was not repeated after commit 1eeb4c4. A copy of the RTL
 with that reset value changed by hand fails camera_reset,reg_reset on STATUS,
 and the unchanged RTL passes it, but the check's own verdict on survivor 26
 is still to come from the next sign-off run. Gate-level simulation of the new
