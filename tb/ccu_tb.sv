@@ -96,6 +96,7 @@ module ccu_tb;
   string  first_error = "";
   longint watchdog_cycles = 400000;
   longint core_cycle      = 0;
+  longint test_start      = 0;
 
   // Port rules are counted by kind, so that one broken rule does not hide
   // the rest of the run
@@ -250,9 +251,11 @@ module ccu_tb;
   logic [7:0]  model_invalid = 8'h00;
 
   // Committed sets by version, each in force from the core edge after
-  // the reg_clk edge that made it
+  // the reg_clk edge that made it. A version made by a register reset
+  // carries no camera until the next COMMIT.
   camera_t     committed_set   [$];
   longint      committed_cycle [$];
+  bit          committed_valid [$];
   camera_t     in_use_set;
   bit          in_use_valid    = 1'b0;
 
@@ -313,6 +316,7 @@ module ccu_tb;
         if (strobe[0] && data[0]) begin
           committed_set.push_back(staging);
           committed_cycle.push_back(cycle);
+          committed_valid.push_back(1'b1);
         end
       default: ;
     endcase
@@ -329,6 +333,10 @@ module ccu_tb;
   } expect_t;
 
   expect_t      expected [$];
+
+  // Directed runs may name the exact flags and index (bits 21:16) that a
+  // primitive ID must get, on top of the reference's freedom
+  logic [21:16] exact_flags [logic [15:0]];
 
   // Frames complete in the current core epoch, by number
   longint       frame_done_cycle [int];
@@ -366,6 +374,7 @@ module ccu_tb;
   int           stat_blocked    = 0;
   int           stat_clear      = 0;
   int           stat_no_frame   = 0;
+  int           stat_no_camera  = 0;
   int           stat_ambiguous  = 0;
   int           stat_versions   = 0;
 
@@ -496,6 +505,11 @@ module ccu_tb;
     return !in_use_valid || !same_camera(in_use_set, committed_set[committed_set.size() - 1]);
   endfunction
 
+  // STATUS bit 2
+  function automatic bit camera_committed();
+    return committed_valid[committed_valid.size() - 1];
+  endfunction
+
   function automatic string classes_text(input sphere_class_t classes [8]);
     string text;
     text = "";
@@ -508,6 +522,8 @@ module ccu_tb;
     expect_t        entry;
     bit             blocked;
     bit             no_frame;
+    bit             no_camera;
+    bit             camera_expected;
     int             index;
     int             frame_byte;
     int             low_frame;
@@ -529,12 +545,32 @@ module ccu_tb;
     blocked    = word[16];
     index      = int'(word[19:17]);
     no_frame   = word[20];
+    no_camera  = word[21];
     frame_byte = int'(word[31:24]);
 
     if (word[15:0] != entry.id)
       error($sformatf("verdict ID %04h, expected %04h", word[15:0], entry.id));
-    if (word[23:21] != 3'b000)
-      error($sformatf("verdict %08h has bits 23:21 set", word));
+    if (word[23:22] != 2'b00)
+      error($sformatf("verdict %08h has bits 23:22 set", word));
+    if (exact_flags.exists(entry.id)) begin
+      if (word[21:16] != exact_flags[entry.id])
+        error($sformatf("verdict %08h, expected bits 21:16 of %02h", word,
+                        exact_flags[entry.id]));
+      exact_flags.delete(entry.id);
+    end
+
+    // No camera committed since the last register reset at the first beat
+    version_low     = version_at(entry.first_cycle);
+    version_high    = version_low;
+    camera_expected = committed_valid[version_low];
+    if (no_camera == camera_expected)
+      error($sformatf("verdict %08h has no-camera %0d, expected %0d", word, no_camera,
+                      !camera_expected));
+    if (no_camera) begin
+      stat_no_camera++;
+      if (!blocked || index != 0)
+        error($sformatf("no-camera verdict %08h is not blocked at 0", word));
+    end
 
     // Newest frame that was surely readable when sphere 0 could be admitted
     low_frame = 0;
@@ -568,10 +604,10 @@ module ccu_tb;
     slot = number % SLOTS;
     if (!blocked && index != 0)
       error($sformatf("clear verdict %08h has index %0d", word, index));
+    if (no_camera || !camera_expected)
+      return;
 
     // The committed set in the cycle of the first beat
-    version_low  = version_at(entry.first_cycle);
-    version_high = version_low;
     matched = 1'b0;
     tried   = "";
     for (int v = version_low; v <= version_high && !matched; v++) begin
@@ -596,6 +632,22 @@ module ccu_tb;
     else
       stat_clear++;
   endfunction
+
+  // ==========================================================================
+  // Power-up state
+  // ==========================================================================
+
+  // The monitors judge a domain once the bench has seen it in reset. Edges
+  // of each clock with its reset pin low, and edges since the pin rose.
+  bit  powering_up       = 1'b0;
+  bit  core_judging      = 1'b1;
+  bit  reg_judging       = 1'b1;
+  int  core_low_edges    = 0;
+  int  core_high_edges   = 0;
+  int  reg_low_edges     = 0;
+  int  reg_high_edges    = 0;
+  int  core_edges_judged = 0;
+  int  reg_edges_judged  = 0;
 
   // ==========================================================================
   // Core domain monitor
@@ -627,13 +679,15 @@ module ccu_tb;
     disp_fire         = 1'b0;
     prim_fire         = 1'b0;
     verdict_fire      = 1'b0;
+    if (core_in_reset)
+      core_judging = 1'b1;
 
-    if (core_cycle > watchdog_cycles) begin
+    if (core_cycle - test_start > watchdog_cycles) begin
       $display("BENCH FAIL watchdog at cycle %0d", core_cycle);
       $finish;
     end
 
-    if (core_cycle >= 4) begin
+    if (core_cycle >= 4 && core_judging) begin
       // Control outputs known once reset has acted
       if ($isunknown({s_disp_tready, s_prim_tready, m_verdict_tvalid}))
         rule("core control output unknown");
@@ -698,7 +752,7 @@ module ccu_tb;
         core_reset_count++;
       core_reset_model();
       core_was_in_reset = 1'b1;
-    end else begin
+    end else if (core_judging) begin
       core_was_in_reset = 1'b0;
 
       if (s_disp_tvalid && s_disp_tready) begin
@@ -768,12 +822,14 @@ module ccu_tb;
     reg_edges++;
     cycle        = edge_index($realtime);
     reg_in_reset = !reg_sync_2;
+    if (reg_in_reset)
+      reg_judging = 1'b1;
     aw_fire      = 1'b0;
     ar_fire      = 1'b0;
     b_fire       = 1'b0;
     r_fire       = 1'b0;
 
-    if (reg_edges >= 4) begin
+    if (reg_edges >= 4 && reg_judging) begin
       if ($isunknown({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid}))
         rule("register control output unknown");
       if (reg_in_reset && (s_axil_awready || s_axil_wready || s_axil_bvalid || s_axil_arready ||
@@ -786,13 +842,14 @@ module ccu_tb;
         reg_reset_count++;
         committed_set.push_back(default_camera);
         committed_cycle.push_back(cycle);
+        committed_valid.push_back(1'b0);
       end
       registers_to_reset();
       writes_pending = 0;
       bvalid_due     = 1'b0;
       reads_pending.delete();
       reg_was_in_reset = 1'b1;
-    end else if (reg_edges >= 4) begin
+    end else if (reg_edges >= 4 && reg_judging) begin
       reg_was_in_reset = 1'b0;
 
       // Response channel rules
@@ -1105,15 +1162,21 @@ module ccu_tb;
     axil_read(address, data, done);
   endtask
 
+  // The staging set as it stands becomes the committed set
+  task automatic commit_camera();
+    reg_write(ADDR_COMMIT, 32'h1);
+  endtask
+
   task automatic write_camera(input camera_t cam, input bit commit = 1'b1);
-    reg_write(ADDR_FX, 32'(cam.fx));
-    reg_write(ADDR_FY, 32'(cam.fy));
-    reg_write(ADDR_CX, 32'(cam.cx));
-    reg_write(ADDR_CY, 32'(cam.cy));
-    reg_write(ADDR_FB, 32'(cam.fb));
-    reg_write(ADDR_NEAR, 32'(cam.near));
-    if (commit)
-      reg_write(ADDR_COMMIT, 32'h1);
+    logic [7:0] addresses [$] = '{ADDR_FX, ADDR_FY, ADDR_CX, ADDR_CY, ADDR_FB, ADDR_NEAR,
+                                  ADDR_COMMIT};
+    int         values    [$];
+
+    values = '{cam.fx, cam.fy, cam.cx, cam.cy, cam.fb, cam.near, 1};
+    if (!commit)
+      void'(addresses.pop_back());
+    foreach (addresses[k])
+      reg_write(addresses[k], 32'(values[k]));
   endtask
 
   task automatic expect_register(input logic [7:0] address, input logic [31:0] want,
@@ -1127,16 +1190,34 @@ module ccu_tb;
       error($sformatf("%s reads %08h, expected %08h", name, data & mask, want & mask));
   endtask
 
-  // Counters and status after the core has gone quiet
+  // Counters and status after the core has gone quiet. The reads go through
+  // one loop over a queue, so that the simulator compiles the read once for
+  // each call rather than six times.
   task automatic check_counters();
+    logic [7:0]  addresses [$] = '{ADDR_DONE, ADDR_DROPPED, ADDR_BEATS, ADDR_DISCARDED,
+                                   ADDR_VERDICTS, ADDR_STATUS};
+    string       names     [$] = '{"FRAMES_DONE", "FRAMES_DROPPED", "BEATS_DROPPED",
+                                   "PRIMS_DISCARDED", "VERDICTS", "STATUS"};
+    logic [31:0] want;
+    logic [31:0] mask;
+
     core_wait(16);
-    expect_register(ADDR_DONE,      32'(count_frames_done)     & 32'hFFFF, 32'hFFFF, "FRAMES_DONE");
-    expect_register(ADDR_DROPPED,   32'(count_frames_dropped)  & 32'hFFFF, 32'hFFFF, "FRAMES_DROPPED");
-    expect_register(ADDR_BEATS,     32'(count_beats_dropped)   & 32'hFFFF, 32'hFFFF, "BEATS_DROPPED");
-    expect_register(ADDR_DISCARDED, 32'(count_prims_discarded) & 32'hFFFF, 32'hFFFF, "PRIMS_DISCARDED");
-    expect_register(ADDR_VERDICTS,  32'(count_verdicts)        & 32'hFFFF, 32'hFFFF, "VERDICTS");
-    expect_register(ADDR_STATUS, {16'h0, 8'(newest_frame), 6'h0, commit_pending(),
-                    newest_frame != 0}, 32'h0000_FF03, "STATUS");
+    foreach (addresses[k]) begin
+      mask = 32'hFFFF;
+      case (addresses[k])
+        ADDR_DONE:      want = 32'(count_frames_done);
+        ADDR_DROPPED:   want = 32'(count_frames_dropped);
+        ADDR_BEATS:     want = 32'(count_beats_dropped);
+        ADDR_DISCARDED: want = 32'(count_prims_discarded);
+        ADDR_VERDICTS:  want = 32'(count_verdicts);
+        default: begin
+          want = {16'h0, 8'(newest_frame), 5'h0, camera_committed(), commit_pending(),
+                  newest_frame != 0};
+          mask = 32'h0000_FF07;
+        end
+      endcase
+      expect_register(addresses[k], want & mask, mask, names[k]);
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1244,31 +1325,19 @@ module ccu_tb;
   int descent_step_max   = 0;
   int read_latency_max   = 0;
 
-  task automatic measure_descent(input logic [511:0] spheres);
-    window_read_t                 windows [$];
+  // One window per level and cycle, at its lowest row, from the recorded
+  // macro reads
+  function automatic void recorded_windows(ref window_read_t windows [$], output int reads);
     window_read_t                 entry;
     ccu_sram_probe_pkg::access_t  access;
     longint                       cycle;
     int                           level;
     int                           word;
     int                           row;
-    int                           parent_word;
-    int                           parent_row;
-    int                           step;
-    int                           steps_seen;
     int                           latency;
-    int                           reads;
     bit                           merged;
 
-    drain();
-    core_wait(32);
-    ccu_sram_probe_pkg::start_recording();
-    send_prim(spheres, 0);
-    drain();
-    core_wait(8);
-    ccu_sram_probe_pkg::stop_recording();
-
-    // One window per level and cycle, at its lowest row
+    windows.delete();
     reads = 0;
     foreach (ccu_sram_probe_pkg::accesses[i]) begin
       access = ccu_sram_probe_pkg::accesses[i];
@@ -1298,6 +1367,24 @@ module ccu_tb;
         windows.push_back(entry);
       end
     end
+  endfunction
+
+  task automatic measure_descent(input logic [511:0] spheres);
+    window_read_t windows [$];
+    int           parent_word;
+    int           parent_row;
+    int           step;
+    int           steps_seen;
+    int           reads;
+
+    drain();
+    core_wait(32);
+    ccu_sram_probe_pkg::start_recording();
+    send_prim(spheres, 0);
+    drain();
+    core_wait(8);
+    ccu_sram_probe_pkg::stop_recording();
+    recorded_windows(windows, reads);
 
     // From each parent read to the first read of one of its children
     steps_seen = 0;
@@ -1506,6 +1593,7 @@ module ccu_tb;
     real    per_prim;
 
     watchdog_cycles = 700000;
+    commit_camera();
     scene_fill(2);
     scene_box(70, 70, 40, 40, 100);
     scene_box(120, 130, 20, 30, 60);
@@ -1556,6 +1644,7 @@ module ccu_tb;
 
   task automatic test_verdicts();
     watchdog_cycles = 700000;
+    commit_camera();
     scene_random(60, 12);
     fork send_frame(); join_none
     send_random_prims(10);
@@ -1586,6 +1675,7 @@ module ccu_tb;
     logic [511:0] spheres;
 
     watchdog_cycles = 1200000;
+    commit_camera();
     disp_gap_pct = 1;
     scene_random(40, 8);
 
@@ -1645,6 +1735,7 @@ module ccu_tb;
     sphere_t spheres [8];
 
     watchdog_cycles = 700000;
+    commit_camera();
     scene_fill(2);
     scene_box(40, 41, 30, 31, 120);
     fork send_frame(); join_none
@@ -2023,6 +2114,7 @@ module ccu_tb;
     sphere_t      blocked [8];
 
     watchdog_cycles = 700000;
+    commit_camera();
     scene_random(30, 5);
     fork send_frame(); join_none
     wait_frame(1);
@@ -2191,6 +2283,7 @@ module ccu_tb;
 
   task automatic test_backpressure();
     watchdog_cycles = 700000;
+    commit_camera();
     scene_random(40, 6);
     fork send_frame(); join_none
     wait_frame(1);
@@ -2384,6 +2477,7 @@ module ccu_tb;
     expect_register(ADDR_FB, 32'h0400, 32'hFFFF_FFFF, "FB after register reset");
     expect_register(ADDR_CY, 32'h1800, 32'hFFFF_FFFF, "CY written after register reset");
     reg_write(ADDR_CY, 32'h0000_1900);
+    commit_camera();
     send_random_prims(30);
     drain();
     check_counters();
@@ -2395,6 +2489,7 @@ module ccu_tb;
     int          kind;
 
     watchdog_cycles = 600000;
+    commit_camera();
     scene_random(30, 4);
     fork send_frame(); join_none
     wait_frame(1);
@@ -2405,6 +2500,8 @@ module ccu_tb;
     for (int order = 0; order < 3; order++)
       for (int phase = 0; phase < 4; phase++) begin
         kind = (order == 0) ? 2 : (order == 1) ? 1 : 3;
+        if (kind == 1)
+          commit_camera();
         fork
           send_random_prims(6);
           begin
@@ -2568,28 +2665,838 @@ module ccu_tb;
   endtask
 
   // ==========================================================================
+  // Exact verdicts and camera status
+  // ==========================================================================
+
+  // Bits 21:16 of a verdict word
+  function automatic logic [21:16] verdict_flags(input bit blocked, input int index,
+                                                 input bit no_frame = 1'b0,
+                                                 input bit no_camera = 1'b0);
+    return {no_camera, no_frame, 3'(index), blocked};
+  endfunction
+
+  task automatic send_exact(input logic [511:0] spheres, input logic [21:16] flags,
+                            input int gap_pct = -1);
+    exact_flags[next_id] = flags;
+    send_prim(spheres, gap_pct);
+  endtask
+
+  task automatic expect_camera_bit(input bit want, input string name);
+    expect_register(ADDR_STATUS, 32'(want) << 2, 32'h4, name);
+  endtask
+
+  // Writes the fields that differ from the staging set, then commits
+  task automatic load_camera(input camera_t cam);
+    logic [7:0] addresses [$] = '{ADDR_FX, ADDR_FY, ADDR_CX, ADDR_CY, ADDR_FB, ADDR_NEAR};
+    int         values    [$];
+
+    values = '{cam.fx, cam.fy, cam.cx, cam.cy, cam.fb, cam.near};
+    foreach (addresses[k])
+      if (32'(values[k]) != camera_field(addresses[k]))
+        reg_write(addresses[k], 32'(values[k]));
+    commit_camera();
+  endtask
+
+  // ==========================================================================
+  // Camera after a register reset
+  // ==========================================================================
+
+  // With fx = fy = 800 px and fb = 80 px m the sphere at x = 1.0 m, z = 2.0 m,
+  // r = 0.1 m covers tile columns 122 to 138 at a threshold of 39, in front
+  // of a pole at columns 127 to 137 of disparity 60. The reset values would
+  // put it at columns 114 to 126 and clear it.
+  camera_t pole_camera;
+
+  function automatic sphere_t pole_sphere();
+    return '{x: 256, y: 0, z: 512, r: 26};
+  endfunction
+
+  function automatic sphere_t pole_filler();
+    return '{x: -256, y: 64, z: 512, r: 13};
+  endfunction
+
+  // Three spheres clear under either camera, then the pole sphere
+  function automatic logic [511:0] pole_prim();
+    sphere_t spheres [8];
+    foreach (spheres[k])
+      spheres[k] = pole_filler();
+    spheres[3] = pole_sphere();
+    return pack_prim(spheres);
+  endfunction
+
+  task automatic test_camera_reset();
+    int no_camera_seen;
+    int verdicts_seen;
+
+    watchdog_cycles = 500000;
+    pole_camera    = default_camera;
+    pole_camera.fx = 800 * 16;
+    pole_camera.fy = 800 * 16;
+    pole_camera.fb = 80 * 16;
+
+    scene_fill(2);
+    scene_box(127, 137, 0, 99, 60);
+    fork send_frame(); join_none
+    wait_frame(1);
+    wait_disp_idle();
+    core_wait(FRAME_SLACK);
+    if (classify(pole_camera, pole_sphere(), newest_frame % SLOTS) != MUST_BLOCK)
+      error("the pole does not block the sphere under the committed camera");
+    if (classify(pole_camera, pole_filler(), newest_frame % SLOTS) != MUST_CLEAR ||
+        classify(default_camera, pole_filler(), newest_frame % SLOTS) != MUST_CLEAR)
+      error("the filler sphere is not clear under both cameras");
+
+    // Nothing committed since power-up
+    expect_camera_bit(1'b0, "STATUS camera bit after power-up");
+    write_camera(pole_camera, 1'b0);
+    no_camera_seen = stat_no_camera;
+    send_exact(pole_prim(), verdict_flags(1'b1, 0, 1'b0, 1'b1));
+    send_random_prims(6);
+    drain();
+    if (stat_no_camera - no_camera_seen != 7)
+      error("primitives before the first COMMIT were not all answered no-camera");
+
+    // Committed
+    commit_camera();
+    expect_camera_bit(1'b1, "STATUS camera bit after COMMIT");
+    send_exact(pole_prim(), verdict_flags(1'b1, 3));
+    drain();
+
+    // Register reset alone at its minimum length, with primitives and the
+    // first lines of a frame streaming. The frame stays open until the core
+    // reset below drops it.
+    no_camera_seen = stat_no_camera;
+    fork
+      send_lines(0, 200, 1'b1);
+      send_random_prims(40);
+      begin
+        core_wait(200);
+        pulse_resets(1'b0, 1'b1);
+      end
+    join
+    while (!reg_sync_2)
+      @(negedge core_clk);
+    expect_camera_bit(1'b0, "STATUS camera bit after register reset");
+    send_exact(pole_prim(), verdict_flags(1'b1, 0, 1'b0, 1'b1));
+    drain();
+    if (stat_no_camera - no_camera_seen < 2)
+      error("no primitive of the stream was answered no-camera after the register reset");
+
+    // The next COMMIT, with primitives accepted on both sides of it
+    write_camera(pole_camera, 1'b0);
+    no_camera_seen = stat_no_camera;
+    verdicts_seen  = stat_verdicts;
+    fork
+      for (int k = 0; k < 12; k++)
+        send_prim(pole_prim(), 10);
+      begin
+        core_wait(20);
+        commit_camera();
+      end
+    join
+    drain();
+    if (stat_no_camera == no_camera_seen || stat_verdicts - verdicts_seen == stat_no_camera - no_camera_seen)
+      error("the COMMIT did not fall between two primitives of the stream");
+    expect_camera_bit(1'b1, "STATUS camera bit after the next COMMIT");
+    send_exact(pole_prim(), verdict_flags(1'b1, 3));
+    drain();
+
+    // A core reset alone keeps the committed camera
+    pulse_resets(1'b1, 1'b0);
+    wait_out_of_reset();
+    expect_camera_bit(1'b1, "STATUS camera bit after core reset");
+    send_exact(pole_prim(), verdict_flags(1'b1, 0, 1'b1));
+    drain();
+    fork send_frame(); join_none
+    wait_frame(1);
+    wait_disp_idle();
+    core_wait(FRAME_SLACK);
+    send_exact(pole_prim(), verdict_flags(1'b1, 3));
+    send_random_prims(10);
+    drain();
+    check_counters();
+
+    // With the reset values in use, a register reset leaves a committed set
+    // equal to them, so STATUS shows nothing pending and no camera
+    write_camera(default_camera);
+    send_prim(pole_prim());
+    drain();
+    pulse_resets(1'b0, 1'b1);
+    wait_out_of_reset();
+    check_counters();
+    send_exact(pole_prim(), verdict_flags(1'b1, 0, 1'b0, 1'b1));
+    drain();
+  endtask
+
+  // ==========================================================================
+  // Start of frame that is a framing error
+  // ==========================================================================
+
+  // A start of frame with tlast is a line of one beat, so its frame is
+  // aborted at once and the copy it took must be free again
+  task automatic test_start_error();
+    watchdog_cycles = 700000;
+    commit_camera();
+    disp_gap_pct = 0;
+
+    // From the empty pyramid after reset, then two whole frames, so that
+    // both copies are written
+    send_lines(0, 1, 1'b1, 0, 1);
+    stray_beats(1);
+    check_counters();
+    for (int number = 1; number <= 2; number++) begin
+      scene_random(30, 5);
+      fork send_frame(); join_none
+      send_random_prims(4);
+      wait_frame(number);
+      wait_disp_idle();
+      core_wait(FRAME_SLACK);
+      send_random_prims(8);
+      drain();
+      if (!frames_in_verdicts.exists(number))
+        error($sformatf("frame %0d after a start of frame with tlast never reached a verdict",
+                        number));
+    end
+
+    // Outside a frame, with frame 2 readable
+    send_lines(0, 1, 1'b1, 0, 1);
+    stray_beats(3);
+    check_counters();
+
+    // Inside a frame, which it aborts along with its own
+    send_lines(0, 6, 1'b1);
+    send_lines(0, 1, 1'b1, 0, 1);
+    stray_beats(2);
+    check_counters();
+
+    // The next frame still finds a copy
+    scene_random(30, 5);
+    fork send_frame(); join_none
+    wait_frame(3);
+    wait_disp_idle();
+    core_wait(FRAME_SLACK);
+    send_random_prims(10);
+    drain();
+    if (!frames_in_verdicts.exists(3))
+      error("frame 3 after a start of frame with tlast never reached a verdict");
+    check_counters();
+    disp_gap_pct = 3;
+  endtask
+
+  // ==========================================================================
+  // Rectangle rounding at divergence D1
+  // ==========================================================================
+
+  // One probe is one primitive: the probe sphere at index 0 and seven
+  // negative radii, so the verdict is blocked at 0 when the probe tile is in
+  // front of the sphere and blocked at 1 when it is not. Every probe moves
+  // its sphere by whole tiles with cx and cy, which enter the edges only in
+  // the last sum, and places one tile against one edge or at the threshold.
+  typedef struct {
+    camera_t cam;
+    sphere_t s;
+    int      col;
+    int      row;
+    int      value;
+    bit      blocks;
+  } probe_t;
+
+  localparam string EDGE_LABEL [4] = '{"u low", "u high", "v low", "v high"};
+
+  // First focal length and sphere whose edges that round up lie one LSB below
+  // a rounding step. The magnitude is the offset of the low edge, r - x.
+  function automatic bit step_sphere(output int focal, output int depth, output int radius,
+                                     output int magnitude);
+    int          focals [4] = '{'h2803, 'h27FD, 'h2A35, 'h2801};
+    int          radii [3]  = '{5, 9, 13};
+    longint      near_m;
+    longint      far_m;
+    int          near_e;
+    int          far_e;
+    longint      near_q;
+    longint      far_q;
+    fixed_edge_t side;
+
+    foreach (focals[n])
+      for (int z = 500; z < 1500; z += 3)
+        foreach (radii[k]) begin
+          reference::normalize16(z - radii[k], near_m, near_e);
+          reference::normalize16(z + radii[k], far_m, far_e);
+          near_q = reference::reciprocal(near_m);
+          far_q  = reference::reciprocal(far_m);
+          for (int m = 40; m < 250; m++) begin
+            side = reference::fixed_edge(radii[k] - m, radii[k], 1'b1, focals[n], 0, near_q,
+                                         near_e, far_q, far_e);
+            if (reference::on_rounding_step(side)) begin
+              focal     = focals[n];
+              depth     = z;
+              radius    = radii[k];
+              magnitude = m;
+              return 1'b1;
+            end
+          end
+        end
+    return 1'b0;
+  endfunction
+
+  // Centre register of an edge, cx or cy
+  function automatic int centre_of(input camera_t cam, input int side);
+    return (side < 2) ? cam.cx : cam.cy;
+  endfunction
+
+  function automatic camera_t with_centre(input camera_t cam, input int side, input int centre);
+    camera_t moved;
+    moved = cam;
+    if (side < 2)
+      moved.cx = centre;
+    else
+      moved.cy = centre;
+    return moved;
+  endfunction
+
+  // The sphere placed for one edge. Unless widened, it is the step sphere
+  // with its fixed edge on a tile boundary. Widened, the edge offset grows
+  // from there until the fixed edge lies a whole sixteenth of a pixel or more
+  // beyond the exact one, and the sphere is placed with the exact edge less
+  // than a sixteenth inside a tile and the fixed edge in the tile beyond.
+  task automatic border_case(input int side, input bit widened, input int focal,
+                             input int depth, input int radius, input int magnitude,
+                             output camera_t cam, output sphere_t s);
+    fixed_t      f;
+    bit          low;
+    bit          found;
+    int          offset;
+    int          centre;
+    longint      numerator;
+    longint      denominator;
+    longint      exact_floor;
+    longint      target;
+    longint      base;
+    longint      exact_tile;
+    longint      fixed_tile;
+
+    low         = (side % 2) == 0;
+    denominator = depth - radius;
+    cam         = default_camera;
+    if (side < 2)
+      cam.fx = focal;
+    else
+      cam.fy = focal;
+    centre = centre_of(cam, side);
+    found  = 1'b0;
+    for (int m = magnitude; m < magnitude + 400 && !found; m++) begin
+      offset = low ? radius - m : m - radius;
+      s      = '{x: 0, y: 0, z: depth, r: radius};
+      if (side < 2)
+        s.x = offset;
+      else
+        s.y = offset;
+      f           = project_fixed(cam, s);
+      numerator   = longint'(focal) * (low ? offset - radius : offset + radius);
+      exact_floor = reference::floor_div(numerator, denominator);
+      if (!widened)
+        found = 1'b1;
+      else if (low)
+        found = exact_floor > f.edges[side].position - centre;
+      else
+        found = exact_floor + 1 <= f.edges[side].position - centre;
+    end
+    if (!found)
+      error($sformatf("no sphere for the widened %s edge", EDGE_LABEL[side]));
+    if (!widened && !reference::on_rounding_step(f.edges[side]))
+      error($sformatf("%s edge of the step sphere is not on a rounding step", EDGE_LABEL[side]));
+
+    // Exact edge in sixteenths is the centre plus numerator / denominator
+    target = low ? 0 : 127;
+    if (widened)
+      base = longint'(centre) + exact_floor;
+    else
+      base = f.edges[side].position;
+    centre = centre + int'((target - base) & 127);
+    cam    = with_centre(cam, side, centre);
+
+    f          = project_fixed(cam, s);
+    exact_tile = reference::floor_div(longint'(centre) * denominator + numerator, 128 * denominator);
+    fixed_tile = f.edges[side].position >>> 7;
+    if (widened && exact_tile == fixed_tile)
+      error($sformatf("%s edge is not widened by D1 at its border", EDGE_LABEL[side]));
+    if (!widened && (f.edges[side].position & 127) != target)
+      error($sformatf("%s edge is not on a tile boundary", EDGE_LABEL[side]));
+  endtask
+
+  // Ten probes of one placed sphere: a tile just outside and just inside each
+  // edge, and the threshold and one below it. Each takes the first free
+  // patch of 16 by 10 tiles that its centre registers can reach.
+  bit patch_used [100];
+
+  task automatic add_probes(input camera_t cam, input sphere_t s, ref probe_t probes [$]);
+    fixed_t  f;
+    fixed_t  moved;
+    probe_t  probe;
+    camera_t placed;
+    longint  first_col;
+    longint  first_row;
+    int      patch;
+    int      patch_col;
+    int      patch_row;
+    int      mid_col;
+    int      mid_row;
+    bit      fits;
+    int      cols [10];
+    int      rows [10];
+    int      values [10];
+    bit      blocks [10];
+
+    f         = project_fixed(cam, s);
+    first_col = f.edges[U_LOW].position >>> 7;
+    first_row = f.edges[V_LOW].position >>> 7;
+    for (int n = 0; n < 10; n++) begin
+      fits = 1'b0;
+      for (patch = 0; patch < 100 && !fits; patch++) begin
+        if (patch_used[patch])
+          continue;
+        patch_col = 16 * (patch % 10);
+        patch_row = 10 * (patch / 10);
+        placed    = cam;
+        placed.cx = cam.cx + 128 * (patch_col + 3 - int'(first_col));
+        placed.cy = cam.cy + 128 * (patch_row + 2 - int'(first_row));
+        if (placed.cx < 0 || placed.cx > 'hFFFF || placed.cy < 0 || placed.cy > 'hFFFF)
+          continue;
+        moved = project_fixed(placed, s);
+        fits  = !moved.blocked && moved.x0 == patch_col + 3 && moved.y0 == patch_row + 2 &&
+                moved.threshold == f.threshold && moved.x1 + 1 <= patch_col + 15 &&
+                moved.y1 + 1 <= patch_row + 9 && moved.threshold >= 3 && moved.threshold <= 250;
+        if (fits)
+          patch_used[patch] = 1'b1;
+      end
+      if (!fits) begin
+        error("no free patch for a probe");
+        return;
+      end
+      mid_col = (moved.x0 + moved.x1) / 2;
+      mid_row = (moved.y0 + moved.y1) / 2;
+      cols   = '{moved.x0 - 1, moved.x1 + 1, mid_col, mid_col, mid_col,
+                 moved.x0, moved.x1, mid_col, mid_col, mid_col};
+      rows   = '{mid_row, mid_row, moved.y0 - 1, moved.y1 + 1, mid_row,
+                 mid_row, mid_row, moved.y0, moved.y1, mid_row};
+      values = '{250, 250, 250, 250, moved.threshold - 1,
+                 250, 250, 250, 250, moved.threshold};
+      blocks = '{0, 0, 0, 0, 0, 1, 1, 1, 1, 1};
+      probe.cam    = placed;
+      probe.s      = s;
+      probe.col    = cols[n];
+      probe.row    = rows[n];
+      probe.value  = values[n];
+      probe.blocks = blocks[n];
+      probes.push_back(probe);
+    end
+  endtask
+
+  task automatic test_rounding();
+    probe_t       probes [$];
+    sphere_t      spheres [8];
+    camera_t      cam;
+    sphere_t      s;
+    fixed_t       f;
+    int           focal;
+    int           depth;
+    int           radius;
+    int           magnitude;
+    int           blocked_count;
+
+    watchdog_cycles = 400000;
+    if (!step_sphere(focal, depth, radius, magnitude)) begin
+      error("no sphere found on a rounding step");
+      return;
+    end
+    $display("rounding: focal %04h, z %0d, r %0d, edge offset %0d", focal, depth, radius,
+             magnitude);
+    for (int side = 0; side < 4; side++)
+      for (int widened = 0; widened < 2; widened++) begin
+        border_case(side, widened[0], focal, depth, radius, magnitude, cam, s);
+        add_probes(cam, s, probes);
+      end
+
+    // One probe tile in each patch over a background of 1
+    scene_fill(1);
+    foreach (probes[n])
+      scene_box(probes[n].col, probes[n].col, probes[n].row, probes[n].row, probes[n].value);
+    commit_camera();
+    fork send_frame(); join_none
+    wait_frame(1);
+    wait_disp_idle();
+    core_wait(FRAME_SLACK);
+
+    // The fixed-width reference decides each probe
+    blocked_count = 0;
+    foreach (probes[n]) begin
+      f = project_fixed(probes[n].cam, probes[n].s);
+      if ((probes[n].col >= f.x0 && probes[n].col <= f.x1 && probes[n].row >= f.y0 &&
+           probes[n].row <= f.y1 && probes[n].value >= f.threshold) != probes[n].blocks)
+        error($sformatf("probe %0d is not what the fixed-width reference gives", n));
+      foreach (spheres[k]) begin
+        spheres[k]   = probes[n].s;
+        spheres[k].r = -1;
+      end
+      spheres[0] = probes[n].s;
+      load_camera(probes[n].cam);
+      send_exact(pack_prim(spheres), verdict_flags(1'b1, probes[n].blocks ? 0 : 1), 0);
+      blocked_count += probes[n].blocks;
+    end
+    drain();
+    $display("rounding: %0d probes over the four edges, %0d blocked", probes.size(),
+             blocked_count);
+    write_camera(default_camera);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Descent queue at its bound
+  // ==========================================================================
+
+  // Four tall spheres start at level 5, each inside one 32-column block.
+  // Columns of near tiles two or three tiles outside each rectangle make its
+  // coarse entries hot while its base tiles stay below the threshold, so that
+  // every window on each first way down has two or more children.
+  camera_t peak_camera;
+  sphere_t peak_spheres [4];
+  int      hidden_col;
+  int      hidden_row;
+
+  function automatic logic [511:0] peak_prim();
+    sphere_t spheres [8];
+    foreach (spheres[k])
+      spheres[k] = '{x: 0, y: 0, z: 2560, r: -1};
+    foreach (peak_spheres[k])
+      spheres[k] = peak_spheres[k];
+    return pack_prim(spheres);
+  endfunction
+
+  // A sphere of the block whose rectangle keeps two tiles from the block's
+  // near columns at every level
+  function automatic bit peak_sphere(input int block, output sphere_t found);
+    fixed_t      f;
+    projection_t p;
+    int          left;
+    int          right;
+    for (int x = -3000; x <= 3000; x += 4) begin
+      found = '{x: x, y: 0, z: 2560, r: 256};
+      f     = project_fixed(peak_camera, found);
+      p     = project(peak_camera, found);
+      left  = p.col_lo & ~3;
+      right = p.col_hi | 3;
+      if (!f.blocked && f.level == 5 && !p.early_block && !p.off_image &&
+          p.col_lo >= 32 * block + 2 && p.col_lo <= 32 * block + 15 &&
+          p.col_hi >= 32 * block + 16 && p.col_hi <= 32 * block + 29 &&
+          p.col_lo - left >= 2 && right - p.col_hi >= 2 && f.x0 > left && f.x1 < right &&
+          (f.x0 >> 2) == (left >> 2) && (f.x1 >> 2) == (right >> 2) &&
+          (f.y0 >> 5) <= 1 && (f.y1 >> 5) >= 2)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // The loop as the queue rules drive it, against the window reads at the
+  // macro pins, up to the select cycle of the first blocked sphere
+  task automatic check_queue_peak(input string name);
+    descent_loop  loop;
+    loop_cycle_t  cycles [$];
+    window_read_t windows [$];
+    int           seen [longint];
+    fixed_t       f;
+    loop_sphere_t s;
+    int           reads;
+    int           block_cycle;
+    int           first;
+    longint       offset;
+    int           peak;
+    int           peak_cycle;
+    int           compared;
+    int           wrong;
+
+    loop = new(newest_frame % SLOTS);
+    foreach (peak_spheres[k]) begin
+      f = project_fixed(committed_set[committed_set.size() - 1], peak_spheres[k]);
+      s = '{x0: f.x0, x1: f.x1, y0: f.y0, y1: f.y1, threshold: f.threshold, level: f.level};
+      loop.spheres.push_back(s);
+    end
+    loop.run(cycles, block_cycle);
+    recorded_windows(windows, reads);
+
+    first = -1;
+    foreach (cycles[c])
+      if (first < 0 && cycles[c].issued && cycles[c].window.level <= 3)
+        first = c;
+    if (first < 0 || windows.size() == 0) begin
+      error($sformatf("queue probe %s: no window read to compare", name));
+      return;
+    end
+    offset = windows[0].cycle - first;
+    foreach (windows[k])
+      seen[windows[k].cycle - offset] = k;
+
+    peak       = 0;
+    peak_cycle = 0;
+    compared   = 0;
+    wrong      = 0;
+    foreach (cycles[c]) begin
+      if (cycles[c].queued > peak) begin
+        peak       = cycles[c].queued;
+        peak_cycle = c;
+      end
+      if (cycles[c].issued && cycles[c].window.level <= 3) begin
+        compared++;
+        if (!seen.exists(c) || windows[seen[c]].level != cycles[c].window.level ||
+            windows[seen[c]].word != cycles[c].window.col ||
+            windows[seen[c]].row != cycles[c].window.row) begin
+          wrong++;
+          if (wrong <= 3)
+            error($sformatf("queue probe %s: cycle %0d should read level %0d window (%0d,%0d) of sphere %0d",
+                            name, c, cycles[c].window.level, cycles[c].window.col,
+                            cycles[c].window.row, cycles[c].window.sphere));
+        end
+      end else if (seen.exists(c)) begin
+        wrong++;
+        if (wrong <= 3)
+          error($sformatf("queue probe %s: cycle %0d reads level %0d window (%0d,%0d) out of turn",
+                          name, c, windows[seen[c]].level, windows[seen[c]].word,
+                          windows[seen[c]].row));
+      end
+    end
+    $display("queue probe %s: %0d window reads match the queue rules, peak %0d entries in cycle %0d%s",
+             name, compared - wrong, peak, peak_cycle,
+             (block_cycle >= 0) ? $sformatf(", block at select in cycle %0d", block_cycle) : "");
+    if (block_cycle < 0 && windows.size() != compared)
+      error($sformatf("queue probe %s: %0d window reads for %0d in the loop", name,
+                      windows.size(), compared));
+    if (peak != 16)
+      error($sformatf("queue probe %s: peak of %0d entries, expected the bound of 16", name, peak));
+    if (name == "threshold 100")
+      $display("FIGURE queue_peak_entries %0d", peak);
+  endtask
+
+  task automatic test_queue_peak();
+    fixed_t  f;
+    camera_t cam;
+
+    watchdog_cycles = 400000;
+    peak_camera    = default_camera;
+    peak_camera.fx = 500 * 16;
+    peak_camera.fy = 'hCF04;
+    peak_camera.cy = 384 * 16;
+    peak_camera.fb = 1100 * 16;
+    foreach (peak_spheres[k])
+      if (!peak_sphere(k, peak_spheres[k]))
+        error($sformatf("no level-5 sphere found for block %0d", k));
+
+    // Near columns at 200, background 2, and one tile of 50 in sphere 1's
+    // second level-1 window of row 0
+    scene_fill(2);
+    foreach (peak_spheres[k]) begin
+      f = project_fixed(peak_camera, peak_spheres[k]);
+      scene_box(f.x0 & ~3, f.x0 & ~3, 0, 99, 200);
+      scene_box(f.x1 | 3, f.x1 | 3, 0, 99, 200);
+      if (k == 1) begin
+        hidden_col = 32 * (f.x0 >> 5) + 18;
+        hidden_row = f.y0 + 1;
+        if (hidden_col < f.x0 || hidden_col > f.x1 || hidden_row > 3)
+          error("the tile of sphere 1 is outside its rectangle");
+      end
+    end
+    scene_box(hidden_col, hidden_col, hidden_row, hidden_row, 50);
+    write_camera(peak_camera);
+    fork send_frame(); join_none
+    wait_frame(1);
+    wait_disp_idle();
+    core_wait(FRAME_SLACK);
+    drain();
+    core_wait(32);
+
+    // Threshold 100: nothing blocks, and every sphere descends to the end
+    ccu_sram_probe_pkg::start_recording();
+    send_exact(peak_prim(), verdict_flags(1'b1, 4), 0);
+    drain();
+    core_wait(8);
+    ccu_sram_probe_pkg::stop_recording();
+    check_queue_peak("threshold 100");
+
+    // Threshold 40: the tile of 50 blocks sphere 1, and only the second child
+    // of its level-2 entry, the fourteenth in the queue, leads to it
+    cam    = peak_camera;
+    cam.fb = 440 * 16;
+    write_camera(cam);
+    core_wait(32);
+    ccu_sram_probe_pkg::start_recording();
+    send_exact(peak_prim(), verdict_flags(1'b1, 1), 0);
+    drain();
+    core_wait(8);
+    ccu_sram_probe_pkg::stop_recording();
+    check_queue_peak("threshold 40");
+    write_camera(default_camera);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Power-up
+  // ==========================================================================
+
+  // From the third edge with the pin low until the domain leaves reset at
+  // the second edge after the pin rises, no handshake may complete. The
+  // partners hold valid and ready high, so ready and valid must be 0.
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else if (core_low_edges > 0) begin
+      core_high_edges++;
+    end
+    if (powering_up && core_low_edges >= 3 && core_high_edges <= 2) begin
+      core_edges_judged++;
+      if (s_disp_tvalid === 1'b1 && s_disp_tready !== 1'b0)
+        rule("disparity beat taken in the power-up reset");
+      if (s_prim_tvalid === 1'b1 && s_prim_tready !== 1'b0)
+        rule("primitive beat taken in the power-up reset");
+      if (m_verdict_tready === 1'b1 && m_verdict_tvalid !== 1'b0)
+        rule("verdict taken in the power-up reset");
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      reg_low_edges++;
+      reg_high_edges = 0;
+    end else if (reg_low_edges > 0) begin
+      reg_high_edges++;
+    end
+    if (powering_up && reg_low_edges >= 3 && reg_high_edges <= 2) begin
+      reg_edges_judged++;
+      if (s_axil_awvalid === 1'b1 && s_axil_awready !== 1'b0)
+        rule("write address taken in the power-up reset");
+      if (s_axil_wvalid === 1'b1 && s_axil_wready !== 1'b0)
+        rule("write data taken in the power-up reset");
+      if (s_axil_bready === 1'b1 && s_axil_bvalid !== 1'b0)
+        rule("write response given in the power-up reset");
+      if (s_axil_arvalid === 1'b1 && s_axil_arready !== 1'b0)
+        rule("read address taken in the power-up reset");
+      if (s_axil_rready === 1'b1 && s_axil_rvalid !== 1'b0)
+        rule("read data given in the power-up reset");
+    end
+  end
+
+  // The synchronizer flops start at 1, which the bench gives them by holding
+  // both pins high for two edges of each clock, because it cannot deposit a
+  // value inside the design. The rest of the state starts as the simulator
+  // leaves it (random in the run of design.json).
+  task automatic power_up_reset();
+    powering_up  = 1'b1;
+    core_judging = 1'b0;
+    reg_judging  = 1'b0;
+    core_sync_1  = 1'b1;
+    core_sync_2  = 1'b1;
+    reg_sync_1   = 1'b1;
+    reg_sync_2   = 1'b1;
+    core_rst_n   = 1'b1;
+    reg_rst_n    = 1'b1;
+
+    // Every partner offers a transfer from the start
+    verdict_ready_pct = 100;
+    m_verdict_tready  = 1'b1;
+    s_disp_tdata      = {8{8'h5A}};
+    s_disp_tuser      = 1'b1;
+    s_disp_tvalid     = 1'b1;
+    s_prim_tdata      = {2{pack_sphere('{x: 0, y: 0, z: 2560, r: 10})}};
+    s_prim_tuser      = 16'hFFFF;
+    s_prim_tvalid     = 1'b1;
+    s_axil_awaddr     = ADDR_COMMIT;
+    s_axil_wdata      = 32'h1;
+    s_axil_wstrb      = 4'hF;
+    s_axil_awvalid    = 1'b1;
+    s_axil_wvalid     = 1'b1;
+    s_axil_araddr     = ADDR_STATUS;
+    s_axil_arvalid    = 1'b1;
+    s_axil_bready     = 1'b1;
+    s_axil_rready     = 1'b1;
+
+    repeat (2) @(posedge reg_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    reg_rst_n  = 1'b0;
+
+    // Both pins low for the minimum register reset, then released together
+    repeat (8) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    reg_rst_n  = 1'b1;
+
+    // Each partner lets go in the cycle after its domain leaves reset
+    while (core_high_edges < 2)
+      @(negedge core_clk);
+    s_disp_tvalid     = 1'b0;
+    s_disp_tuser      = 1'b0;
+    s_prim_tvalid     = 1'b0;
+    verdict_ready_pct = 80;
+    while (reg_high_edges < 2)
+      @(negedge core_clk);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid  = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_bready  = 1'b0;
+    s_axil_rready  = 1'b0;
+    @(negedge core_clk);
+    powering_up = 1'b0;
+    $display("power-up: %0d core_clk and %0d reg_clk edges judged from the third edge with the pin low",
+             core_edges_judged, reg_edges_judged);
+    if (core_edges_judged < 8 || reg_edges_judged < 4)
+      error("too few edges judged in the power-up reset");
+    wait_out_of_reset();
+  endtask
+
+  // The write of COMMIT offered during the reset must not have reached the
+  // registers, so primitives are answered no-camera until a COMMIT. Frames
+  // follow in the next test of the run.
+  task automatic test_power_up();
+    int no_camera_seen;
+
+    watchdog_cycles = 100000;
+    check_counters();
+    expect_register(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after power-up");
+    no_camera_seen = stat_no_camera;
+    send_random_prims(3);
+    drain();
+    if (stat_no_camera - no_camera_seen != 3)
+      error("primitives after power-up were not answered no-camera");
+    commit_camera();
+    expect_camera_bit(1'b1, "STATUS camera bit after the first COMMIT");
+    send_random_prims(6);
+    stray_beats(2);
+    drain();
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
-  initial begin
-    int seed;
-
-    registers_to_reset();
-    committed_set.push_back(default_camera);
-    committed_cycle.push_back(0);
+  // Both resets at their minimum length, and the bench's own settings back
+  // to their start, so that the next test begins as after power-up
+  task automatic reset_between_tests();
+    drain();
+    core_wait(16);
+    pulse_resets(1'b1, 1'b1);
+    wait_out_of_reset();
+    exact_flags.delete();
+    disp_gap_pct         = 3;
+    prim_gap_pct         = 20;
+    verdict_ready_pct    = 80;
+    source_invalid       = 8'h00;
+    disp_abort           = 1'b0;
+    prim_abort           = 1'b0;
+    watchdog_cycles      = 400000;
     stimulus::aim_camera = default_camera;
-    void'($value$plusargs("test=%s", test_name));
-    trace = $test$plusargs("trace");
-    if ($value$plusargs("seed=%d", seed))
-      void'($urandom(seed));
+  endtask
 
-    // The design's own assertions wait for the first reset, because from a
-    // random start state their invariants do not hold before it
-    $assertoff;
-    initial_reset();
-    $asserton;
-
-    case (test_name)
+  task automatic run_test(input string name);
+    test_start = core_cycle;
+    case (name)
       "workload":     test_workload();
       "verdicts":     test_verdicts();
       "frames":       test_frames();
@@ -2602,13 +3509,62 @@ module ccu_tb;
       "reg_reset":    test_reg_reset();
       "resets":       test_resets();
       "registers":    test_registers();
-      default:        error($sformatf("unknown test %s", test_name));
+      "power_up":     test_power_up();
+      "camera_reset": test_camera_reset();
+      "start_error":  test_start_error();
+      "rounding":     test_rounding();
+      "queue_peak":   test_queue_peak();
+      default:        error($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    int    seed;
+    string tests [$];
+    int    from;
+
+    registers_to_reset();
+    committed_set.push_back(default_camera);
+    committed_cycle.push_back(0);
+    committed_valid.push_back(1'b0);
+    stimulus::aim_camera = default_camera;
+    void'($value$plusargs("test=%s", test_name));
+    trace = $test$plusargs("trace");
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+
+    // A run may name several tests, separated by commas, which follow one
+    // another after a reset of both domains
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+
+    // The design's own assertions wait for the first reset, because from a
+    // random start state their invariants do not hold before it
+    $assertoff;
+    if (tests[0] == "power_up")
+      power_up_reset();
+    else
+      initial_reset();
+    $asserton;
+
+    foreach (tests[n]) begin
+      if (n > 0 && tests[n] == "power_up")
+        error("power_up can only be the first test of a run");
+      else begin
+        if (n > 0)
+          reset_between_tests();
+        run_test(tests[n]);
+      end
+    end
 
     drain();
-    $display("%s: %0d verdicts (%0d blocked, %0d clear, %0d no-frame), %0d ambiguous, %0d cycles",
-             test_name, stat_verdicts, stat_blocked, stat_clear, stat_no_frame, stat_ambiguous,
-             core_cycle);
+    $display("%s: %0d verdicts (%0d blocked, %0d clear, %0d no-frame, %0d no-camera), %0d ambiguous, %0d cycles",
+             test_name, stat_verdicts, stat_blocked, stat_clear, stat_no_frame, stat_no_camera,
+             stat_ambiguous, core_cycle);
     foreach (rule_count[message]) begin
       $display("rule broken %0d times: %s", rule_count[message], message);
       error_count++;
