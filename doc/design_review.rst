@@ -177,6 +177,33 @@ RTL of the depth-48 netlist.
      - A primitive is buffered until its fourth beat passes the framing
        checks.
      - framing, copy_switch (pass)
+   * - AR-5
+     - A register reset alone returns the committed camera set to its reset
+       values while the core runs. With fx = fy = 800 px and fb = 80
+       committed and reg_rst_n pulsed for four reg_clk cycles, a sphere at
+       x = 1.0, y = 0, z = 2.0, r = 0.1 m projects to tile columns 114 to
+       126 in place of 122 to 137, a pole at columns 127 to 137 of disparity
+       60 is never tested, and the sphere is reported clear. The same holds
+       from power-up before the first COMMIT.
+     - high
+     - A camera-committed bit beside the committed set is cleared by the
+       register reset and set by COMMIT. A primitive sampled without it is
+       blocked at sphere 0 with the no-camera flag, verdict bit 21, and the
+       bit reads as STATUS bit 2.
+     - camera_reset, power_up, core_reset (pass)
+   * - AR-6
+     - With synchronous assertion a reset needs its clock. For the first
+       edges after power-up the synchronizers, and m_verdict_tvalid and
+       s_prim_tready behind them, are unknown, and a pulse given while a
+       clock is stopped never reaches its domain.
+     - medium
+     - The synchronous assertion stays, because it answers AR-3. Each clock
+       must run for the minimum reset length with its pin low, the ports are
+       undefined until the second edge of their own clock with the pin low,
+       and partners keep valid and ready low until then (CCU interface
+       specification, section 7).
+     - power_up, from a random start with the synchronizer flops loaded
+       with 1 before the pins fall (pass)
    * - DP-1
      - Levels 6 to 8 are stored in flops, but no window ever starts above
        level 5, because the level-5 window covers the whole image.
