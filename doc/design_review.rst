@@ -220,12 +220,12 @@ RTL of the depth-48 netlist.
      - verdicts, workload (pass)
    * - DP-3
      - Eight chains of similar length cannot also keep the reg_clk flops on
-       chains of their own, because the block has 236 reg_clk flops against
-       about 11,060 core_clk flops. With chain 7 for the reg_clk flops alone,
-       every pattern shifts about 1,580 cycles where 1,413 would do.
+       chains of their own, because the block has 237 reg_clk flops against
+       11,068 core_clk flops. With chain 7 for the reg_clk flops alone,
+       every pattern shifts about 1,580 cycles where 1,414 would do.
      - low
      - The eight chains are cut from one order and differ by one flop at
-       most (1,412 or 1,413). Chain 7 shifts its reg_clk flops first, then
+       most (1,413 or 1,414). Chain 7 shifts its reg_clk flops first, then
        passes to 1,177 core_clk flops through one lockup latch clocked from
        reg_clk and open while it is low.
      - scan shift simulation, layout check of chain balance and lockup

@@ -604,15 +604,14 @@ The chains are cut from one order of all scan flops, in which the core_clk
 flops run in serpentine bands from the south edge up and the reg_clk flops of
 the north strip follow them. The chains therefore differ in length by one
 flop at most, and only chain 7 holds both clocks. The following table gives
-the chains of the current netlist, which has 11,298 scan flops. A pattern
-shifts in 1,413 cycles.
+the chains of the current netlist, which has 11,305 scan flops. A pattern
+shifts in 1,414 cycles.
 
 ==================  ==============  =============  ======
 Chain               core_clk flops  reg_clk flops  Length
 ==================  ==============  =============  ======
-0 to 2, 4 to 6      1,412           0              1,412
-3                   1,413           0              1,413
-7                   1,177           236            1,413
+0 to 6              1,413           0              1,413
+7                   1,177           237            1,414
 ==================  ==============  =============  ======
 
 The placed layout is held to the following chain rules:
@@ -631,7 +630,7 @@ that feeds a lockup latch keeps its place, so the latch stays beside it.
 11.2 Lockup latch
 -----------------
 
-Chain 7 shifts through its 236 reg_clk flops first, then through the lockup
+Chain 7 shifts through its 237 reg_clk flops first, then through the lockup
 latch ``scan_lockup_7`` (DLLx1), then through its 1,177 core_clk flops. The
 latch is clocked from the leaf of the last reg_clk flop and is placed beside
 that flop. It passes the flop's new state only once the clock falls, half a
@@ -640,13 +639,13 @@ captures it with half a shift period of hold margin at any skew between the
 two trees. The latch adds no shift cycle.
 
 The reg_clk segment leads because of the insertion of the two trees at SS.
-The reg_clk tree reaches its flops within about 10 ps (265 to 275 ps in the
-routed layout), and the core_clk leaves spread over about 35 ps (255 to
-291 ps). Clocked from reg_clk, the latch closes within a few ps of the flop
+The reg_clk tree reaches its flops within about 12 ps (269 to 281 ps in the
+routed layout of the closure run), and the core_clk leaves spread over about
+31 ps (252 to 283 ps). Clocked from reg_clk, the latch closes within a few ps of the flop
 that feeds it, so its own hold check is as easy as any link between two
 flops. The spread of core_clk then falls on the path from the latch to the
 core_clk flop, which has half a shift period. With the core_clk segment
-first, the latch would sit on a core_clk leaf that can arrive 35 ps after the
+first, the latch would sit on a core_clk leaf that can arrive 30 ps after the
 flop that feeds it, and would need hold buffers ahead of it.
 
 Note that the scan paths are also timed in the functional mode. There the
