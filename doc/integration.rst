@@ -9,45 +9,51 @@ CCU integration notes
 1 Block
 =======
 
-The ``ccu`` is one flat ASAP7 hard block of 37,390 standard cells after
-synthesis and 43,342 after placement (planned at about 50,000), and 22
-``fakeram_256x64`` macros. It abuts the stereo engine on its west edge,
-takes primitives from and returns verdicts to the vision fabric on its east
-edge, and is configured over AXI4-Lite from the north. Its function, clocks
-and budgets are given in CCU specification, and its ports and registers in
-CCU interface specification.
+The ``ccu`` is one flat ASAP7 hard block of 256.608 x 160.380 um with 22
+``fakeram_256x64`` macros. It has 37,305 standard cells after synthesis and
+44,508 after routing, taps and fill not counted, against a plan of about
+50,000 (CCU specification, section 8.2). It abuts the stereo engine on its
+west edge, takes primitives from and returns verdicts to the vision fabric
+on its east edge, and is configured over AXI4-Lite from the north. Its
+function, clocks and budgets are given in CCU specification, and its ports
+and registers in CCU interface specification. Every figure below comes from
+the closure layout, which the README names with its sign-off run.
 
 2 Hand-off views
 ================
 
-The block is handed over as the views of the following table, all from one
-run of the flow.
+The block is handed over as the views of the following table, all written
+by ``make handoff`` from the routed database that the sign-off judges.
 
 ==========================  ============================================
 View                        Content
 ==========================  ============================================
-GDS                         merged layout of the block
-LEF                         abstract with pins, blockages and the M8 and
-                            M9 supply pins
-Liberty, SS                 timing model at 0.63 V, 100 C
-Liberty, FF                 timing model at 0.77 V, 0 C, for hold
-Netlist                     gate-level Verilog of the routed block
-SPEF                        extracted parasitics of the routed block
-SDC                         one file a mode, ``func`` and ``shift``
-``flow/setup_kit.sh``       kit set-up without the withdrawn 256x128
-CCU macro map               bank, content and place of every macro
+``ccu.gds``                 merged layout of the block
+``ccu.lef``                 abstract with pins, blockages to M7 and the
+                            M8 and M9 supply pins
+``ccu_ss.lib``              timing model at SS, 0.63 V, 100 C
+``ccu_ff.lib``              timing model at FF, for hold
+``ccu.v``                   gate-level Verilog of the routed block
+``ccu_ss.spef``             parasitics at the slow RC corner
+``ccu_ff.spef``             parasitics at the fast RC corner
+``ccu_func.sdc``            constraints of the functional mode
+``ccu_shift.sdc``           constraints of the scan shift mode
+``setup_kit.sh``            kit set-up without the withdrawn 256x128
+``macro_map.rst``           bank, content and place of every macro
+``manifest.txt``            commit, sign-off verdict and SHA-256 of each
 ==========================  ============================================
 
-The SoC must build its ASAP7 kit with ``flow/setup_kit.sh``, or an
-equivalent step, so that no view of ``fakeram_256x128`` is read. The script
-stops if such a view is left, or if the ``fakeram_256x64`` views are missing.
-The kit holds no layout of ``fakeram_256x64``, only its abstract and a
-typical-only timing view. The GDS therefore holds the macros as references to
-be filled from the memory release, and every figure in the block's Liberty
-that passes through a macro is an estimate.
+The LEF and the two Liberty files are also committed under ``views/``, and
+the sign-off checks that they equal a rebuild. Each Liberty file was written
+in a session with its own corner alone, from the functional constraints
+without a driving cell, so no port driver is counted into its arcs. The
+Liberty's arcs are at nominal delay, so the SoC applies its own 5% cell
+and wire derates to them, and it must time the block with propagated
+clocks, because with ideal clocks the timer takes the block's tree out of
+its checks.
 
-3 Pins
-======
+3 Pins and supplies
+===================
 
 The pins are placed by interface as the following table gives.
 
@@ -61,8 +67,11 @@ North       ``s_axil_*``, and at the centre ``core_clk``,  M5
 South       ``scan_en``, ``scan_in``, ``scan_out``         M5
 ==========  =============================================  =====
 
-Signals inside the block route on M2 to M7. M8 and M9 carry power, and the
-block's VDD and VSS pins are its straps on those two layers.
+Signals inside the block route on M2 to M7, and the LEF blocks M1 to M7
+over the whole block. M8 and M9 are free for the SoC above the straps. The
+block's VDD and VSS pins are its straps on those two layers, 1.6 um wide at
+a pitch of 10.8 um for each net, M8 horizontal and M9 vertical, starting
+with VSS. The SoC grid connects to them from above.
 
 4 Clocks
 ========
@@ -73,11 +82,21 @@ between them are timed as synchronous paths and carry no synchronizer. The
 AXI4-Lite port is timed on reg_clk, so the register bus master must run on
 reg_clk or on a clock of the same phase.
 
-The insertion delay of each tree is at most 350 ps at SS, counted to flop
-and macro clock pins, with a target of 300 ps. The SoC balances the stereo
-engine's and the fabric port's clocks to the block's measured insertion,
-which is given with the hand-off. Until then the SoC may plan on the 350 ps
-cap.
+The SoC balances the stereo engine's and the fabric port's clocks to the
+insertion of the following table, from the clock pin to the register and
+macro clock pins of the routed block, with the late derate.
+
+==========  ======  ================  =========
+Clock       Corner  Insertion         Mean
+==========  ======  ================  =========
+core_clk    SS      252 to 283 ps     262 ps
+reg_clk     SS      269 to 281 ps     275 ps
+core_clk    FF      143 to 163 ps     152 ps
+reg_clk     FF      154 to 160 ps     157 ps
+==========  ======  ================  =========
+
+The limit is 350 ps at SS on both clocks. ``make check-clock`` and ``make
+check-clock-ff`` print these figures.
 
 5 Port budgets
 ==============
@@ -97,24 +116,29 @@ AXI4-Lite                    reg_clk     1874 ps   840 ps   1006 ps
 
 The disparity budget assumes the stereo engine abuts the west edge. The
 primitive and verdict budget assumes a fabric port across the cluster. The
-port environment is a BUFx4 driver and a 10 fF load.
+port environment is a BUFx4 driver and a 10 fF load. The views read in a
+wrapper with these budgets agree with the flat block to within 3 ps at the
+ports (run record Hand-off views and their integration read).
 
 6 Power and IR drop
 ===================
 
 The static IR drop limit is 2% of 0.63 V, 12.6 mV on each rail, with every
-macro counted at 3 mW. The block's figure is the drop from its own M8 and M9
-pins. The SoC grid's drop to those pins adds to it, so the 2% is shared out
-between the SoC level and the block. The block's measured drop is given with
-the hand-off, and the SoC keeps its own grid within the remainder.
+macro counted at 3 mW. The block's own drop, from its M8 and M9 pins, is
+given in the README's table. The SoC
+grid's drop to those pins adds to it, so the SoC keeps its own grid within
+the rest of the 2%. The block's figure, and its power, rest on the macro's
+typical-only views and are estimates.
 
 7 Resets
 ========
 
-Each reset may be asserted alone, at any time and in any order, and the two
-need no sequencing against each other. Each is synchronized to its own clock
-inside the block. The minimum lengths are given in the following table, and
-the effect of each in CCU interface specification, section 7.
+Each reset may be asserted alone and in any order, and the two need no
+sequencing against each other. Each is synchronized to its own clock inside
+the block, with both edges synchronous, so its clock must run for at least
+the minimum length of the following table while its pin is low, at
+power-up as at any other reset. A pulse given while the clock is stopped is
+lost.
 
 ============  ==========  =========================
 Reset         Clock       Minimum low
@@ -123,46 +147,65 @@ core_rst_n    core_clk    4 cycles, 3.748 ns
 reg_rst_n     reg_clk     4 cycles, 7.496 ns
 ============  ==========  =========================
 
-A domain leaves reset at the second rising edge of its clock after the pin
-rises, and it can accept a transfer at the next edge. While a register reset
-lasts, ``s_prim_tready`` is low. After a core reset, verdicts carry no-frame
-until the next frame is complete.
+From power-up, the ready and valid outputs of a domain are undefined until
+the second rising edge of its clock with its pin low, so the partners keep
+their own valid and ready low until then. A domain leaves reset at the
+second rising edge of its clock after the pin rises, and it can accept a
+transfer at the next edge. While a register reset lasts, ``s_prim_tready``
+is low. After a core reset, verdicts carry no-frame until the next frame is
+complete. After a register reset, and from power-up, verdicts carry
+no-camera until software writes COMMIT, so the camera must be committed
+again after every register reset. The effect of each reset is given in CCU
+interface specification, section 7.
 
 8 Scan
 ======
 
 In shift mode both clock ports carry the 100 MHz shift clock, ``scan_en`` is
 1 and both resets are held released. The block has eight chains from
-``scan_in[k]`` to ``scan_out[k]``. Chain 7 holds the reg_clk flops only, and
-chains 0 to 6 hold the core_clk flops. The clock gates take ``scan_en`` on
-their test enable. The four reset synchronizer flops are not scanned, so they
-load 1 within two shift cycles while the resets are released.
+``scan_in[k]`` to ``scan_out[k]``, seven of 1,413 flops and chain 7 of
+1,414, so a pattern shifts in 1,414 cycles. Chain 7 shifts 237 reg_clk
+flops, passes the lockup latch ``scan_lockup_7`` (DLLx1, clocked from
+reg_clk and open while it is low) and goes on through 1,177 core_clk flops.
+The other chains hold core_clk flops only. SDFHx1 has only an inverted
+output, so a chain inverts its data when it passes an odd number of
+inversions, as the scan shift check reports for each chain. The clock gates
+take ``scan_en`` on their test enable. The four reset synchronizer flops are
+not scanned, so they load 1 within two shift cycles while the resets are
+released.
 
-9 Status
-========
+9 SRAM views
+============
 
-No hand-off view is delivered yet. The views are released when they come
-from one run that gives SIGNOFF PASS for the rebanked block with no withdrawn
-macro in its netlist. Until then the block's Liberty, SPEF and insertion
-figures are not available, and the figures in this document are the
-specification's budgets, not measurements. If the block is handed over from
-its best routed database instead, the README states that it is not signed
-off, and the sign-off misses are listed in ``signoff/pending``.
+The kit holds no layout of ``fakeram_256x64``, only its abstract and a
+typical-only timing view. The GDS therefore holds the macros as references
+to be filled from the memory release. Every figure that passes through a
+macro rests on that typical view, read at every corner with a derate of 10%
+in place of 5%. These are estimates: the Liberty arcs through the read path,
+hold at the macro pins, the power of the macros and the block's static
+drop.
 
-10 Rebuilding the views
+10 Kit set-up
+=============
+
+The SoC must build its ASAP7 kit with ``flow/setup_kit.sh``, or an
+equivalent step, so that no view of ``fakeram_256x128`` is read. The script
+takes the platform from ``PLATFORM_SOURCE``, or from the installed flow's
+ASAP7 platform, and writes a linked copy without the withdrawn macro to
+``KIT_DIR`` (``build/kit/asap7`` by default). It stops if a file of the copy
+still names ``fakeram_256x128``, or if the ``fakeram_256x64`` views are
+missing::
+
+    KIT_DIR=$PWD/kit/asap7 flow/setup_kit.sh
+
+11 Rebuilding the views
 =======================
 
-``make handoff`` writes every view into ``build/handoff`` from the routed
-database that the sign-off judges, and ``make signoff`` runs it before the
-sign-off command. The LEF and the two Liberty files are committed under
-``views/`` and must equal a rebuild, which the sign-off checks. ``make
-release-views`` copies the built ones there for the release commit.
-
-The folder holds ``manifest.txt``, which gives the commit, whether the work
-tree was clean, the sign-off verdict line of the run and the SHA-256 of the
-routed DEF and database and of every file in the folder. ``make check-views``
-times the LEF and Liberty in a wrapper against the flat block. The SoC must
-time the block with propagated clocks, because with ideal clocks the timer
-takes the block's clock tree out of its checks. It must also apply its cell
-derates to the block's arcs, because the Liberty's output arcs are at
-nominal delay.
+Every view is rebuilt from a clean checkout with ``make signoff``. It runs
+synthesis, every layout stage, ``make handoff`` and the sign-off command,
+and then completes ``build/handoff/manifest.txt`` with the command's last
+line. The manifest gives the commit, whether the work tree was clean, the
+sign-off verdict line of the run and the SHA-256 of the routed DEF and
+database and of every file in the folder. ``make release-views`` copies the
+built LEF and Liberty into ``views/``, and ``make check-views`` times them in
+a wrapper against the flat block at SS and FF.
