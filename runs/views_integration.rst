@@ -192,3 +192,42 @@ not compared net by net with the sign-off's own extraction, which comes from
 another tool. The repeat of routing was run on 4 threads only, so a rebuild
 on the route stage's 8 threads was not repeated. All figures that pass
 through a macro rest on its typical-only view and are estimates.
+
+7 Closure layout
+================
+
+Sections 2 to 5 were run on the layout before the no-camera change, the
+balanced scan chains and the hold repair behind the port buffers. ``make
+check-views`` ran again on the closure layout, from the ``build/handoff``
+folder of its ``make handoff``, and passed. The following table gives its
+port slacks in ps, in the columns of section 2.
+
+=========  ======  =====  ========  =======  =====  =======  ========  =======  =====  =======
+Group      Port    Check  SS views  SS flat   Diff  At port  FF views  FF flat   Diff  At port
+=========  ======  =====  ========  =======  =====  =======  ========  =======  =====  =======
+Disparity  input   setup     133.0    117.3  +15.7     +0.0     324.0    315.1   +8.9     -0.1
+Disparity  input   hold       68.7     42.6  +26.1     -0.4      31.9     19.5  +12.4     -0.4
+Disparity  output  setup      86.9     80.2   +6.7     -1.1     302.4    301.1   +1.3     -0.8
+Disparity  output  hold      150.9    141.7   +9.2     +0.2      72.7     66.4   +6.3     +0.2
+Primitive  input   setup      50.7     34.6  +16.1     +0.4     239.6    230.3   +9.3     +0.3
+Primitive  input   hold       78.0     51.6  +26.4     -0.2      29.4     16.9  +12.5     -0.2
+Primitive  output  setup     178.5    152.6  +25.9     -0.7     297.1    284.5  +12.6     -0.1
+Primitive  output  hold      108.0    110.6   -2.6     +0.5      56.4     57.5   -1.1     +0.4
+Verdict    input   setup      43.8     27.7  +16.1     +0.4     234.5    225.2   +9.3     +0.3
+Verdict    input   hold       80.5     54.4  +26.1     -0.5      33.9     21.7  +12.2     -0.5
+Verdict    output  setup     185.4    166.6  +18.8     -1.2     306.2    297.1   +9.1     -0.6
+Verdict    output  hold       75.5     78.1   -2.6     +0.5      39.1     40.4   -1.3     +0.3
+AXI4-Lite  input   setup     395.4    366.2  +29.2     -1.1     703.8    689.7  +14.1     -1.1
+AXI4-Lite  input   hold       35.4     25.7   +9.7     +0.4      13.2      9.1   +4.1     +0.4
+AXI4-Lite  output  setup     536.0    546.3  -10.3     -0.6     769.8    776.7   -6.9     -0.3
+AXI4-Lite  output  hold      140.7    129.4  +11.3     +0.1      70.9     67.5   +3.4     +0.0
+Scan       input   setup     193.9    178.3  +15.6     +0.0     293.7    284.9   +8.8     -0.2
+Scan       input   hold       67.1     40.4  +26.7     +0.1      28.6     15.8  +12.8     +0.1
+Scan       output  setup     128.4    109.3  +19.1     -0.9     272.1    263.0   +9.1     -0.6
+Scan       output  hold      145.1    151.5   -6.4     +0.4      85.4     79.2   +6.2     +0.2
+=========  ======  =====  ========  =======  =====  =======  ========  =======  =====  =======
+
+At the clock pin the views again agree with the flat block to within 1.2 ps
+in every group. The differences with the budgets counted from the mean
+arrival have the causes of section 3, with the closure layout's references
+(core_clk at SS: views 247.5 ps, flat 220.9 and 263.2 ps early and late).
