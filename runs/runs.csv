@@ -13,3 +13,7 @@ signoff_whole_first,finish,0.0328,0.0,0.0031,25,0,23111
 signoff_8a9ca3a,finish,0.0187,0.0,0.0072,,0,23090
 scan_before_6a6d8d9,finish,0.0211,0.0,0.0080,37,0,23090
 scan_balance,finish,0.0249,0.0,0.0083,47,0,23077
+closure_first_rebuild,finish,0.0148,0.0,0.0068,,0,
+closure_hold_behind_ports,finish,0.0205,0.0,0.0040,,0,
+closure_hold_margin_15,finish,0.0253,0.0,0.0082,23,0,23172
+closure_signoff_56726ac,finish,0.0313,0.0,0.0068,23,0,23172
