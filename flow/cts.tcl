@@ -118,7 +118,7 @@ report_cts -out_file $build_dir/4_cts_tree.rpt
 # The builder can leave the register file's short tree ahead of the core
 # tree. Delay is then added at its root until its mean arrival at SS meets
 # the core tree's, because paths between the two clocks are timed as
-# synchronous. mean_clock_arrival comes from the sign-off helper that the
+# synchronous. mean_clock_arrival comes from the sign-off procedures that the
 # SDC sources.
 set ::clock_tree_built 1
 read_sdc $sdc_file
