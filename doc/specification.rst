@@ -685,4 +685,10 @@ A camera-committed bit beside the        a register reset alone returned the com
 committed set, cleared by the register   to values never committed, and primitives were
 reset and set by COMMIT, answers         judged with them (CCU design review, case AR-5)
 primitives with no-camera while it is 0
+The eight scan chains are cut from one   chains of one clock each left chain 7 with 236
+order and one chain passes from reg_clk  flops against about 1,580, and shift time follows
+to core_clk through a lockup latch       the longest chain (CCU design review, case DP-3)
+The outline is a fixed number in the     an RTL fix or an ECO moves the utilization and
+floorplan script, taken once from the    not the outline that the limits freeze
+frozen netlist (section 8.1)
 =======================================  ==================================================
