@@ -16,7 +16,7 @@ a projection pipeline turns each swept-volume sphere into a tile rectangle and
 a disparity threshold, a descent engine tests one 64-entry window of the
 pyramid per cycle against that threshold, and a verdict unit returns one word
 per primitive in arrival order. The block is one flat ASAP7 partition of
-37,390 standard cells after synthesis (planned at about 50,000, section 8.2)
+37,305 standard cells after synthesis (planned at about 50,000, section 8.2)
 and 22 single-port ``fakeram_256x64`` macros,
 clocked at 1.067 GHz. The withdrawn ``fakeram_256x128`` must not appear in
 a netlist. The ports and registers are specified in CCU interface
@@ -499,8 +499,10 @@ earlier plan of about 262 x 163 um rested on 7,000 um2 of cells at the
 -----------------------------
 
 The plan estimated about 50,000 standard cells. The netlist at RTL freeze
-has 37,390 cells after synthesis, and the placed block of the same run
-43,342, which adds taps, port buffers, scan and timing repair. No logic was
+had 37,390 cells after synthesis, and the routed block of the same run
+43,342, which adds the clock trees, port buffers and timing repair, taps and
+fill not counted. The design of the closure run, with the camera-committed
+bit, has 37,305 and 44,508 (run record Closure of the design). No logic was
 added to reach the estimate. The following table compares the plan's
 estimate by unit with the first synthesis (32-entry queue, run record First
 synthesis).
