@@ -1,5 +1,5 @@
 # ============================================================================
-# corners.tcl   Slow and fast views for the stages after placement
+# corners.tcl   Corners and hold repair of the stages after placement
 # ============================================================================
 
 set kit_dir       $::env(KIT_DIR)
@@ -55,3 +55,21 @@ foreach corner $timing_corners {
   read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
 }
 puts "corners: $timing_corners with flavours $vt_flavours"
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# Hold delay at an input port would slow every path from it, so the port
+# nets are held and the delay goes behind the port buffer, on the branches
+# that need it. The path from m_verdict_tready to the verdict word otherwise
+# carried the delay that only word_valid needed.
+proc repair_hold_behind_ports {margin} {
+  set port_nets {}
+  foreach port [all_inputs -no_clocks] {
+    lappend port_nets {*}[get_nets -of_objects $port]
+  }
+  set_dont_touch $port_nets
+  repair_timing -hold -hold_margin $margin
+  unset_dont_touch $port_nets
+}

@@ -168,17 +168,7 @@ set hold_margin  10
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-# Hold delay at an input port would slow every path from it, so the port
-# nets are held and the delay goes behind the port buffer, on the branches
-# that need it. The path from m_verdict_tready to the verdict word otherwise
-# carried the delay that only word_valid needed.
-set port_nets {}
-foreach port [all_inputs -no_clocks] {
-  lappend port_nets {*}[get_nets -of_objects $port]
-}
-set_dont_touch $port_nets
-repair_timing -hold -hold_margin $hold_margin
-unset_dont_touch $port_nets
+repair_hold_behind_ports $hold_margin
 detailed_placement
 check_placement
 
