@@ -217,6 +217,18 @@ package ccu_ref_pkg;
       return ((seed << 6) + correction) & 'h7FFF;
     endfunction
 
+    // Reciprocals and exponents of the near depth z - r and the far depth z + r
+    static function automatic void depth_reciprocals(input int z, input int r,
+                                                     output longint near_q, output int near_e,
+                                                     output longint far_q, output int far_e);
+      longint near_m;
+      longint far_m;
+      normalize16(longint'(z - r) & 'hFFFF, near_m, near_e);
+      normalize16(longint'(z + r) & 'hFFFF, far_m, far_e);
+      near_q = reciprocal(near_m);
+      far_q  = reciprocal(far_m);
+    endfunction
+
     // The low edge rounds its magnitude up on the negative side and the high
     // edge on the positive side, each with the near depth
     static function automatic fixed_edge_t fixed_edge(input int coord, input int radius,
@@ -297,8 +309,6 @@ package ccu_ref_pkg;
 
     static function automatic fixed_t project_fixed(input camera_t cam, input sphere_t s);
       fixed_t f;
-      longint near_m;
-      longint far_m;
       int     near_e;
       int     far_e;
       longint near_q;
@@ -308,10 +318,7 @@ package ccu_ref_pkg;
 
       near_limit    = (cam.near < 1) ? 1 : cam.near;
       f.early_block = s.r < 0 || (s.z - s.r) <= near_limit;
-      normalize16(longint'(s.z - s.r) & 'hFFFF, near_m, near_e);
-      normalize16(longint'(s.z + s.r) & 'hFFFF, far_m, far_e);
-      near_q = reciprocal(near_m);
-      far_q  = reciprocal(far_m);
+      depth_reciprocals(s.z, s.r, near_q, near_e, far_q, far_e);
 
       f.edges[U_LOW]  = fixed_edge(s.x, s.r, 1'b1, cam.fx, cam.cx, near_q, near_e, far_q, far_e);
       f.edges[U_HIGH] = fixed_edge(s.x, s.r, 1'b0, cam.fx, cam.cx, near_q, near_e, far_q, far_e);

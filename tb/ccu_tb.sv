@@ -2909,8 +2909,6 @@ module ccu_tb;
                                      output int magnitude);
     int          focals [4] = '{'h2803, 'h27FD, 'h2A35, 'h2801};
     int          radii [3]  = '{5, 9, 13};
-    longint      near_m;
-    longint      far_m;
     int          near_e;
     int          far_e;
     longint      near_q;
@@ -2920,10 +2918,7 @@ module ccu_tb;
     foreach (focals[n])
       for (int z = 500; z < 1500; z += 3)
         foreach (radii[k]) begin
-          reference::normalize16(z - radii[k], near_m, near_e);
-          reference::normalize16(z + radii[k], far_m, far_e);
-          near_q = reference::reciprocal(near_m);
-          far_q  = reference::reciprocal(far_m);
+          reference::depth_reciprocals(z, radii[k], near_q, near_e, far_q, far_e);
           for (int m = 40; m < 250; m++) begin
             side = reference::fixed_edge(radii[k] - m, radii[k], 1'b1, focals[n], 0, near_q,
                                          near_e, far_q, far_e);
