@@ -32,6 +32,7 @@ export BUILD_DIR KIT_DIR NETLIST SDC SHIFT_SDC THREADS
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 include tools/tools.mk
+include eco/eco1.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -226,7 +227,7 @@ test-cases:
 # Project checks
 # ----------------------------------------------------------------------------
 
-.PHONY: test-model test-layout check-layout check-four-state check-scan bench-ci signoff
+.PHONY: test-model test-layout check-layout check-four-state check-scan bench-ci signoff signoff-release
 
 test-model:
 	python3 -m pytest -q tests
@@ -279,9 +280,17 @@ ci:
 # line of its own, because make -n runs every line that names $(MAKE).
 SIGNOFF_COUNTS := build/signoff/own_checks.txt
 
-signoff: handoff
+# Release 1.0 and then ECO 1 (release 1.1), each with its own checks
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-release || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory signoff-eco1 || failed=$$((failed + 1)); \
+	echo "signoff: release 1.0 and ECO 1, $$failed of 2 failed"; \
+	(( failed == 0 ))
+
+signoff-release: handoff
 	@mkdir -p $(dir $(SIGNOFF_LOG)); passed=0; failed=0; \
-	for step in check-withdrawn check-clock check-clock-ff check-vt check-four-state; do \
+	for step in check-withdrawn check-clock check-clock-ff check-vt check-four-state check-release-sums; do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
 	done; \

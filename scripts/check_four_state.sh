@@ -4,6 +4,7 @@
 # ============================================================================
 # Usage: scripts/check_four_state.sh [--replace FILE] [--seed N]
 #
+# The design is DESIGN_JSON, else design.json.
 # --replace FILE takes a changed copy of one RTL file in place of the file of
 # the same name, to show that the check fails on a bad design.
 
@@ -28,8 +29,10 @@ log=$work/sim.log
 # File list
 # ----------------------------------------------------------------------------
 
-rtl=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') || {
-  echo "FOUR-STATE FAIL: design.json has no file list"; exit 1; }
+design=${DESIGN_JSON:-design.json}
+rtl=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") || {
+  echo "FOUR-STATE FAIL: $design has no file list"; exit 1; }
+rtl_dir=$(dirname "$(grep -m1 '/ccu.sv$' <<< "$rtl")")
 
 if [[ -n $replace ]]; then
   [[ -f $replace ]] || { echo "FOUR-STATE FAIL: no file $replace"; exit 1; }
@@ -48,7 +51,7 @@ fi
   echo tb/fakeram_256x64.sv
   echo "$rtl"
   echo tests/four_state/ccu_xcheck_tb.sv
-  echo -y rtl
+  echo -y "$rtl_dir"
   echo +libext+.sv
 } > "$work/files.f"
 
