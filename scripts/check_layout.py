@@ -386,7 +386,8 @@ def check_chains(report, layout, lef):
     seen = set()
 
     def successors(net):
-        # SI pins, latch inputs and scan outputs behind the buffers that repair put on a net
+        # SI pins, latch inputs and scan outputs behind the buffers and hold delay
+        # cells that repair put on a net
         found = []
         pending = [net]
         visited = set()
@@ -402,7 +403,7 @@ def check_chains(report, layout, lef):
                 master = components[component]["master"]
                 if pin == "SI" or (pin == "D" and LATCH.match(master)):
                     found.append((component, pin))
-                elif pin == "A" and re.match(r"(BUF|INV)", master):
+                elif pin == "A" and re.match(r"(BUF|INV|CKINV|HB)", master):
                     pending.append(pin_net.get((component, "Y")))
         return found
 
