@@ -143,8 +143,13 @@ def read_directions(paths):
 # Structure of each net
 # ----------------------------------------------------------------------------
 
-VECTORS = 64 * 64
+VECTORS = 64 * 1024
 WEAK = 16
+
+# Each word of 64 vectors draws its bits with one of these shares of ones, the
+# same for every register and port, so that rare values (a byte of zeros, a
+# bus of ones) come up as well as even ones.
+BIASES = [("even", 1), ("ones", 2), ("zeros", 2), ("ones", 4), ("zeros", 4), ("ones", 7), ("zeros", 7)]
 
 
 def read_functions(paths):
@@ -183,7 +188,19 @@ def compile_function(text):
 
 def leaf_value(name):
     seed = int.from_bytes(hashlib.sha256(name.encode()).digest()[:8], "little")
-    return np.random.default_rng(seed).integers(0, 2**64, VECTORS // 64, dtype=np.uint64)
+    generator = np.random.default_rng(seed)
+    words = VECTORS // 64
+    draws = generator.integers(0, 2**64, (7, words), dtype=np.uint64)
+    value = np.empty(words, dtype=np.uint64)
+    for index, (kind, count) in enumerate(BIASES):
+        picked = slice(index, words, len(BIASES))
+        if kind == "even":
+            value[picked] = draws[0, picked]
+        elif kind == "ones":
+            value[picked] = np.bitwise_or.reduce(draws[:count, picked], axis=0)
+        else:
+            value[picked] = np.bitwise_and.reduce(draws[:count, picked], axis=0)
+    return value
 
 
 def simulate(netlist, functions, held):
@@ -303,6 +320,18 @@ def clock_root(netlist, net):
     return None
 
 
+def port_buffer_net(netlist, port):
+    """The output of the input port's buffer, so that no new gate meets the
+    port itself"""
+    loads = netlist.loads.get(port, [])
+    if len(loads) == 1:
+        cell, pin = loads[0]
+        master, pins = netlist.cells[cell]
+        if master.startswith("BUF") and pin == "A" and pins.get("Y"):
+            return pins["Y"]
+    return port
+
+
 def scan_master(master):
     match = re.match(r"^DFFH(QN)?x(\d)_ASAP7_75t_(\w+)$", master)
     if not match or match.group(1) != "QN":
@@ -388,7 +417,7 @@ def main():
         visited.add(net)
         driver = new.drivers.get(net)
         if net in new.inputs:
-            reused[net] = net
+            reused[net] = port_buffer_net(routed, net)
             continue
         if driver is None:
             sys.exit(f"cone_copy: {net} of the new netlist is undriven")
