@@ -61,8 +61,13 @@ scan_out               out  8                 Scan chain outputs (0 in the RTL)
 A frame is 800 lines of 160 beats. A beat holds eight 8-bit pixels of one
 line, the leftmost in bits 7:0. ``s_disp_tuser`` marks the first beat of a
 frame and ``s_disp_tlast`` the 160th beat of every line. A pixel equal to the
-INVALID register counts as 255. INVALID is sampled at each start of frame and
-holds for that frame.
+INVALID register counts as 255. With ZERO_INVALID (INVALID bit 8) at 1, a
+pixel equal to 0 counts as 255 as well, for stereo engines that mark an
+unmatched pixel with disparity 0. INVALID, bit 8 included, is sampled at each
+start of frame and holds for that frame, so a write during a frame takes
+effect at the next one. With ZERO_INVALID at 0 the block behaves exactly as
+release 1.0. Release 1.0 has no bit 8: it reads 0 and a write to it is
+ignored.
 
 - A frame is complete at the ``s_disp_tlast`` of its 800th line. It is then
   counted in FRAMES_DONE and given the next frame number (1 for the first
@@ -180,8 +185,10 @@ writes. Every response is OKAY.
 =======  ===============  ====  ===========  =====================================
 Address  Name             Type  Reset        Function
 =======  ===============  ====  ===========  =====================================
-0x00     ID               RO    0x0CC00001   Block identifier
-0x04     INVALID          RW    0x00         [7:0] invalid pixel code
+0x00     ID               RO    0x0CC00002   Block identifier (release 1.0:
+                                             0x0CC00001)
+0x04     INVALID          RW    0x000        [7:0] invalid pixel code, bit 8
+                                             ZERO_INVALID (0 counts as 255)
 0x10     FX               RW    0x2800       [15:0] fx, 4 fraction bits (640.0)
 0x14     FY               RW    0x2800       [15:0] fy, 4 fraction bits
 0x18     CX               RW    0x2800       [15:0] cx, 4 fraction bits
@@ -198,6 +205,9 @@ Address  Name             Type  Reset        Function
 0x3C     PRIMS_DISCARDED  RO    0            [15:0] discarded primitives
 0x40     VERDICTS         RO    0            [15:0] verdict words sent
 =======  ===============  ====  ===========  =====================================
+
+INVALID bits 7:0 are written under strobe bit 0 and bit 8 under strobe bit 1.
+Bits 31:9 read 0. A register reset clears bit 8 with the rest of INVALID.
 
 FX to NEAR form the staging set. A write of 1 to COMMIT bit 0 copies the whole
 staging set into the committed set at one reg_clk edge. Each primitive uses
@@ -255,8 +265,8 @@ reg_rst_n     The registers and the committed set return to their reset values,
 
 In shift mode both clock ports carry the 100 MHz shift clock, ``scan_en`` is
 1 and both resets are held released. The flops form eight chains from
-``scan_in[k]`` to ``scan_out[k]``, whose lengths differ by one flop at most
-(CCU specification, section 11.1). The reset synchronizers are not scanned.
+``scan_in[k]`` to ``scan_out[k]``, whose lengths differ by two flops at most
+(1,413 to 1,415 in release 1.1, CCU specification, section 11.1). The reset synchronizers are not scanned.
 A bit that chain k takes from ``scan_in[k]`` at a rising edge appears at
 ``scan_out[k]`` after the next L - 1 rising edges, where L is the length of
 the chain. It is complemented when L is odd, because every scan flop has an

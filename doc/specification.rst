@@ -31,7 +31,8 @@ microarchitecture.
 
 Each disparity beat carries eight pixels of one line, which is one row segment
 of one 8x8 tile. The builder takes the maximum of the beat, with a pixel equal
-to the INVALID code counted as 255, and accumulates the 160 tile maxima of a
+to the INVALID code counted as 255 (and, from release 1.1, a pixel equal to 0
+when ZERO_INVALID is set), and accumulates the 160 tile maxima of a
 tile row over eight lines. A finished tile row is written as ten 16-entry base
 words, and each level above is the maximum of 2x2 entries of the level below,
 up to level 5. A frame is 128,000 beats, or 120 us at one beat a cycle, so the
@@ -604,17 +605,22 @@ not scanned, so no chain holds a synchronizer stage or ends on one.
 
 The chains are cut from one order of all scan flops, in which the core_clk
 flops run in serpentine bands from the south edge up and the reg_clk flops of
-the north strip follow them. The chains therefore differ in length by one
-flop at most, and only chain 7 holds both clocks. The following table gives
-the chains of the current netlist, which has 11,305 scan flops. A pattern
-shifts in 1,414 cycles.
+the north strip follow them. The chains of release 1.0 therefore differ in
+length by one flop at most, and only chain 7 holds both clocks. ECO 1
+(release 1.1) adds two scan flops without restitching: ``zero_invalid``
+(reg_clk) goes into chain 7 ahead of its lockup latch and ``frame_zero``
+(core_clk) into chain 3, each ahead of a chain flop on its own clock leaf.
+The following table gives the chains of both releases, with 11,305 and 11,307
+scan flops. A pattern shifts in 1,414 cycles in release 1.0 and in 1,415 in
+release 1.1.
 
-==================  ==============  =============  ======
-Chain               core_clk flops  reg_clk flops  Length
-==================  ==============  =============  ======
-0 to 6              1,413           0              1,413
-7                   1,177           237            1,414
-==================  ==============  =============  ======
+==================  ==============  =============  ===========  ===========
+Chain               core_clk flops  reg_clk flops  Length 1.0   Length 1.1
+==================  ==============  =============  ===========  ===========
+0 to 2, 4 to 6      1,413           0              1,413        1,413
+3                   1,413 (1,414)   0              1,413        1,414
+7                   1,177           237 (238)      1,414        1,415
+==================  ==============  =============  ===========  ===========
 
 The placed layout is held to the following chain rules:
 
