@@ -300,13 +300,19 @@ clean:
 	rm -rf $(SYNTH_DIR) $(BUILD_DIR) $(EQUIV_DIR) build/kit
 
 # ----------------------------------------------------------------------------
-# Pictures
+# Pictures and placement tables
 # ----------------------------------------------------------------------------
 
-.PHONY: pictures
+.PHONY: pictures unit-table
 
-# The committed pictures in doc/images are made by this target.
+ROUTED_DEF ?= $(BUILD_DIR)/6_final.def
+
+# The committed pictures in doc/images are made by this target, the README's
+# and the specification's with the floorplan regions.
 pictures: finish
-	DEF=$(BUILD_DIR)/6_final.def PICTURE=$(BUILD_DIR)/final.png QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init -no_splash flow/picture.tcl
-	convert $(BUILD_DIR)/final.png -resize 800x -colors 16 doc/images/ccu_final.png
+	flow/picture_units.py $(ROUTED_DEF) doc/images/ccu_final.png --scale 2.2 --font 11
+	flow/picture_units.py $(ROUTED_DEF) doc/images/ccu_units.png --scale 4.5 --regions
+
+# Rewrites the generated tables of the specification's floorplan section
+unit-table: finish
+	scripts/unit_placement.py $(ROUTED_DEF) --update doc/specification.rst
