@@ -183,7 +183,31 @@ def draw_floorplan_regions(canvas, floorplan, size):
         canvas.text(canvas.x(x), canvas.y(y), "free in array", size * 0.85, anchor="middle", halo=True)
 
 
-def draw_legend(canvas, floorplan, counts, size, regions):
+def draw_marked(canvas, floorplan, names):
+    """Cells of a change, in black over the units, each at least 1.2 um wide"""
+    canvas.add("push graphic-context", "fill '#000000'", "stroke none")
+    for name, _, box in floorplan.cells:
+        if name not in names:
+            continue
+        middle_x, middle_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        half = max(0.6, (box[2] - box[0]) / 2)
+        canvas.add(f"rectangle {canvas.box((middle_x - half, middle_y - 0.6, middle_x + half, middle_y + 0.6))}")
+    canvas.add("pop graphic-context")
+
+
+def read_marked(path):
+    """Names of the added cells in an ECO's record of cells"""
+    names = set()
+    for line in open(path):
+        words = line.split()
+        if len(words) > 1 and words[0] in ("added", "repair_added"):
+            names.add(words[1].replace("\\", ""))
+    if not names:
+        raise SystemExit(f"picture_units: {path} names no added cell")
+    return names
+
+
+def draw_legend(canvas, floorplan, counts, size, regions, marked=None):
     x = canvas.x(floorplan.die[2]) + canvas.margin + size * 1.2
     y = canvas.margin + size
     step = size * 1.55
@@ -219,6 +243,10 @@ def draw_legend(canvas, floorplan, counts, size, regions):
                    f"line {x:.1f},{y - swatch / 2:.1f} {x + swatch:.1f},{y - swatch / 2:.1f}", "stroke-dasharray none")
         canvas.text(x + swatch * 1.6, y - 1, "Floorplan region boundary", size * 0.9)
         y += step
+    if marked:
+        canvas.add("fill '#000000'", "stroke none", f"rectangle {x:.1f},{y - swatch:.1f} {x + swatch:.1f},{y:.1f}")
+        canvas.text(x + swatch * 1.6, y - 1, f"{marked[0]}, {marked[1]:,}", size * 0.9)
+        y += step
     canvas.text(x, y + step * 0.4, "Fill and tap cells not drawn", size * 0.8, colour="#606060")
 
 
@@ -231,6 +259,8 @@ def main():
     parser.add_argument("--font", type=float, help="text height in pixels, by default set by the scale")
     parser.add_argument("--regions", action="store_true", help="draw the floorplan regions of the placement table")
     parser.add_argument("--colours", type=int, default=128, help="colours of the written PNG")
+    parser.add_argument("--mark", help="ECO record of cells whose added cells are drawn in black")
+    parser.add_argument("--mark-label", default="ECO 1 cells", help="legend line of the marked cells")
     args = parser.parse_args()
     if not os.path.isfile(args.def_file):
         raise SystemExit(f"picture_units: {args.def_file} is missing")
@@ -244,6 +274,9 @@ def main():
     canvas = Canvas(floorplan, args.scale, margin=size * 2.6, legend_width=size * 24)
     canvas.add("stroke-antialias 0")
     draw_cells(canvas, floorplan)
+    marked = read_marked(args.mark) if args.mark else set()
+    if marked:
+        draw_marked(canvas, floorplan, marked)
     draw_macros(canvas, floorplan, size * 0.85)
     draw_placement_regions(canvas, floorplan)
     if args.regions:
@@ -251,7 +284,10 @@ def main():
     canvas.add("stroke-antialias 1")
     draw_outline(canvas, floorplan, size)
     draw_pins(canvas, floorplan)
-    draw_legend(canvas, floorplan, counts, size, args.regions)
+    shown = sum(1 for name, _, _ in floorplan.cells if name in marked)
+    if marked and shown != len(marked):
+        raise SystemExit(f"picture_units: {len(marked) - shown} of the marked cells are not in {args.def_file}")
+    draw_legend(canvas, floorplan, counts, size, args.regions, (args.mark_label, shown) if marked else None)
 
     mvg = "\n".join(canvas.commands) + "\n"
     command = ["convert", "mvg:-", "+dither", "-colors", str(args.colours), "-strip", "PNG8:" + args.picture]
