@@ -181,8 +181,26 @@ set eco_names {}
 foreach inst $eco_added {
   lappend eco_names [$inst getName]
 }
-set_dont_touch [get_cells *]
-unset_dont_touch [get_cells eco1_*]
+# Every cell and net of release 1.0 is held, but for the signal nets that
+# reach a new cell's data pins. Without the nets held, repair buffered old
+# paths of the projection pipeline that were near its margin.
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 1
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 1
+}
+foreach inst $eco_added {
+  if {[string match eco1_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [[$iterm getMTerm] getName] ni {CLK SE}} {
+      $net setDoNotTouch 0
+    }
+  }
+}
 
 set before_repair [dict create]
 foreach inst [$block getInsts] {
@@ -191,13 +209,18 @@ foreach inst [$block getInsts] {
 
 # Pin swaps, and the cone rebuilds that come with them, are left out, so the
 # new logic keeps the form that synthesis gave it.
-set setup_margin 10
+set setup_margin 30
 repair_design -slew_margin 15
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 detailed_placement
 check_placement
 
-unset_dont_touch [get_cells *]
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 
 # New and resized cells of the repair. Repair may also have taken out some
 # of the copied buffers.
