@@ -261,7 +261,7 @@ bench-ci:
 	signoff run signoff/ccu.toml --only $(FUNCTION_CHECKS) --out build/signoff/ci
 
 # Each check prints its own verdict; the closing line counts them.
-CI_STEPS := test-cases test-vt-share test-lef test-model bench-ci place check-layout test-layout \
+CI_STEPS := test-cases test-vt-share test-lef test-model bench-ci bench-ci-eco place check-layout test-layout \
             equiv early check-scan check-four-state
 
 ci:
