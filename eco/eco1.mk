@@ -164,3 +164,10 @@ signoff-eco1: eco-handoff
 	BUILD_DIR=$(ECO_BUILD_DIR) scripts/handoff_manifest.sh $(ECO_HANDOFF) "$$(tail -n 1 $(ECO_SIGNOFF_LOG))" || failed=$$((failed + 1)); \
 	echo "signoff-eco1: $$passed passed, $$failed failed"; \
 	(( failed == 0 ))
+
+# The committed picture of the ECO layout, with the ECO's cells in black
+.PHONY: eco-pictures
+
+eco-pictures: eco-finish
+	flow/picture_units.py $(ECO_BUILD_DIR)/6_final.def doc/images/ccu_eco1.png --scale 4.5 \
+	  --mark $(ECO_BUILD_DIR)/eco_cells.txt
