@@ -128,6 +128,7 @@ eco-drc-seed: eco-finish
 	signoff run signoff/ccu_eco1.toml --only drc --seed $(DRC_SEED) --out build/signoff/eco1_drc_seed$(DRC_SEED)
 
 bench-ci-eco: eco-src
+	cd $(ECO_SRC) && python3 -m pytest -q tests
 	signoff run signoff/ccu_eco1.toml --only $(FUNCTION_CHECKS) --out build/signoff/ci_eco1
 
 # Release 1.0's hand-off files, rebuilt, against the sums of its run record

@@ -15,3 +15,19 @@ ccu,setup_slack_ns,0.031318
 ccu,synth_cells,37283
 ccu,timed_endpoints,48842
 ccu,wire_length_um,422759
+ccu_eco1,bench_clear_primitive_cycles,8
+ccu_eco1,bench_descent_step_cycles,4
+ccu_eco1,bench_queue_peak_entries,16
+ccu_eco1,cell_area_um2,7549.06
+ccu_eco1,core_area_um2,39780.8
+ccu_eco1,die_area_um2,41154.8
+ccu_eco1,excepted_endpoints,4
+ccu_eco1,exceptions,8
+ccu_eco1,hold_slack_ns,0.006394
+ccu_eco1,max_delays_ns,2.811
+ccu_eco1,period_ns,0.937
+ccu_eco1,power_mw,138.605
+ccu_eco1,setup_slack_ns,0.031554
+ccu_eco1,synth_cells,37559
+ccu_eco1,timed_endpoints,48850
+ccu_eco1,wire_length_um,430729
