@@ -172,3 +172,10 @@ signoff-eco1: eco-handoff
 eco-pictures: eco-finish
 	flow/picture_units.py $(ECO_BUILD_DIR)/6_final.def doc/images/ccu_eco1.png --scale 4.5 \
 	  --mark $(ECO_BUILD_DIR)/eco_cells.txt
+
+# Worst setup at SS and hold at FF through the cells that the ECO added
+.PHONY: eco-paths
+
+eco-paths: eco-finish
+	BUILD_DIR=$(ECO_BUILD_DIR) PATH_CORNER=SS openroad -exit -no_init -no_splash scripts/report_eco_paths.tcl
+	BUILD_DIR=$(ECO_BUILD_DIR) PATH_CORNER=FF openroad -exit -no_init -no_splash scripts/report_eco_paths.tcl
