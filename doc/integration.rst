@@ -17,7 +17,10 @@ west edge, takes primitives from and returns verdicts to the vision fabric
 on its east edge, and is configured over AXI4-Lite from the north. Its
 function, clocks and budgets are given in CCU specification, and its ports
 and registers in CCU interface specification. Every figure below comes from
-the closure layout, which the README names with its sign-off run.
+the closure layout of release 1.0, which the README names with its sign-off
+run. Release 1.1 (ECO 1) keeps the pins, outline and LEF abstract of release
+1.0 byte for byte and changes the Liberty figures, netlist, SPEF and GDS;
+CCU change notice ECO 1 gives its figures.
 
 2 Hand-off views
 ================
