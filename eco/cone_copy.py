@@ -458,11 +458,11 @@ def main():
     removed = []
     removed_set = set()
     lost = defaultdict(set)
-    for cell, pin in moved_loads:
+    for cell, pin in sorted(moved_loads):
         net = routed.cells[cell][1].get(pin)
         if net is not None and placed_net(new.cells[cell][1].get(pin)) != net:
             lost[net].add((cell, pin))
-    queue = list(lost)
+    queue = sorted(lost)
     kept_nets = set(reused.values())
     while queue:
         net = queue.pop()
