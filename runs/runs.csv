@@ -18,3 +18,4 @@ closure_hold_behind_ports,finish,0.0205,0.0,0.0040,,0,
 closure_hold_margin_15,finish,0.0253,0.0,0.0082,23,0,23172
 closure_signoff_56726ac,finish,0.0313,0.0,0.0068,23,0,23172
 release_1_0_24796a5,finish,0.0313,0.0,0.0068,23,0,23172
+eco1_record,finish,0.0316,0.0,0.0064,1,0,23191
