@@ -1,17 +1,19 @@
 diff --git a/design.json b/design.json
-index cf721ac..5675114 100644
+index cf721ac..2b4a3ca 100644
 --- a/design.json
 +++ b/design.json
-@@ -58,15 +58,15 @@
+@@ -57,16 +57,16 @@
+     "plusargs": [
        "+test=workload",
        "+test=verdicts +seed=1",
-       "+test=frames,start_error",
+-      "+test=frames,start_error",
 -      "+test=copy_switch",
-+      "+test=copy_switch,zero_lanes",
++      "+test=frames,start_error,coarse_clear",
++      "+test=copy_switch,zero_lanes,bottom_band",
        "+test=limits,rounding,queue_peak",
        "+test=framing",
 -      "+test=commit",
-+      "+test=commit,zero_invalid",
++      "+test=commit,zero_invalid,commit_stream",
        "+test=backpressure",
 -      "+test=core_reset",
 +      "+test=core_reset,zero_midframe",
@@ -247,7 +249,7 @@ index 2a33486..930a44e 100644
      return reference::project(cam, s);
    endfunction
 diff --git a/tb/ccu_tb.sv b/tb/ccu_tb.sv
-index 1a58b8b..34533e4 100644
+index 1a58b8b..cc1b7d7 100644
 --- a/tb/ccu_tb.sv
 +++ b/tb/ccu_tb.sv
 @@ -149,15 +149,20 @@ module ccu_tb;
@@ -445,7 +447,216 @@ index 1a58b8b..34533e4 100644
  
      // Write and read of one address together
      for (int k = 0; k < 10; k++)
-@@ -3331,6 +3372,304 @@ module ccu_tb;
+@@ -3019,12 +3060,48 @@ module ccu_tb;
+       error($sformatf("%s edge is not on a tile boundary", EDGE_LABEL[side]));
+   endtask
+ 
++  // Sphere whose edge rounds down, the low edges on the positive side of the
++  // centre and the high edges on the negative side, placed with its fixed
++  // edge in the sixteenth of a pixel next to a tile boundary. A rounding up
++  // there moves the edge into the tile beyond.
++  task automatic down_case(input int side, input int focal, input int depth, input int radius,
++                           input int magnitude, output camera_t cam, output sphere_t s);
++    fixed_t f;
++    bit     low;
++    int     offset;
++    int     target;
++    int     centre;
++
++    low = (side % 2) == 0;
++    cam = default_camera;
++    if (side < 2)
++      cam.fx = focal;
++    else
++      cam.fy = focal;
++    offset = low ? radius + magnitude : -radius - magnitude;
++    s      = '{x: 0, y: 0, z: depth, r: radius};
++    if (side < 2)
++      s.x = offset;
++    else
++      s.y = offset;
++
++    f      = project_fixed(cam, s);
++    target = low ? 127 : 0;
++    centre = centre_of(cam, side) + int'((target - f.edges[side].position) & 127);
++    cam    = with_centre(cam, side, centre);
++    f      = project_fixed(cam, s);
++    if (f.edges[side].up || f.edges[side].saturated || (f.edges[side].position & 127) != target)
++      error($sformatf("%s edge does not round down next to a tile boundary", EDGE_LABEL[side]));
++  endtask
++
+   // Ten probes of one placed sphere: a tile just outside and just inside each
+-  // edge, and the threshold and one below it. Each takes the first free
+-  // patch of 16 by 10 tiles that its centre registers can reach.
++  // edge, and the threshold and one below it, or the two tiles of one edge.
++  // Each takes the first free patch of 16 by 10 tiles that its centre
++  // registers can reach.
+   bit patch_used [100];
+ 
+-  task automatic add_probes(input camera_t cam, input sphere_t s, ref probe_t probes [$]);
++  task automatic add_probes(input camera_t cam, input sphere_t s, ref probe_t probes [$],
++                            input int only_side = -1);
+     fixed_t  f;
+     fixed_t  moved;
+     probe_t  probe;
+@@ -3046,6 +3123,8 @@ module ccu_tb;
+     first_col = f.edges[U_LOW].position >>> 7;
+     first_row = f.edges[V_LOW].position >>> 7;
+     for (int n = 0; n < 10; n++) begin
++      if (only_side >= 0 && n != only_side && n != only_side + 5)
++        continue;
+       fits = 1'b0;
+       for (patch = 0; patch < 100 && !fits; patch++) begin
+         if (patch_used[patch])
+@@ -3111,6 +3190,10 @@ module ccu_tb;
+         border_case(side, widened[0], focal, depth, radius, magnitude, cam, s);
+         add_probes(cam, s, probes);
+       end
++    for (int side = 0; side < 4; side++) begin
++      down_case(side, focal, depth, radius, magnitude, cam, s);
++      add_probes(cam, s, probes, side);
++    end
+ 
+     // One probe tile in each patch over a background of 1
+     scene_fill(1);
+@@ -3145,6 +3228,136 @@ module ccu_tb;
+     check_counters();
+   endtask
+ 
++  // ==========================================================================
++  // Last level-4 row, coarse maxima and a commit in a stream
++  // ==========================================================================
++
++  // A near tile in the last tile rows, one frame for each pyramid copy, under
++  // a sphere that starts at level 4 and reaches level-4 row 6
++  task automatic test_bottom_band();
++    sphere_t s;
++    fixed_t  f;
++    int      col;
++
++    watchdog_cycles = 400000;
++    write_camera(default_camera);
++    stimulus::aim_camera = default_camera;
++    for (int v = 700; v < 760; v += 4) begin
++      s = aim(640, v, 2560, 50);
++      f = project_fixed(default_camera, s);
++      if (!f.blocked && f.level == 4 && (f.y1 >> 4) == 6 && f.y1 < TILE_ROWS - 1)
++        break;
++    end
++    if (f.blocked || f.level != 4 || (f.y1 >> 4) != 6)
++      error($sformatf("bottom band sphere starts at level %0d over tile rows %0d to %0d",
++                      f.level, f.y0, f.y1));
++
++    for (int n = 0; n < 2; n++) begin
++      col = f.x0 + 2 + 5 * n;
++      scene_fill(2);
++      scene_box(col, col, f.y1, f.y1, 200);
++      next_frame(newest_frame + 1);
++      send_fixed(probe_prim(s, 3), 3, $sformatf("bottom band in frame %0d", newest_frame));
++    end
++    drain();
++    check_counters();
++  endtask
++
++  // Near tiles beside level-5 spheres, below the first tile row of a level-5
++  // row, must leave every sphere clear at its root window
++  task automatic test_coarse_clear();
++    sphere_t      spheres [$];
++    sphere_t      kept [$];
++    sphere_t      group [8];
++    logic [511:0] prims [$];
++    fixed_t       f;
++
++    watchdog_cycles = 400000;
++    write_camera(default_camera);
++    stimulus::aim_camera = default_camera;
++    scene_fill(2);
++    scene_box(150, 150, 10, 10, 250);
++    scene_box(150, 150, 40, 40, 250);
++    next_frame(newest_frame + 1);
++
++    level_sweep(5, spheres);
++    kept.delete();
++    foreach (spheres[k]) begin
++      f = project_fixed(default_camera, spheres[k]);
++      if (sure_level(default_camera, spheres[k]) == 5 && f.x1 < 128 &&
++          classify(default_camera, spheres[k], newest_frame % SLOTS) == MUST_CLEAR)
++        kept.push_back(spheres[k]);
++    end
++    if (kept.size() < 8)
++      error($sformatf("coarse clear kept %0d of %0d spheres", kept.size(), spheres.size()));
++    else begin
++      for (int n = 0; n < 4; n++) begin
++        foreach (group[k])
++          group[k] = kept[(8 * n + k) % kept.size()];
++        prims.push_back(pack_prim(group));
++      end
++      timed_stream(prims, "level 5 beside near tiles");
++    end
++    check_counters();
++  endtask
++
++  // Back-to-back primitives that clear at first look keep to eight cycles
++  // each while a commit of a changed set takes effect among them
++  task automatic test_commit_stream();
++    sphere_t      spheres [$];
++    sphere_t      group [8];
++    logic [511:0] prims [$];
++    camera_t      changed;
++    int           used;
++    int           verdicts_before;
++    longint       commit_at;
++    longint       stream_end;
++
++    watchdog_cycles = 400000;
++    write_camera(default_camera);
++    stimulus::aim_camera = default_camera;
++    changed    = default_camera;
++    changed.fb = default_camera.fb + 1;
++    scene_fill(2);
++    next_frame(newest_frame + 1);
++
++    level_sweep(0, spheres);
++    used = 0;
++    foreach (spheres[k]) begin
++      if (sure_level(default_camera, spheres[k]) != 0 ||
++          classify(default_camera, spheres[k], newest_frame % SLOTS) != MUST_CLEAR ||
++          classify(changed, spheres[k], newest_frame % SLOTS) != MUST_CLEAR)
++        continue;
++      group[used % 8] = spheres[k];
++      used++;
++      if (used % 8 == 0)
++        prims.push_back(pack_prim(group));
++    end
++
++    // Staging first, so that only the commit falls inside the stream
++    write_camera(changed, 1'b0);
++    verdicts_before = stat_verdicts;
++    fork
++      begin
++        timed_stream(prims, "across a commit");
++        stream_end = core_cycle;
++      end
++      begin
++        while (stat_verdicts < verdicts_before + 4)
++          @(negedge core_clk);
++        commit_camera();
++        commit_at = core_cycle;
++      end
++    join
++    if (commit_at + 64 > stream_end)
++      error($sformatf("commit in cycle %0d came too late for the stream ending in cycle %0d",
++                      commit_at, stream_end));
++
++    write_camera(default_camera);
++    drain();
++    check_counters();
++  endtask
++
+   // ==========================================================================
+   // Descent queue at its bound
+   // ==========================================================================
+@@ -3331,6 +3544,304 @@ module ccu_tb;
      check_counters();
    endtask
  
@@ -750,7 +961,7 @@ index 1a58b8b..34533e4 100644
    // ==========================================================================
    // Power-up
    // ==========================================================================
-@@ -3483,6 +3822,7 @@ module ccu_tb;
+@@ -3483,6 +3994,7 @@ module ccu_tb;
      prim_gap_pct         = 20;
      verdict_ready_pct    = 80;
      source_invalid       = 8'h00;
@@ -758,7 +969,7 @@ index 1a58b8b..34533e4 100644
      disp_abort           = 1'b0;
      prim_abort           = 1'b0;
      watchdog_cycles      = 400000;
-@@ -3492,24 +3832,28 @@ module ccu_tb;
+@@ -3492,24 +4004,31 @@ module ccu_tb;
    task automatic run_test(input string name);
      test_start = core_cycle;
      case (name)
@@ -797,6 +1008,9 @@ index 1a58b8b..34533e4 100644
 +      "start_error":       test_start_error();
 +      "rounding":          test_rounding();
 +      "queue_peak":        test_queue_peak();
++      "bottom_band":       test_bottom_band();
++      "coarse_clear":      test_coarse_clear();
++      "commit_stream":     test_commit_stream();
 +      "zero_invalid":      test_zero_invalid();
 +      "zero_midframe":     test_zero_midframe();
 +      "zero_lanes":        test_zero_lanes();
