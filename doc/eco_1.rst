@@ -15,13 +15,13 @@ invalid, that is as nearest (255), in the same way as the INVALID code. The
 registers change as the following table gives (CCU interface specification,
 sections 2 and 6).
 
-========  ============  ==========  ==========  ===========================================
-Address   Register      Release 1.0 Release 1.1 Change
-========  ============  ==========  ==========  ===========================================
-0x00      ID            0x0CC00001  0x0CC00002  Release 1.1 identifier
-0x04      INVALID       [7:0]       [8:0]       Bit 8 ZERO_INVALID, read-write, reset 0,
-                                                written under strobe bit 1
-========  ============  ==========  ==========  ===========================================
+========  ============  ===========  ===========  ==========================================
+Address   Register      Release 1.0  Release 1.1  Change
+========  ============  ===========  ===========  ==========================================
+0x00      ID            0x0CC00001   0x0CC00002   Release 1.1 identifier
+0x04      INVALID       [7:0]        [8:0]        Bit 8 ZERO_INVALID, read-write, reset 0,
+                                                  written under strobe bit 1
+========  ============  ===========  ===========  ==========================================
 
 With ZERO_INVALID at 1 a pixel equal to 0 counts as 255. The bit is sampled
 with bits 7:0 at each start of frame and holds for that frame, so a write

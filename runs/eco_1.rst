@@ -190,9 +190,9 @@ share, and the draw put no mutant into the changed lines either:
 - control: ``~load_needed`` in ``u_prim_in.set_ready``, and
   ``entry_valid`` in ``u_builder.u_level5.shift``
 
-Release 1.1 keeps this bench. The commit after its records adds four tests
-that catch the four reachable survivors (run record Second mutant draw on
-1.1).
+Release 1.1 adds four bench tests to the patch that catch the four
+reachable survivors; the same draw then gave 86.7 % and 100 % (run record
+Second mutant draw on 1.1).
 
 7 DRC windows
 =============
