@@ -23,22 +23,10 @@ proc fail {message} {
   exit 1
 }
 
+source [file join [file dirname [info script]] read_corner.tcl]
+
 if {[catch {
-  read_lef $kit_dir/lef/asap7_tech_1x_201209.lef
-  foreach vt {L R SL} {
-    read_lef $kit_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  }
-  read_lef $kit_dir/lef/fakeram_256x64.lef
-  foreach vt {LVT RVT SLVT} {
-    foreach file [glob $kit_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*] {
-      read_liberty $file
-    }
-  }
-  read_liberty $kit_dir/lib/NLDM/fakeram_256x64.lib
-  read_def $def_file
-  set ::clock_tree_built 1
-  read_sdc $sdc_file
-  read_spef $spef_file
+  read_corner $kit_dir $corner $def_file $sdc_file $spef_file
 } message]} {
   fail $message
 }
@@ -78,7 +66,6 @@ if {$cells == 0} {
 
 set kind [expr {$corner eq "FF" ? "min" : "max"}]
 report_checks -path_delay $kind -through $pins -group_path_count 5 -digits 1 > $report_file
-set worst [sta::worst_slack_cmd $kind]
 set paths [find_timing_paths -path_delay $kind -through $pins -group_path_count 1]
 if {[llength $paths] == 0} {
   fail "no timed path through the $cells added cells"
