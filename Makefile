@@ -82,8 +82,12 @@ synth: kit
 # ----------------------------------------------------------------------------
 
 # Each stage takes the stamp of the one before, so a change upstream reaches it.
+# PIN_DEF, where set, is a floorplan whose pins the layout takes.
+PIN_DEF     ?=
+export PIN_DEF
+
 floorplan: synth
-	$(call stage,$(BUILD_DIR)/floorplan.stamp,$(SYNTH_STAMP) $(SDC) flow/kit.tcl flow/floorplan.tcl,$(BUILD_DIR)/1_floorplan.odb,$(PNR) -log $(BUILD_DIR)/floorplan.log flow/floorplan.tcl)
+	$(call stage,$(BUILD_DIR)/floorplan.stamp,$(SYNTH_STAMP) $(SDC) flow/kit.tcl flow/floorplan.tcl $(PIN_DEF),$(BUILD_DIR)/1_floorplan.odb,$(PNR) -log $(BUILD_DIR)/floorplan.log flow/floorplan.tcl)
 
 pdn: floorplan
 	$(call stage,$(BUILD_DIR)/pdn.stamp,$(BUILD_DIR)/floorplan.stamp flow/kit.tcl flow/pdn.tcl,$(BUILD_DIR)/2_pdn.odb,$(PNR) -log $(BUILD_DIR)/pdn.log flow/pdn.tcl)

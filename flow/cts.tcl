@@ -68,28 +68,100 @@ foreach sram [lsort -real -index 1 [lsort -real -index 0 $sram_clocks]] {
   }
 }
 
+# Where the macros' clocks are gated (release 1.2), the leaf drives the clock
+# pins of the gates in front of its macros, and each gate drives its macros
+# through a buffer of its own, because the gate alone would reach the macro
+# pins at SS with far more than the 60 ps slew limit. The gate and its buffer
+# are placed at the middle of their macros' clock pins.
+proc macro_clock_gate {macro_name} {
+  set clock_pin [[[ord::get_db_block] findInst $macro_name] findITerm clk]
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set gate [$driver getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    return ""
+  }
+  return $gate
+}
+
+set gated_buffer_cell BUFx6f_ASAP7_75t_L
+set gate_count 0
 set leaf_count 0
 foreach leaf $leaves {
   lassign $leaf row x members
-  set pins {}
+  set sinks {}
+  set gates {}
   set sum_x 0.0
   set sum_y 0.0
   foreach member $members {
     lassign $member pin_x pin_y name
-    lappend pins [get_pins $name/clk]
+    set gate [macro_clock_gate $name]
+    if {$gate eq ""} {
+      lappend sinks [get_pins $name/clk]
+    } elseif {$gate ni $gates} {
+      lappend gates $gate
+    }
     set sum_x [expr {$sum_x + $pin_x}]
     set sum_y [expr {$sum_y + $pin_y}]
   }
   set count [llength $members]
   set location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-  set buffer [insert_buffer -buffer_cell $leaf_cell -load_pins $pins -location $location \
+
+  foreach gate $gates {
+    set gate_name [$gate getName]
+    set gate_x 0.0
+    set gate_y 0.0
+    set loads {}
+    foreach member $members {
+      lassign $member pin_x pin_y name
+      if {[macro_clock_gate $name] eq $gate} {
+        lappend loads [get_pins $name/clk]
+        set gate_x [expr {$gate_x + $pin_x / 2.0}]
+        set gate_y [expr {$gate_y + $pin_y / 2.0}]
+      }
+    }
+    if {[llength $loads] == 1} {
+      set gate_x [expr {$gate_x * 2.0}]
+      set gate_y [expr {$gate_y * 2.0}]
+    }
+    $gate setLocation [expr {round($gate_x * $dbu)}] [expr {round($gate_y * $dbu)}]
+    $gate setPlacementStatus PLACED
+    set buffer [insert_buffer -buffer_cell $gated_buffer_cell -load_pins $loads -location [list $gate_x $gate_y] \
+                  -buffer_name sram_clock_gated_$gate_count -net_name sram_clock_gated_$gate_count]
+    set_dont_touch $buffer
+    lappend sinks [get_pins $gate_name/CLK]
+    puts [format "cts: gate %s at (%.2f, %.2f) drives %d macros through sram_clock_gated_%d" \
+      $gate_name $gate_x $gate_y [llength $loads] $gate_count]
+    incr gate_count
+  }
+
+  set buffer [insert_buffer -buffer_cell $leaf_cell -load_pins $sinks -location $location \
                 -buffer_name sram_clock_leaf_$leaf_count -net_name sram_clock_leaf_$leaf_count]
   set_dont_touch $buffer
-  puts [format "cts: leaf %d at (%.2f, %.2f) drives %d macros" $leaf_count {*}$location $count]
+  if {[llength $gates] > 0} {
+    puts [format "cts: leaf %d at (%.2f, %.2f) drives %d gates of %d macros" $leaf_count {*}$location [llength $gates] $count]
+  } else {
+    puts [format "cts: leaf %d at (%.2f, %.2f) drives %d macros" $leaf_count {*}$location $count]
+  }
   incr leaf_count
 }
 if {$leaf_count != 11} {
   error "cts: $leaf_count macro leaves, one for each of the 11 macro pairs expected"
+}
+if {$gate_count != 0 && $gate_count != 14} {
+  error "cts: $gate_count macro clock gates, 14 expected, one for each logical bank and copy"
+}
+
+# The gates stay where they were put and keep their size.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set gate [macro_clock_gate [$inst getName]]
+    if {$gate ne ""} {
+      set_dont_touch [get_cells [$gate getName]]
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -274,7 +274,50 @@ set_io_pin_constraint -pin_names [port_names {s_axil_*}] -region top:*
 set_io_pin_constraint -pin_names [port_names {core_clk core_rst_n reg_clk reg_rst_n}] \
   -region top:[expr {$centre_x - $clock_span}]-[expr {$centre_x + $clock_span}]
 set_io_pin_constraint -pin_names [port_names {scan_*}] -region bottom:*
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
+
+# A later layout of the same abstract takes every pin shape from the
+# floorplan of release 1.0 (PIN_DEF), because the pin placer's result moves
+# with the netlist and the LEF abstract must stay as it was released.
+proc copy_pins {def_file} {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set handle [open $def_file]
+  set text [read $handle]
+  close $handle
+
+  if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> def_units] || $def_units != $::dbu} {
+    error "floorplan: $def_file is not in $::dbu units a micron"
+  }
+  if {![regexp {\nPINS \d+ ;(.*)\nEND PINS} $text -> pins]} {
+    error "floorplan: no PINS section in $def_file"
+  }
+
+  set pattern {- (\S+) \+ NET [^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
+  set count 0
+  foreach {-> name layer lx ly ux uy x y} [regexp -all -inline -- $pattern $pins] {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: pin $name of $def_file is no port of the netlist"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] \
+      [expr {$x + $lx}] [expr {$y + $ly}] [expr {$x + $ux}] [expr {$y + $uy}]
+    $bpin setPlacementStatus PLACED
+    incr count
+  }
+
+  set ports [llength [$block getBTerms]]
+  if {$count != $ports} {
+    error "floorplan: $count pins read from $def_file for $ports ports"
+  }
+  puts "floorplan: $count pins copied from $def_file"
+}
+
+if {[info exists ::env(PIN_DEF)] && $::env(PIN_DEF) ne ""} {
+  copy_pins $::env(PIN_DEF)
+} else {
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
+}
 
 # ----------------------------------------------------------------------------
 # Results

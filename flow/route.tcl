@@ -41,6 +41,15 @@ repair_design -case_ports -slew_margin 15
 read_sdc $sdc_file
 repair_timing -setup -setup_margin $setup_margin
 repair_hold_behind_ports $hold_margin
+
+# Hold repair can leave its weakest delay cell on a long net over the slew
+# limit, as on the macro write data of release 1.2. Only then is the design
+# repaired once more, and hold after it.
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  puts "route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses after hold repair"
+  repair_design -slew_margin 15
+  repair_hold_behind_ports $hold_margin
+}
 detailed_placement
 global_route -end_incremental
 check_placement
