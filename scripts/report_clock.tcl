@@ -19,6 +19,7 @@ set max_slew      [setting MAX_CLOCK_SLEW_PS 60]
 set corner        [setting CLOCK_CORNER SS]
 set clocks        {core_clk reg_clk}
 set macro_count   22
+set gate_count    [setting MACRO_GATES 0]
 
 # Any error, a missing file included, ends the check as a failure.
 proc fail {message} {
@@ -61,6 +62,9 @@ foreach clock $clocks {
   set earliest 1e9
   set latest_pin ""
   set macros 0
+  set macro_sum 0.0
+  set macro_earliest 1e9
+  set macro_latest 0.0
   foreach pin $pins {
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival]} {
@@ -69,6 +73,9 @@ foreach clock $clocks {
     set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
     if {$master ne "NULL" && [$master isBlock]} {
       incr macros
+      set macro_sum [expr {$macro_sum + $arrival}]
+      set macro_earliest [expr {min($macro_earliest, $arrival)}]
+      set macro_latest [expr {max($macro_latest, $arrival)}]
     }
     set sum [expr {$sum + $arrival}]
     set earliest [expr {min($earliest, $arrival)}]
@@ -92,11 +99,87 @@ foreach clock $clocks {
   puts [format "clock: %s at %s insertion %.1f to %.1f ps, mean %.1f ps, over %d pins (%d macros), latest %s, limit %s ps: %s" \
     $clock $corner $earliest $latest $mean($clock) [llength $pins] $macros $latest_pin $max_insertion $verdict]
 
+  if {$macros > 0} {
+    puts [format "clock: %s at %s macro clock pins %.1f to %.1f ps, mean %.1f ps, registers alone mean %.1f ps" \
+      $clock $corner $macro_earliest $macro_latest [expr {$macro_sum / $macros}] \
+      [expr {($sum - $macro_sum) / ([llength $pins] - $macros)}]]
+  }
+
   if {$clock eq "core_clk" && $macros != $macro_count} {
     puts "clock: FAIL core_clk reaches $macros macro clock pins, $macro_count expected"
     incr misses
   }
 }
+
+# ----------------------------------------------------------------------------
+# Gated macro clocks
+# ----------------------------------------------------------------------------
+
+# Each macro clock pin is traced back through buffers to the clock gate in
+# front of it, if any. MACRO_GATES is the number of gates that the layout
+# must have there (14 in release 1.2, none before).
+proc clock_gate_of {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set iterm [$inst findITerm A]
+  }
+}
+
+proc pin_arrival {name} {
+  set arrival [get_property [get_pins $name] arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    fail "no clock arrival at $name"
+  }
+  return $arrival
+}
+
+set gated {}
+set ungated 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set gate [clock_gate_of [$inst findITerm clk]]
+  if {$gate eq ""} {
+    incr ungated
+  } else {
+    dict lappend gated [$gate getName] [$inst getName]
+  }
+}
+
+foreach gate [lsort [dict keys $gated]] {
+  set clock_pin [pin_arrival $gate/CLK]
+  set gated_pin [pin_arrival $gate/GCLK]
+  set arrivals {}
+  foreach macro [dict get $gated $gate] {
+    lappend arrivals [format "%s %.1f" $macro [pin_arrival $macro/clk]]
+  }
+  puts [format "clock: gate %s at %s: clock pin %.1f ps, gate delay %.1f ps, macro clock pins %s" \
+    $gate $corner $clock_pin [expr {$gated_pin - $clock_pin}] [join $arrivals ", "]]
+}
+
+set verdict PASS
+if {[dict size $gated] != $gate_count || ($gate_count > 0 && $ungated > 0)} {
+  set verdict FAIL
+  incr misses
+}
+puts [format "clock: %d macro clock gates, %d macros behind them and %d without, %d gates expected: %s" \
+  [dict size $gated] [expr {$macro_count - $ungated}] $ungated $gate_count $verdict]
 
 # ----------------------------------------------------------------------------
 # Balance and slew

@@ -1,0 +1,130 @@
+# ============================================================================
+# gated.mk   Release 1.2, pyramid macro clocks gated by chip enable
+# ============================================================================
+# Release 1.2 is a new layout of the sources of ECO 1 with the clock gating
+# patch on top. It runs release 1.0's stages from synthesis to the hand-off
+# in build/gated, with the floorplan, macro places, pins and grid of that
+# flow.
+
+GATED_DIR        := build/gated
+GATED_PATCH      := gated/clock_gating.patch
+GATED_SRC        := $(GATED_DIR)/src
+GATED_SYNTH_DIR  := $(GATED_DIR)/synth
+GATED_BUILD_DIR  := $(GATED_DIR)/ccu
+GATED_HANDOFF    := $(GATED_DIR)/handoff
+GATED_RTL_FILES  := $(addprefix $(GATED_SRC)/,$(RTL_FILES))
+
+# The main Makefile's stages, pointed at the patched copy and its folders
+GATED_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(GATED_SYNTH_DIR) RTL_FILES="$(GATED_RTL_FILES)" \
+               BUILD_DIR=$(GATED_BUILD_DIR) HANDOFF_DIR=$(GATED_HANDOFF) PIN_DEF=$(BUILD_DIR)/1_floorplan.def
+GATED_ENV  := BUILD_DIR=$(GATED_BUILD_DIR) NETLIST=$(GATED_SYNTH_DIR)/ccu.v HANDOFF_DIR=$(GATED_HANDOFF)
+
+.PHONY: gated-src gated-synth gated-place gated-finish gated-handoff gated-release-views
+
+# ----------------------------------------------------------------------------
+# Patched sources and the flow
+# ----------------------------------------------------------------------------
+
+gated-src:
+	$(call stage,$(GATED_SRC)/stamp,$(ECO_PATCH) $(GATED_PATCH) eco/sources.sh gated/sources.sh $(FROZEN_SOURCES),$(GATED_SRC)/design.json,\
+	  gated/sources.sh $(ECO_PATCH) $(GATED_PATCH) $(GATED_SRC))
+
+gated-synth: gated-src
+	$(GATED_MAKE) synth
+
+# The pins come from release 1.0's floorplan, which is built first.
+gated-place: gated-src floorplan
+	$(GATED_MAKE) place
+
+gated-finish: gated-src floorplan
+	$(GATED_MAKE) finish
+
+gated-handoff: gated-src floorplan
+	$(GATED_MAKE) handoff
+
+# Copies the LEF and Liberty of release 1.2 into views/1_2/ for the release
+# commit.
+gated-release-views: gated-handoff
+	mkdir -p views/1_2
+	cp $(GATED_HANDOFF)/ccu.lef $(GATED_HANDOFF)/ccu_ss.lib $(GATED_HANDOFF)/ccu_ff.lib views/1_2/
+
+# ----------------------------------------------------------------------------
+# Project checks on the layout of release 1.2
+# ----------------------------------------------------------------------------
+
+.PHONY: gated-check-withdrawn gated-check-clock gated-check-clock-ff gated-check-vt \
+        gated-check-four-state gated-check-scan gated-check-layout gated-check-abstract \
+        gated-paths gated-drc-seed gated-pictures bench-ci-gated signoff-gated
+
+gated-check-withdrawn: gated-finish
+	scripts/check_withdrawn.sh $(GATED_SYNTH_DIR)/ccu.v $(GATED_BUILD_DIR)/6_final.v
+
+# Insertion to flops and macro pins, traced through the 14 macro clock gates
+gated-check-clock: gated-finish
+	BUILD_DIR=$(GATED_BUILD_DIR) MACRO_GATES=14 openroad -exit -no_init -no_splash scripts/report_clock.tcl
+
+gated-check-clock-ff: gated-finish
+	BUILD_DIR=$(GATED_BUILD_DIR) MACRO_GATES=14 CLOCK_CORNER=FF openroad -exit -no_init -no_splash scripts/report_clock.tcl
+
+gated-check-vt: gated-finish
+	scripts/check_vt_share.py $(GATED_BUILD_DIR)/6_final.v
+
+gated-check-four-state: gated-src
+	DESIGN_JSON=$(GATED_SRC)/design.json scripts/check_four_state.sh
+
+gated-check-scan: gated-finish
+	SCAN_NETLIST=$(GATED_BUILD_DIR)/6_final.v scripts/check_scan_shift.sh
+
+gated-check-layout: gated-finish
+	scripts/check_layout.py --placed $(GATED_BUILD_DIR)/6_final.def --floorplan $(GATED_BUILD_DIR)/1_floorplan.def
+
+# The abstract of release 1.2 must be release 1.0's, byte for byte.
+gated-check-abstract: gated-handoff
+	cmp $(GATED_HANDOFF)/ccu.lef views/ccu.lef
+	@echo "gated-check-abstract: the LEF of release 1.2 equals release 1.0's"
+
+# Worst setup at SS and hold at FF into the gates' enables and the macro pins
+gated-paths: gated-finish
+	BUILD_DIR=$(GATED_BUILD_DIR) PATH_CORNER=SS openroad -exit -no_init -no_splash scripts/report_gate_paths.tcl
+	BUILD_DIR=$(GATED_BUILD_DIR) PATH_CORNER=FF openroad -exit -no_init -no_splash scripts/report_gate_paths.tcl
+
+# The sign-off's DRC reads a share of the die's windows in a run. This reads
+# the layout once more with another seed.
+gated-drc-seed: gated-finish
+	signoff run signoff/ccu_gated.toml --only drc --seed $(DRC_SEED) --out build/signoff/gated_drc_seed$(DRC_SEED)
+
+# The committed picture of release 1.2, with the macro clock gates and their
+# buffers in black
+gated-pictures: gated-finish
+	grep -oE '^ *- (sram_clock_gated_[0-9]+|u_mem\.u_clock_gate_c[01]_l[0-9a-z]+\.u_icg) ' $(GATED_BUILD_DIR)/6_final.def \
+	  | awk '{print "added", $$2}' > $(GATED_BUILD_DIR)/gate_cells.txt
+	flow/picture_units.py $(GATED_BUILD_DIR)/6_final.def doc/images/ccu_gated.png --scale 4.5 \
+	  --mark $(GATED_BUILD_DIR)/gate_cells.txt --mark-label "clock gates and their buffers"
+
+bench-ci-gated: gated-src
+	signoff run signoff/ccu_gated.toml --only $(FUNCTION_CHECKS) --out build/signoff/ci_gated
+
+# ----------------------------------------------------------------------------
+# Sign-off of release 1.2
+# ----------------------------------------------------------------------------
+
+GATED_SIGNOFF_LOG    := build/signoff/ccu_gated.log
+GATED_SIGNOFF_COUNTS := build/signoff/own_checks_gated.txt
+GATED_CHECKS         := gated-check-withdrawn gated-check-clock gated-check-clock-ff gated-check-vt \
+                        gated-check-four-state gated-check-scan gated-check-layout gated-check-abstract \
+                        gated-paths
+
+signoff-gated: gated-handoff
+	@mkdir -p $(dir $(GATED_SIGNOFF_LOG)); passed=0; failed=0; \
+	for step in $(GATED_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff-gated: $$step failed"; fi; \
+	done; \
+	echo "$$passed $$failed" > $(GATED_SIGNOFF_COUNTS)
+	@read passed failed < $(GATED_SIGNOFF_COUNTS); \
+	signoff run signoff/ccu_gated.toml 2>&1 | tee $(GATED_SIGNOFF_LOG); \
+	if (( PIPESTATUS[0] == 0 )); then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "signoff-gated: the sign-off command failed"; fi; \
+	BUILD_DIR=$(GATED_BUILD_DIR) scripts/handoff_manifest.sh $(GATED_HANDOFF) "$$(tail -n 1 $(GATED_SIGNOFF_LOG))" || failed=$$((failed + 1)); \
+	echo "signoff-gated: $$passed passed, $$failed failed"; \
+	(( failed == 0 ))
