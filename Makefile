@@ -34,6 +34,7 @@ RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 include tools/tools.mk
 include eco/eco1.mk
 include gated/gated.mk
+include gated/gating_check.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps

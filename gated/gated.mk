@@ -112,7 +112,7 @@ GATED_SIGNOFF_LOG    := build/signoff/ccu_gated.log
 GATED_SIGNOFF_COUNTS := build/signoff/own_checks_gated.txt
 GATED_CHECKS         := gated-check-withdrawn gated-check-clock gated-check-clock-ff gated-check-vt \
                         gated-check-four-state gated-check-scan gated-check-layout gated-check-abstract \
-                        gated-paths
+                        gated-paths check-gating check-gating-netlist
 
 signoff-gated: gated-handoff
 	@mkdir -p $(dir $(GATED_SIGNOFF_LOG)); passed=0; failed=0; \

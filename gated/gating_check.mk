@@ -1,0 +1,23 @@
+# ============================================================================
+# gating_check.mk   Macro clock gates against their chip enables
+# ============================================================================
+# Release 1.2's bench cannot see a gate that opens too often, so each of the
+# 14 gates is checked apart from it, on the RTL and on a flat netlist.
+
+GATING_DIR     := build/gating
+GATING_FAULTS  := build/gating_faults
+GATING_NETLIST ?= $(GATED_BUILD_DIR)/6_final.v
+
+.PHONY: check-gating check-gating-netlist test-gating
+
+check-gating: gated-src
+	scripts/check_gating.sh --src $(GATED_SRC) --work $(GATING_DIR)/rtl
+
+# The netlist is taken as it stands. The routed one comes from gated-finish.
+check-gating-netlist: gated-src
+	scripts/check_gating.sh --src $(GATED_SRC) --netlist $(GATING_NETLIST) --work $(GATING_DIR)/netlist
+
+# Both seeded gate faults must be refused, and the clean RTL must pass.
+test-gating: gated-src
+	tests/gating/seeded_faults.sh $(GATED_SRC) $(GATING_FAULTS)
+	scripts/check_gating.sh --src $(GATED_SRC) --work $(GATING_DIR)/rtl
