@@ -267,8 +267,8 @@ bench-ci:
 	signoff run signoff/ccu.toml --only $(FUNCTION_CHECKS) --out build/signoff/ci
 
 # Each check prints its own verdict; the closing line counts them.
-CI_STEPS := test-cases test-vt-share test-lef test-model bench-ci bench-ci-eco place check-layout test-layout \
-            equiv early check-scan check-four-state
+CI_STEPS := test-cases test-vt-share test-lef test-model bench-ci bench-ci-eco bench-ci-gated test-gating \
+            place check-layout test-layout equiv early check-scan check-four-state
 
 ci:
 	@passed=0; failed=0; \
@@ -286,12 +286,14 @@ ci:
 # line of its own, because make -n runs every line that names $(MAKE).
 SIGNOFF_COUNTS := build/signoff/own_checks.txt
 
-# Release 1.0 and then ECO 1 (release 1.1), each with its own checks
+# Release 1.0, ECO 1 (release 1.1) and release 1.2, each with its own checks,
+# one sign-off at a time
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-release || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory signoff-eco1 || failed=$$((failed + 1)); \
-	echo "signoff: release 1.0 and ECO 1, $$failed of 2 failed"; \
+	$(MAKE) --no-print-directory signoff-gated || failed=$$((failed + 1)); \
+	echo "signoff: release 1.0, ECO 1 and release 1.2, $$failed of 3 failed"; \
 	(( failed == 0 ))
 
 signoff-release: handoff

@@ -54,7 +54,8 @@ gated-release-views: gated-handoff
 
 .PHONY: gated-check-withdrawn gated-check-clock gated-check-clock-ff gated-check-vt \
         gated-check-four-state gated-check-scan gated-check-layout gated-check-abstract \
-        gated-paths gated-drc-seed gated-pictures bench-ci-gated signoff-gated
+        gated-paths gated-drc-seed gated-drc-windows gated-pictures bench-ci-gated \
+        signoff-gated
 
 gated-check-withdrawn: gated-finish
 	scripts/check_withdrawn.sh $(GATED_SYNTH_DIR)/ccu.v $(GATED_BUILD_DIR)/6_final.v
@@ -95,14 +96,23 @@ gated-drc-seed: gated-finish
 
 # The committed picture of release 1.2, with the macro clock gates and their
 # buffers in black
-gated-pictures: gated-finish
-	grep -oE '^ *- (sram_clock_gated_[0-9]+|u_mem\.u_clock_gate_c[01]_l[0-9a-z]+\.u_icg) ' $(GATED_BUILD_DIR)/6_final.def \
-	  | awk '{print "added", $$2}' > $(GATED_BUILD_DIR)/gate_cells.txt
+GATE_CELLS := $(GATED_BUILD_DIR)/gate_cells.txt
+
+$(GATE_CELLS): $(GATED_BUILD_DIR)/6_final.def
+	grep -oE '^ *- (sram_clock_gated_[0-9]+|u_mem\.u_clock_gate_c[01]_l[0-9a-z]+\.u_icg) ' $< \
+	  | awk '{print "added", $$2}' > $@
+	[[ $$(wc -l < $@) == 28 ]] || { echo "gate cells: 14 gates and 14 buffers expected in $<"; rm -f $@; exit 1; }
+
+gated-pictures: gated-finish $(GATE_CELLS)
 	flow/picture_units.py $(GATED_BUILD_DIR)/6_final.def doc/images/ccu_gated.png --scale 4.5 \
 	  --mark $(GATED_BUILD_DIR)/gate_cells.txt --mark-label "clock gates and their buffers"
 
+# CI runs the lock, design and bench checks of release 1.2. Its mutants and
+# coverage run in the whole sign-off alone, to keep CI near 20 minutes.
+GATED_CI_CHECKS ?= lock,design,bench
+
 bench-ci-gated: gated-src
-	signoff run signoff/ccu_gated.toml --only $(FUNCTION_CHECKS) --out build/signoff/ci_gated
+	signoff run signoff/ccu_gated.toml --only $(GATED_CI_CHECKS) --out build/signoff/ci_gated
 
 # ----------------------------------------------------------------------------
 # Sign-off of release 1.2
@@ -128,3 +138,9 @@ signoff-gated: gated-handoff
 	BUILD_DIR=$(GATED_BUILD_DIR) scripts/handoff_manifest.sh $(GATED_HANDOFF) "$$(tail -n 1 $(GATED_SIGNOFF_LOG))" || failed=$$((failed + 1)); \
 	echo "signoff-gated: $$passed passed, $$failed failed"; \
 	(( failed == 0 ))
+
+# The DRC windows of the whole sign-off and of the run with another seed that
+# hold each gate and its buffer
+gated-drc-windows: gated-finish $(GATE_CELLS)
+	$(PYTHON_EXE) eco/drc_windows.py --each $(GATED_BUILD_DIR)/gate_cells.txt $(GATED_BUILD_DIR)/6_final.def \
+	  build/signoff/ccu_gated/drc build/signoff/gated_drc_seed$(DRC_SEED)/drc

@@ -156,3 +156,25 @@ min    = 0.0
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.0
+
+# ----------------------------------------------------------------------------
+# Faults for the gating check
+# ----------------------------------------------------------------------------
+
+# The bench cannot see a gate that opens too often, so each fault is planted
+# in the patched copy of the RTL and only the gating check can refuse it.
+# -o keeps make from writing the copy again over the fault.
+
+[[fault]]
+name    = "gate_tied_open"
+build   = "sh -c 'patch -p1 -d build/gated/src < tests/gating/gate_tied_open.patch'"
+command = "make -o gated-src check-gating"
+says    = "GATING FAIL: c1_l1b0"
+needs   = ["build/gated/src/design.json"]
+
+[[fault]]
+name    = "gate_other_copy"
+build   = "sh -c 'patch -p1 -d build/gated/src < tests/gating/gate_other_copy.patch'"
+command = "make -o gated-src check-gating"
+says    = "GATING FAIL: c0_l23"
+needs   = ["build/gated/src/design.json"]
