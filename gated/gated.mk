@@ -55,7 +55,7 @@ gated-release-views: gated-handoff
 .PHONY: gated-check-withdrawn gated-check-clock gated-check-clock-ff gated-check-vt \
         gated-check-four-state gated-check-scan gated-check-layout gated-check-abstract \
         gated-paths gated-drc-seed gated-drc-windows gated-pictures bench-ci-gated \
-        signoff-gated
+        signoff-gated gated-equiv
 
 gated-check-withdrawn: gated-finish
 	scripts/check_withdrawn.sh $(GATED_SYNTH_DIR)/ccu.v $(GATED_BUILD_DIR)/6_final.v
@@ -144,3 +144,8 @@ signoff-gated: gated-handoff
 gated-drc-windows: gated-finish $(GATE_CELLS)
 	$(PYTHON_EXE) eco/drc_windows.py --each $(GATED_BUILD_DIR)/gate_cells.txt $(GATED_BUILD_DIR)/6_final.def \
 	  build/signoff/ccu_gated/drc build/signoff/gated_drc_seed$(DRC_SEED)/drc
+
+# The project's own proof of the routed netlist of release 1.2 against the
+# patched RTL, outside CI
+gated-equiv: gated-finish
+	$(GATED_MAKE) equiv EQUIV_NETLIST=$(GATED_BUILD_DIR)/6_final.v EQUIV_DIR=$(GATED_DIR)/equiv

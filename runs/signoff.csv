@@ -31,3 +31,19 @@ ccu_eco1,setup_slack_ns,0.031554
 ccu_eco1,synth_cells,37559
 ccu_eco1,timed_endpoints,48850
 ccu_eco1,wire_length_um,430729
+ccu_gated,bench_clear_primitive_cycles,8
+ccu_gated,bench_descent_step_cycles,4
+ccu_gated,bench_queue_peak_entries,16
+ccu_gated,cell_area_um2,7586.7
+ccu_gated,core_area_um2,39780.8
+ccu_gated,die_area_um2,41154.8
+ccu_gated,excepted_endpoints,4
+ccu_gated,exceptions,8
+ccu_gated,hold_slack_ns,0.00833
+ccu_gated,max_delays_ns,2.811
+ccu_gated,period_ns,0.937
+ccu_gated,power_mw,74.9263
+ccu_gated,setup_slack_ns,0.038954
+ccu_gated,synth_cells,37563
+ccu_gated,timed_endpoints,48878
+ccu_gated,wire_length_um,420218
