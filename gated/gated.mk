@@ -99,13 +99,13 @@ gated-drc-seed: gated-finish
 GATE_CELLS := $(GATED_BUILD_DIR)/gate_cells.txt
 
 $(GATE_CELLS): $(GATED_BUILD_DIR)/6_final.def
-	grep -oE '^ *- (sram_clock_gated_[0-9]+|u_mem\.u_clock_gate_c[01]_l[0-9a-z]+\.u_icg) ' $< \
+	grep -oE '^ *- (sram_clock_gated_[0-9]+|u_mem\.u_clock_gate_c[01]_l[0-9a-z]+\.u_icg) [A-Za-z]' $< \
 	  | awk '{print "added", $$2}' > $@
 	[[ $$(wc -l < $@) == 28 ]] || { echo "gate cells: 14 gates and 14 buffers expected in $<"; rm -f $@; exit 1; }
 
 gated-pictures: gated-finish $(GATE_CELLS)
 	flow/picture_units.py $(GATED_BUILD_DIR)/6_final.def doc/images/ccu_gated.png --scale 4.5 \
-	  --mark $(GATED_BUILD_DIR)/gate_cells.txt --mark-label "clock gates and their buffers"
+	  --mark $(GATED_BUILD_DIR)/gate_cells.txt --mark-label "Clock gates and their buffers"
 
 # CI runs the lock, design and bench checks of release 1.2. Its mutants and
 # coverage run in the whole sign-off alone, to keep CI near 20 minutes.
