@@ -13,9 +13,9 @@ The architecture was reviewed before any design work, from the requirements
 and the architecture alone. Each fault was shown with a concrete case worked
 through the plan, and the architecture was then fixed. The cases are grouped
 as ordinary operation (OP), limits, errors and mode changes (LM), budgets
-(BU), further cases found in the architecture text (AR) and changes that the
-implementation makes to it (DP). A change to the architecture is reviewed the
-same way.
+(BU), further cases found in the architecture text (AR), changes that the
+implementation makes to it (DP) and release 1.2's clock gating of the
+macros (CG). A change to the architecture is reviewed the same way.
 
 The following table gives each case, its severity, the fix and the testbench
 run (``+test=NAME``) or flow run that covers it, with its result on the
@@ -248,4 +248,42 @@ RTL of the depth-48 netlist.
        empty queue, and the queue is then proved to hold at most 16 entries
        whatever the spheres in flight (CCU specification, section 7.2).
      - workload (fails above 8 cycles at any start level; passes)
-
+   * - CG-1
+     - A gate whose enable is tied high, or takes the other copy's read as
+       an extra term, passes edges while its macro's chip enable is low.
+       The macro makes no access, every verdict and cycle count stays that
+       of release 1.1, and the bench of release 1.1 passes. Only the power
+       moves, and the sign-off's mutant draw replaces a mutant that changes
+       no output, so nothing checks the one change of the release.
+     - high
+     - The gating is checked apart from the bench. For each of the 14 gates
+       the macro clock must rise in exactly the cycles in which its chip
+       enable is high in the functional mode, and at every edge while
+       ``scan_en`` is 1, and the edges of each gate are printed.
+     - ``make check-gating`` on the RTL and ``check-gating-netlist`` on the
+       routed netlist (pass). ``make test-gating`` refuses a gate tied open
+       (``c1_l1b0``, 256,358 edges with the chip enable low) and a gate with
+       the other copy's read as an extra term (``c0_l23``, 60 edges). The
+       same two faults are the ``[[fault]]`` entries of
+       ``signoff/ccu_gated.toml``, both refused in the sign-off record run
+       of release 1.2.
+   * - CG-2
+     - The clock tree script makes the 22 macro clock pins sinks, with a
+       leaf for each macro pair. Behind gates those pins sit on 14 gated
+       nets, so the script finds no macro pin on core_clk, or puts a gate
+       after each leaf as a stage that the tree must balance against every
+       flop. A gate in the SRAM wrapper gives 22 gates, two on one enable for
+       each base bank.
+     - medium
+     - 14 gates in the pyramid memory wrapper, one for each logical bank and
+       copy. ``flow/cts.tcl`` hangs each gate under the leaf that fed its
+       macros, where it drives them through a buffer of its own, and
+       ``scripts/report_clock.tcl`` traces each macro clock pin back to its
+       gate. The target stays 300 ps under the 350 ps cap.
+     - ``make gated-check-clock`` and ``gated-check-clock-ff`` (pass): 14
+       gates with all 22 macros behind them, core_clk 253.0 to 289.7 ps at
+       SS with the macro pins at 262.9 to 277.7 ps, and 139.5 to 166.3 ps at
+       FF with the macro pins at 147.7 to 162.7 ps, reg_clk 265.0 to 270.7
+       ps at SS and 150.7 to 156.7 ps at FF. Release 1.0 rebuilt with the
+       changed scripts equals the sums of its run record (``make
+       check-release-sums``, pass).

@@ -20,7 +20,8 @@ and registers in CCU interface specification. Every figure below comes from
 the closure layout of release 1.0, which the README names with its sign-off
 run. Release 1.1 (ECO 1) keeps the pins, outline and LEF abstract of release
 1.0 byte for byte and changes the Liberty figures, netlist, SPEF and GDS;
-CCU change notice ECO 1 gives its figures.
+CCU change notice ECO 1 gives its figures. Release 1.2 gates the macro
+clocks and keeps the same abstract (section 12).
 
 2 Hand-off views
 ================
@@ -212,3 +213,47 @@ sign-off verdict line of the run and the SHA-256 of the routed DEF and
 database and of every file in the folder. ``make release-views`` copies the
 built LEF and Liberty into ``views/``, and ``make check-views`` times them in
 a wrapper against the flat block at SS and FF.
+
+12 Release 1.2
+==============
+
+Release 1.2 gates the clock of each pyramid macro by its chip enable, with
+14 clock gates in the block (CCU change notice release 1.2). The function,
+ports, registers, reset rules and port budgets are those of release 1.1.
+It is a new layout with the pins, outline and grid of release 1.0, and its
+LEF abstract equals release 1.0's byte for byte. Integration keeps the
+abstract and takes the following new views from ``build/gated/handoff``:
+
+- ``ccu_ss.lib`` and ``ccu_ff.lib``, with the same pins and new timing
+- ``ccu.v``, the netlist with the 14 gates
+- ``ccu_ss.spef`` and ``ccu_ff.spef``
+- ``ccu.gds``
+
+In shift mode ``scan_en`` is 1, and ``scan_en`` is the test enable of every
+macro clock gate, so every gate is open and every macro clock pin sees each
+shift edge. In the functional mode a macro clock pin rises only at the
+edges at which the macro is accessed.
+
+The SoC balances its clocks to the insertion of the following table, from
+``make gated-check-clock`` and ``make gated-check-clock-ff`` on the routed
+layout of release 1.2. The macro clock pins are traced through their gates.
+
+==========  ======  ==================  =========  ===================
+Clock       Corner  Insertion           Mean       Macro clock pins
+==========  ======  ==================  =========  ===================
+core_clk    SS      253.0 to 289.7 ps   268.6 ps   262.9 to 277.7 ps
+reg_clk     SS      265.0 to 270.7 ps   268.3 ps   none
+core_clk    FF      139.5 to 166.3 ps   152.1 ps   147.7 to 162.7 ps
+reg_clk     FF      150.7 to 156.7 ps   153.6 ps   none
+==========  ======  ==================  =========  ===================
+
+The means of the two clocks now lie within 0.3 ps at SS, against 12.8 ps in
+release 1.0, so the SoC's balance of section 4 must be taken from this
+table for release 1.2. The limit stays 350 ps at SS on both clocks.
+
+The power of release 1.2 on the workload run is 74.9 mW against release
+1.1's 138.6 mW, from the sign-off record runs of both releases. Both are
+Liberty estimates. The macro's model charges its clock pin on every edge
+whatever the chip enable, and its views are typical only, so the saving on
+silicon would be smaller. The static drop still counts every macro at
+3 mW.

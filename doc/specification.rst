@@ -138,6 +138,29 @@ Insertion delay is counted to flop and macro clock pins alike, and the two
 trees are balanced against each other. The 50 ps between the target and the
 cap is kept for the balance with the stereo engine and the fabric ports.
 
+In releases 1.0 and 1.1 every macro clock pin is a sink of the core_clk
+tree. Release 1.2 gates the macro clocks by their chip enables, with one
+clock gate for each logical bank and copy, or 14 gates for the 22 macros.
+The lo and hi macros of a base bank share their chip enable and so their
+gate. The gates are instances of the clock gate wrapper in the pyramid
+memory wrapper, beside the port select that forms the chip enable, and the
+following rules hold:
+
+- In the functional mode a macro clock pin rises exactly at the edges at
+  which the macro samples its chip enable high.
+- ``scan_en`` is the test enable of every gate, so in the shift mode every
+  macro clock pin rises at every shift edge.
+- The enable is the combinational chip enable of the cycle, and it must be
+  stable at the gate's latch before the gate's clock pin rises, about 75 ps
+  ahead of the macro clock pin at SS.
+- Insertion delay is counted through the gates to the macro clock pins, and
+  the same target and cap apply.
+
+The function, the ports, the registers and every cycle count of release 1.2
+are those of release 1.1. The gating is checked apart from the testbench,
+because a macro edge with the chip enable low changes no output (CCU design
+review, case CG-1, and CCU change notice release 1.2, section 7).
+
 4 Resets
 ========
 
@@ -536,6 +559,19 @@ from the block's supply pins. Each macro is counted at 3 mW, 66 mW for the
 drop of the grid above the block adds to the block's own, so the 2% is shared
 between the levels (CCU integration notes, section 6).
 
+The power of the workload run rests on the macro's typical-only views and
+is an estimate. The macro's Liberty charges its internal power at the clock
+pin on every rising edge, 2.87 mW for each macro, whatever the chip enable,
+and no macro's chip enable is high for more than 0.4 % of the run. In
+releases 1.0 and 1.1 the 22 macro clock pins therefore take 63.2 mW of
+the 138.6 mW of the sign-off record run. Release 1.2 gates the macro
+clocks by their chip enables (section 3) and draws 74.9 mW in the sign-off
+record run of release 1.2, against its goal of 85 mW (CCU change notice
+release 1.2, section 5). The saving is what the Liberty model counts. A
+real macro draws less clock power while its chip enable is low, so the
+saving on silicon would be smaller. The IR drop limit still counts every
+macro at 3 mW in every release.
+
 SLVT cells are at most 25% of the cells, for the battery leakage budget. LVT
 cells are free. Flops, clock buffers and clock gates are LVT, and SLVT is
 used only where timing repair needs it.
@@ -761,6 +797,11 @@ Signals route on M2 to M7. The grid has rails on M1 and M2, straps on M5 to
 M7 across the core and over the macros (whose supply pins are M4 stripes),
 and straps on M8 and M9, which are the block's supply pins.
 
+Release 1.2 is a new layout of a changed netlist, and the pin placer's
+result moves with the netlist. Its floorplan therefore takes every pin
+shape from release 1.0's floorplan instead of placing the pins, so its pins
+and LEF abstract are those of releases 1.0 and 1.1.
+
 10.4 Clock trees
 ----------------
 
@@ -770,6 +811,26 @@ goes below it. The 22 macro clock pins are sinks of that tree from the start,
 with a leaf for each macro row in each channel, because one macro clock pin
 loads a leaf like about 54 flops. The reg_clk tree stays in the north strip,
 with only the delay that balances it to the core tree.
+
+In release 1.2 the leaves stay, and each leaf drives the clock pins of the
+gates in front of its macros (section 3). In the top and middle rows a pair
+holds the lo and hi macros of one base bank and copy, so each of these 8
+leaves drives one gate with two macros. In the bottom row a pair holds both
+copies of one level-1 bank or of the level-2/3 macro, so each of these 3
+leaves feeds two gates of one macro each. Each gate drives its macro or macros through a ``BUFx6f`` of its own,
+because the ``ICGx1`` alone would reach the macro clock pins at SS far
+above the 60 ps slew limit. The gate and its buffer are placed at the
+middle of their macros' clock pins.
+
+The tree is balanced to the macro clock pins behind the gates, so the
+gate's delay of about 20 ps at SS is taken back in the trunk. The gates'
+clock pins are reached at about 188 to 205 ps at SS, and the macro clock
+pins at 262.9 to 277.7 ps, mean 271.4 ps, against 268.6 ps for the
+registers (``make gated-check-clock``). The same script on release 1.0
+gives 251.7 to 273.3 ps for the macro clock pins, mean 262.0 ps. The macro clock pins of
+release 1.2 therefore sit about 10 ps later at SS and 5 ps later at FF,
+which costs hold at the macro inputs and gives setup to the address paths
+(CCU change notice release 1.2, sections 3 and 6).
 
 11 Test
 =======
