@@ -84,6 +84,16 @@ FF. The sign-off's routing check found no marker, open or short.
 4 Clock trees
 =============
 
+Figure 1 shows the routed layout with the 14 gates and their 14 buffers in
+black, each at the clock pins of its macros in the channel of its pair.
+
+.. figure:: ../doc/images/ccu_gated.png
+   :width: 100%
+
+   Figure 1. Routed layout of release 1.2 (final DEF a0b7d1d9...) with its
+   standard cells by unit and the macro clock gates and their buffers in
+   black, drawn by ``make gated-pictures``.
+
 ``make gated-check-clock`` and ``gated-check-clock-ff`` trace each macro
 clock pin back through its buffers to its gate. Each gate drives a
 ``BUFx6f`` of its own (``sram_clock_gated_N``), behind which the tree
