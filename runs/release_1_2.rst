@@ -130,7 +130,7 @@ Total (power_mw)                           138.61        74.93
 Macros (macro_power_mw)                    132.00        68.95
 Internal power at the 22 macro clock pins  63.16         0.118
 Macro leakage                              2.84          2.84
-3 mW for each macro, added by the sign-off 66.00         66.00
+3 mW a macro, added by the sign-off        66.00         66.00
 Clock trees (clock_power_mw)               2.81          2.22
 Sequential (sequential_power_mw)           3.62          3.61
 Combinational (combinational_power_mw)     0.175         0.148
