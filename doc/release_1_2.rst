@@ -89,8 +89,10 @@ pin slew limit at SS. From the kit's Liberty at SS, with 50 ps at its clock
 input, the rise transition of ``ICGx1`` at 46 fF (about two macro clock
 pins) is about 530 ps, and even the strongest gate of the kit
 (``ICGx8DC``) gives about 70 ps at that load. The gate and its buffer are
-placed at the middle of their macros' clock pins, and the gates are held
-from resizing (``flow/cts.tcl``, section Macro leaves).
+placed at the middle of their macros' clock pins (``flow/cts.tcl``,
+section Macro leaves). The gates keep the ``ICGx1`` of synthesis, because
+every ``ICG`` cell is barred from repair in the clock tree and routing
+stages.
 
 Figure 1 shows the routed layout of release 1.2 with the 14 gates and
 their 14 buffers in black. In the top and middle rows a gate stands in the

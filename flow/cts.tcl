@@ -87,12 +87,12 @@ proc macro_clock_gate {macro_name} {
 }
 
 set gated_buffer_cell BUFx6f_ASAP7_75t_L
-set gate_count 0
+set gate_names {}
 set leaf_count 0
 foreach leaf $leaves {
   lassign $leaf row x members
   set sinks {}
-  set gates {}
+  set gated [dict create]
   set sum_x 0.0
   set sum_y 0.0
   foreach member $members {
@@ -100,8 +100,8 @@ foreach leaf $leaves {
     set gate [macro_clock_gate $name]
     if {$gate eq ""} {
       lappend sinks [get_pins $name/clk]
-    } elseif {$gate ni $gates} {
-      lappend gates $gate
+    } else {
+      dict lappend gated $gate $member
     }
     set sum_x [expr {$sum_x + $pin_x}]
     set sum_y [expr {$sum_y + $pin_y}]
@@ -109,39 +109,36 @@ foreach leaf $leaves {
   set count [llength $members]
   set location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 
-  foreach gate $gates {
+  dict for {gate gated_members} $gated {
     set gate_name [$gate getName]
+    set loads {}
     set gate_x 0.0
     set gate_y 0.0
-    set loads {}
-    foreach member $members {
+    foreach member $gated_members {
       lassign $member pin_x pin_y name
-      if {[macro_clock_gate $name] eq $gate} {
-        lappend loads [get_pins $name/clk]
-        set gate_x [expr {$gate_x + $pin_x / 2.0}]
-        set gate_y [expr {$gate_y + $pin_y / 2.0}]
-      }
+      lappend loads [get_pins $name/clk]
+      set gate_x [expr {$gate_x + $pin_x}]
+      set gate_y [expr {$gate_y + $pin_y}]
     }
-    if {[llength $loads] == 1} {
-      set gate_x [expr {$gate_x * 2.0}]
-      set gate_y [expr {$gate_y * 2.0}]
-    }
+    set gate_x [expr {$gate_x / [llength $loads]}]
+    set gate_y [expr {$gate_y / [llength $loads]}]
     $gate setLocation [expr {round($gate_x * $dbu)}] [expr {round($gate_y * $dbu)}]
     $gate setPlacementStatus PLACED
+    set gate_index [llength $gate_names]
     set buffer [insert_buffer -buffer_cell $gated_buffer_cell -load_pins $loads -location [list $gate_x $gate_y] \
-                  -buffer_name sram_clock_gated_$gate_count -net_name sram_clock_gated_$gate_count]
+                  -buffer_name sram_clock_gated_$gate_index -net_name sram_clock_gated_$gate_index]
     set_dont_touch $buffer
     lappend sinks [get_pins $gate_name/CLK]
+    lappend gate_names $gate_name
     puts [format "cts: gate %s at (%.2f, %.2f) drives %d macros through sram_clock_gated_%d" \
-      $gate_name $gate_x $gate_y [llength $loads] $gate_count]
-    incr gate_count
+      $gate_name $gate_x $gate_y [llength $loads] $gate_index]
   }
 
   set buffer [insert_buffer -buffer_cell $leaf_cell -load_pins $sinks -location $location \
                 -buffer_name sram_clock_leaf_$leaf_count -net_name sram_clock_leaf_$leaf_count]
   set_dont_touch $buffer
-  if {[llength $gates] > 0} {
-    puts [format "cts: leaf %d at (%.2f, %.2f) drives %d gates of %d macros" $leaf_count {*}$location [llength $gates] $count]
+  if {[dict size $gated] > 0} {
+    puts [format "cts: leaf %d at (%.2f, %.2f) drives %d gates of %d macros" $leaf_count {*}$location [dict size $gated] $count]
   } else {
     puts [format "cts: leaf %d at (%.2f, %.2f) drives %d macros" $leaf_count {*}$location $count]
   }
@@ -150,18 +147,8 @@ foreach leaf $leaves {
 if {$leaf_count != 11} {
   error "cts: $leaf_count macro leaves, one for each of the 11 macro pairs expected"
 }
-if {$gate_count != 0 && $gate_count != 14} {
-  error "cts: $gate_count macro clock gates, 14 expected, one for each logical bank and copy"
-}
-
-# The gates stay where they were put and keep their size.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set gate [macro_clock_gate [$inst getName]]
-    if {$gate ne ""} {
-      set_dont_touch [get_cells [$gate getName]]
-    }
-  }
+if {[llength $gate_names] != 0 && [llength $gate_names] != 14} {
+  error "cts: [llength $gate_names] macro clock gates, 14 expected, one for each logical bank and copy"
 }
 
 # ----------------------------------------------------------------------------

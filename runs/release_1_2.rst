@@ -33,14 +33,15 @@ LEF abstract. ``flow/floorplan.tcl`` now takes every pin shape from
 release 1.0's floorplan where ``PIN_DEF`` is set (``copy_pins``), and the
 next floorplan gave 368 pins equal to release 1.0's.
 
-The first clock tree stage stopped in ``insert_buffer`` on the core_clk
-net::
-
-    [ERROR RSZ-3006] insertBufferBeforeLoads: Failed to insert buffer before loads for net core_clk: u_mem.u_clock_gate_c0_l1b0.u_icg is under dont_touch
-
-The gates had been set dont_touch as they were moved, before the leaf
-buffer was put in front of them. ``flow/cts.tcl`` now sets the gates
-dont_touch after every leaf is inserted.
+The first clock tree stage stopped in ``insert_buffer``, which refused to
+put a leaf buffer on the core_clk net in front of ``u_clock_gate_c0_l1b0``,
+because the gates had been set dont_touch as they were moved. The next run
+set them dont_touch only after every leaf was inserted. That later step
+found each gate through the macro clock nets, which by then were driven by
+the gates' buffers, so it found no gate and held none. It was removed after
+the release with the layout unchanged (section 10). The gates keep the
+``ICGx1`` of synthesis because every ``ICG`` cell is barred from repair in
+the clock tree and routing stages.
 
 The first routed layout had two slew misses, where hold repair on global
 routes had put its weakest delay cell in front of the write data pins of
@@ -278,3 +279,14 @@ The LEF sum equals release 1.1's and release 1.0's.
   lock, design and bench checks and the gating test, and leaves its
   mutants, coverage and layout to ``make signoff``.
 - Every stage ran at one thread count only.
+
+10 Changes after the release
+============================
+
+After commit 0a8c634 the gate step of ``flow/cts.tcl`` was made simpler.
+Each leaf now groups its macros by gate once, and the step that was meant
+to hold the gates, which held none, is gone. Release 1.2 rebuilt from the
+clock tree stage gave the same final DEF (sha256 a0b7d1d9...), release 1.0
+rebuilt from that stage gave hand-off files equal to the sums of its run
+record, and release 1.1's ECO gave its recorded final DEF (cdfc7f74...). No
+whole sign-off ran on that commit.
