@@ -33,3 +33,27 @@ proc read_corner {kit_dir corner def_file sdc_file spef_file} {
     read_spef $spef_file
   }
 }
+
+# The clock gate in front of a macro clock pin, traced back through
+# buffers, or none
+proc clock_gate_of {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set iterm [$inst findITerm A]
+  }
+}

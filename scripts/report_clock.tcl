@@ -115,31 +115,8 @@ foreach clock $clocks {
 # Gated macro clocks
 # ----------------------------------------------------------------------------
 
-# Each macro clock pin is traced back through buffers to the clock gate in
-# front of it, if any. MACRO_GATES is the number of gates that the layout
-# must have there (14 in release 1.2, none before).
-proc clock_gate_of {iterm} {
-  while {1} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      return $inst
-    }
-    if {![string match BUF* $master]} {
-      return ""
-    }
-    set iterm [$inst findITerm A]
-  }
-}
-
+# MACRO_GATES is the number of gates that the layout must have in front of
+# the macro clock pins (14 in release 1.2, none before).
 proc pin_arrival {name} {
   set arrival [get_property [get_pins $name] arrival_max_rise]
   if {![string is double -strict $arrival]} {

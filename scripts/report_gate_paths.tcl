@@ -34,8 +34,7 @@ if {[catch {
 # Gate enables and macro inputs
 # ----------------------------------------------------------------------------
 
-# The gates are those in front of the macro clock pins, found through the
-# buffer that each gate drives.
+# The gates are those in front of the macro clock pins.
 set enable_pins {}
 set macro_pins  {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -48,12 +47,9 @@ foreach inst [[ord::get_db_block] getInsts] {
       lappend macro_pins [get_pins [$inst getName]/$name]
     }
   }
-  set driver [[[$inst findITerm clk] getNet] getFirstOutput]
-  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
-  }
-  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-    set pin [get_pins [[$driver getInst] getName]/ENA]
+  set gate [clock_gate_of [$inst findITerm clk]]
+  if {$gate ne ""} {
+    set pin [get_pins [$gate getName]/ENA]
     if {$pin ni $enable_pins} {
       lappend enable_pins $pin
     }
