@@ -113,23 +113,9 @@ pins=$work/gating_pins.svh
 # Cell models of the netlist
 # ----------------------------------------------------------------------------
 
-# The kit models only the RVT cells. The LVT and SLVT cells get renamed copies.
-# Each flop output gets 50 ps, because behind zero-delay clock gates and
-# buffers a flop would otherwise take its neighbour's new value.
 cells=()
 if [[ -n $netlist ]]; then
-  cell_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-  [[ -d $cell_models ]] || fail "no cell models in $cell_models"
-  mkdir -p "$work/cells"
-  rm -f "$work/cells/"*.v
-  for model in "$cell_models"/asap7sc7p5t_*_RVT_*.v "$cell_models/empty.v"; do
-    for vt in R L SL; do
-      sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" \
-          -e 's/^\(\s*\)buf (\(QN\?\), int_fwire_I\(QN\?\));/\1buf #(0.05) (\2, int_fwire_I\3);/' \
-          "$model" > "$work/cells/$(basename "$model" .v)_$vt.v"
-    done
-  done
-  grep -q 'buf #(0.05) (QN' "$work/cells/"asap7sc7p5t_SEQ_*_L.v || fail "no flop output delay in the cell models"
+  message=$(scripts/cell_models.sh "$work/cells") || fail "$message"
   mapfile -t cells < <(ls "$work/cells/"*.v)
 fi
 
