@@ -240,9 +240,9 @@ on the same layout, with a results folder of its own, and gave::
     SIGNOFF PASS ccu_gated: 32 passed; not applicable: antenna, levels
 
 It took 21.9 minutes, and its report gives ``release: true`` and nothing
-that was not run. The commits after 0a8c634 add only this record, the
+that was not run. The commits after 0a8c634 add this record, the
 README's release lines, the run table's row and the record of the
-hand-made mutants of ECO 1.
+hand-made mutants of ECO 1, and the changes of section 10.
 
 The manifest of ``build/gated/handoff`` names commit 0a8c634 with a clean
 tree, the sign-off's verdict line and the source database, and gives these
@@ -289,4 +289,9 @@ to hold the gates, which held none, is gone. Release 1.2 rebuilt from the
 clock tree stage gave the same final DEF (sha256 a0b7d1d9...), release 1.0
 rebuilt from that stage gave hand-off files equal to the sums of its run
 record, and release 1.1's ECO gave its recorded final DEF (cdfc7f74...). No
-whole sign-off ran on that commit.
+whole sign-off ran on that commit. Two more commits share code between
+scripts that judge the layout: the clock report and the gate path report
+take one trace from a macro clock pin to its gate (same lines printed), and
+the scan shift and gating checks take one script for the kit cell models
+(both pass on release 1.0 and 1.2, and the sign-off's faults checks of ccu
+and ccu_gated pass).
