@@ -1,0 +1,79 @@
+# ============================================================================
+# report_endpoints.tcl   Worst setup path to every failing endpoint at SS
+# ============================================================================
+# Writes one line per endpoint whose worst setup path misses, with its slack,
+# start and end pins and the end's clock, for scripts/path_classes.py to sort by class.
+#
+#   LAYOUT_DEF   layout to time (placed or routed)
+#   SPEF         extracted parasitics, or none for placement estimates
+#   SDC          constraints
+#   OUT          the endpoint list to write
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc fail {message} {
+  puts "endpoints: FAIL $message"
+  exit 1
+}
+
+set kit_dir  [setting KIT_DIR build/kit/asap7]
+set def_file [setting LAYOUT_DEF ""]
+set spef     [setting SPEF none]
+set sdc_file [setting SDC ""]
+set out_file [setting OUT ""]
+if {$def_file eq "" || $sdc_file eq "" || $out_file eq ""} {
+  fail "LAYOUT_DEF, SDC and OUT must be set"
+}
+
+source [file join [file dirname [info script]] read_corner.tcl]
+if {[catch {read_corner $kit_dir SS $def_file $sdc_file $spef} message]} {
+  fail $message
+}
+
+proc clock_name {clock} {
+  if {$clock eq "NULL" || $clock eq ""} {
+    return "-"
+  }
+  return [get_name $clock]
+}
+
+# The path's pins run from the endpoint back to the clock source. Its start
+# is an input port, or the clock pin of the register or macro that launches
+# it: the first clock pin, seen from the end, that shares its cell with the
+# pin after it.
+proc start_of {path} {
+  set pins [$path pins]
+  set later ""
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    if {$later ne "" && [regexp {^(.*)/(CLK|clk)$} $name -> inst] \
+        && [string first "$inst/" $later] == 0} {
+      return $name
+    }
+    set later $name
+  }
+  return [get_full_name [lindex $pins end]]
+}
+
+set ends [find_timing_paths -path_delay max -group_path_count 1000000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0]
+set handle [open $out_file w]
+puts $handle "slack_ps\tstart\tend\tend_clock"
+foreach end $ends {
+  set path  [$end path]
+  set start [start_of $path]
+  set stop  [get_full_name [$end pin]]
+  set end_clock   [clock_name [$end target_clk]]
+  puts $handle [format "%.1f\t%s\t%s\t%s" [sta::time_sta_ui [$end slack]] \
+                  $start $stop $end_clock]
+}
+close $handle
+puts "endpoints: [llength $ends] failing endpoints written to $out_file"
+if {[llength $ends]} {
+  puts [format "endpoints: worst setup %.1f ps" [sta::time_sta_ui [[lindex $ends 0] slack]]]
+}
