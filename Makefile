@@ -35,6 +35,7 @@ include tools/tools.mk
 include eco/eco1.mk
 include gated/gated.mk
 include gated/gating_check.mk
+include grade/grade.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps
