@@ -8,7 +8,7 @@ GATING_DIR     := build/gating
 GATING_FAULTS  := build/gating_faults
 GATING_NETLIST ?= $(GATED_BUILD_DIR)/6_final.v
 
-.PHONY: check-gating check-gating-netlist test-gating
+.PHONY: check-gating check-gating-netlist check-gating-grade test-gating
 
 check-gating: gated-src
 	scripts/check_gating.sh --src $(GATED_SRC) --work $(GATING_DIR)/rtl
@@ -17,7 +17,11 @@ check-gating: gated-src
 check-gating-netlist: gated-src
 	scripts/check_gating.sh --src $(GATED_SRC) --netlist $(GATING_NETLIST) --work $(GATING_DIR)/netlist
 
-# Both seeded gate faults must be refused, and the clean RTL must pass.
+# Release 1.3's RTL, from the speed grade's patched copy
+check-gating-grade: grade-src
+	scripts/check_gating.sh --src $(GRADE_SRC) --work $(GATING_DIR)/grade
+
+# Every seeded gate fault must be refused, and the clean RTL must pass.
 test-gating: gated-src
 	tests/gating/seeded_faults.sh $(GATED_SRC) $(GATING_FAULTS)
 	scripts/check_gating.sh --src $(GATED_SRC) --work $(GATING_DIR)/rtl

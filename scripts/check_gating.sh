@@ -148,7 +148,7 @@ timeout 600 tools/sim.sh "$work/files.f" ccu_gating_tb "$seed" > "$log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
 
-grep -E '^(cycle|cycles checked|gate) ' "$log"
+grep -E '^(cycle|cycles checked|gate|before the core reset|after the core reset|core reset|back-pressure)[ :]' "$log"
 echo "check_gating: simulation took $seconds s, log $log"
 
 verdict=$(grep -E '^GATING (PASS|FAIL)' "$log" | tail -1)

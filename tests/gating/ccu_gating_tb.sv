@@ -15,16 +15,22 @@ module ccu_gating_tb;
   localparam realtime HIGH_TIME    = 0.468;
   localparam realtime LOW_TIME     = PERIOD - HIGH_TIME;
   localparam realtime SAMPLE_LEAD  = 0.1;
-  localparam longint  CYCLE_LIMIT  = 400000;
+  localparam longint  CYCLE_LIMIT  = 2000000;
   localparam int      SCAN_CYCLES  = 2000;
   localparam int      DETAIL_LINES = 12;
+
+  // Stream shape
+  localparam int      FRAMES_BEFORE  = 4;
+  localparam int      FRAMES_AFTER   = 2;
+  localparam int      RESET_LINE     = 400;
+  localparam int      RESET_CYCLES   = 4;
 
   // ==========================================================================
   // Gates and macros
   // ==========================================================================
 
   // Gate g serves copy g / 7, in the order base banks 0 to 3, level-1 banks
-  // 0 and 1, then the level-2/3 macro.
+  // 0 and 1, then the level-2/3 macro. Macro m is in copy m / 11.
   localparam string GATE_NAME [GATES] = '{
     "c0_l0b0", "c0_l0b1", "c0_l0b2", "c0_l0b3", "c0_l1b0", "c0_l1b1", "c0_l23",
     "c1_l0b0", "c1_l0b1", "c1_l0b2", "c1_l0b3", "c1_l1b0", "c1_l1b1", "c1_l23"
@@ -140,6 +146,7 @@ module ccu_gating_tb;
   // shifts every flop of the netlist.
   bit     checking       = 1'b0;
   bit     counting       = 1'b0;
+  int     phase          = 0;
   int     cycle_edges    [MACROS];
   int     off_phase      [MACROS];
   int     unknown_clock  [MACROS];
@@ -178,12 +185,21 @@ module ccu_gating_tb;
   int reads          [GATES];
   int upper_writes   [GATES];
   int upper_reads    [GATES];
+  int read_busy      [GATES];
+  int write_busy     [GATES];
   int shift_edges    [GATES];
   int extra          [GATES];
   int missed         [GATES];
   int unknown_enable [GATES];
   int split          [GATES];
   int detail_lines   = 0;
+
+  // Cycles in which copy w is written while the other copy is read, per
+  // phase (0 before the core reset, 1 after it)
+  int both_busy      [2][2];
+
+  // Copies in the order the builder wrote them, per phase
+  int copy_order     [2][$];
 
   function automatic void detail(input string message);
     if (detail_lines < DETAIL_LINES)
@@ -193,16 +209,41 @@ module ccu_gating_tb;
 
   function automatic void close_cycle();
     int  gate;
+    int  copy;
     int  got;
     bit  want;
     bit  ce_known;
+    bit  copy_read    [2];
+    bit  copy_written [2];
 
     cycles_checked++;
     if (held_scan)
       scan_checked++;
 
+    // Accesses of each copy in this cycle
+    copy_read    = '{1'b0, 1'b0};
+    copy_written = '{1'b0, 1'b0};
+    if (held_scan === 1'b0) begin
+      for (int m = 0; m < MACROS; m++) begin
+        if (held_ce[m] === 1'b1 && held_we[m] === 1'b1)
+          copy_written[m / 11] = 1'b1;
+        else if (held_ce[m] === 1'b1 && held_we[m] === 1'b0)
+          copy_read[m / 11] = 1'b1;
+      end
+    end
+
+    if (counting) begin
+      for (int w = 0; w < 2; w++) begin
+        if (copy_written[w] && copy_read[1 - w])
+          both_busy[phase][w]++;
+        if (copy_written[w] && (copy_order[phase].size() == 0 || copy_order[phase][$] != w))
+          copy_order[phase].push_back(w);
+      end
+    end
+
     for (int m = 0; m < MACROS; m++) begin
       gate     = MACRO_GATE[m];
+      copy     = gate / 7;
       got      = cycle_edges[m];
       ce_known = (held_ce[m] === 1'b0 || held_ce[m] === 1'b1);
       want     = held_scan || (held_ce[m] === 1'b1);
@@ -241,10 +282,14 @@ module ccu_gating_tb;
         else if (counting && held_ce[m] === 1'b1 && got == 1) begin
           if (held_we[m] === 1'b1) begin
             writes[gate]++;
+            if (copy_read[1 - copy])
+              write_busy[gate]++;
             if (held_addr[m] >= 8'd128)
               upper_writes[gate]++;
           end else begin
             reads[gate]++;
+            if (copy_written[1 - copy])
+              read_busy[gate]++;
             if (held_addr[m] >= 8'd128)
               upper_reads[gate]++;
           end
@@ -274,22 +319,45 @@ module ccu_gating_tb;
   end
 
   // ==========================================================================
-  // Verdict count
+  // Verdicts
   // ==========================================================================
 
-  int prims_sent      = 0;
-  int verdicts        = 0;
-  int blocked         = 0;
-  int no_frame        = 0;
+  // IDs of accepted primitives that still wait for their verdict
+  logic [15:0] pending [$];
 
-  always @(negedge core_clk) begin
-    if (counting && m_verdict_tvalid === 1'b1 && m_verdict_tready) begin
-      verdicts++;
-      if (m_verdict_tdata[16])
-        blocked++;
-      if (m_verdict_tdata[20])
-        no_frame++;
+  int prims_sent       [2];
+  int verdicts         [2];
+  int blocked          [2];
+  int no_frame         [2];
+  int wrong_id         = 0;
+  int stray_verdicts   = 0;
+  int ready_low        = 0;
+  int verdict_held     = 0;
+
+  // A verdict moves at the rising edge that follows the sample point
+  always @(sample_point) begin
+    if (counting && m_verdict_tvalid === 1'b1) begin
+      if (m_verdict_tready !== 1'b1) begin
+        verdict_held++;
+      end else if (pending.size() == 0) begin
+        stray_verdicts++;
+        detail($sformatf("verdict for primitive %0d, none pending", m_verdict_tdata[15:0]));
+      end else begin
+        if (m_verdict_tdata[15:0] !== pending[0]) begin
+          wrong_id++;
+          detail($sformatf("verdict for primitive %0d, expected %0d", m_verdict_tdata[15:0],
+                           pending[0]));
+        end
+        void'(pending.pop_front());
+        verdicts[phase]++;
+        if (m_verdict_tdata[16])
+          blocked[phase]++;
+        if (m_verdict_tdata[20])
+          no_frame[phase]++;
+      end
     end
+    if (counting && m_verdict_tready !== 1'b1)
+      ready_low++;
   end
 
   // ==========================================================================
@@ -317,6 +385,13 @@ module ccu_gating_tb;
 
   string step = "reset";
 
+  int  frames_started  [2];
+  int  frames_sent     [2];
+  int  frame_line      = 0;
+  bit  prims_on        = 1'b0;
+  bit  prims_idle      = 1'b1;
+  int  prim_id         = 0;
+
   // Every driver changes its pins at a core falling edge, where a ready
   // output has settled for the next rising edge.
   task automatic disp_beat(input logic [63:0] data, input bit sof, input bit eol);
@@ -336,9 +411,19 @@ module ccu_gating_tb;
 
   // A beat is one tile column of one line, so its eight pixels are equal
   task automatic send_frame();
-    for (int line = 0; line < 8 * TILE_ROWS; line++)
+    frames_started[phase]++;
+    for (int line = 0; line < 8 * TILE_ROWS; line++) begin
+      frame_line = line;
       for (int beat = 0; beat < TILE_COLS; beat++)
         disp_beat({8{tile_value[line / 8][beat]}}, line == 0 && beat == 0, beat == TILE_COLS - 1);
+    end
+    frame_line = 0;
+    frames_sent[phase]++;
+  endtask
+
+  task automatic send_frames(input int count);
+    repeat (count)
+      send_frame();
   endtask
 
   task automatic prim_beat(input logic [127:0] data, input logic [15:0] id, input bit last);
@@ -357,8 +442,10 @@ module ccu_gating_tb;
 
   task automatic send_prim(input logic [511:0] spheres);
     for (int k = 0; k < 4; k++)
-      prim_beat(spheres[128*k +: 128], 16'(prims_sent), k == 3);
-    prims_sent++;
+      prim_beat(spheres[128*k +: 128], 16'(prim_id), k == 3);
+    pending.push_back(16'(prim_id));
+    prim_id++;
+    prims_sent[phase]++;
   endtask
 
   // Stops at the core falling edge just before a reg_clk rising edge
@@ -388,7 +475,7 @@ module ccu_gating_tb;
   endtask
 
   task automatic wait_verdicts();
-    while (verdicts < prims_sent)
+    while (pending.size() != 0)
       @(negedge core_clk);
   endtask
 
@@ -417,16 +504,50 @@ module ccu_gating_tb;
     return stimulus::pack_prim(spheres);
   endfunction
 
-  task automatic send_batch();
-    send_prim(clear_prim(200));
-    for (int k = 0; k < OBSTACLES; k++)
-      send_prim(descent_prim(k));
-    send_prim(clear_prim(600));
+  // Primitive mix with short gaps and an occasional idle stretch, until
+  // prims_on falls. Groups are never cut here, so no group is discarded.
+  task automatic stream_prims();
+    int pick;
+    while (prims_on) begin
+      prims_idle = 1'b0;
+      pick = $urandom_range(99);
+      if (pick < 30)
+        send_prim(clear_prim($urandom_range(700, 100)));
+      else if (pick < 55)
+        send_prim(descent_prim($urandom_range(OBSTACLES - 1)));
+      else
+        send_prim(stimulus::random_prim(default_camera, 0));
+      prims_idle = 1'b1;
+
+      pick = $urandom_range(99);
+      if (pick < 3)
+        core_wait($urandom_range(2000, 500));
+      else
+        core_wait($urandom_range(24));
+    end
+  endtask
+
+  // Verdict back-pressure in stretches of up to 400 cycles, about a third
+  // of the time
+  task automatic stream_ready();
+    forever begin
+      m_verdict_tready = 1'b1;
+      core_wait($urandom_range(800, 20));
+      m_verdict_tready = 1'b0;
+      core_wait($urandom_range(400, 1));
+    end
   endtask
 
   // ==========================================================================
   // Sequence
   // ==========================================================================
+
+  bit  reset_in_frame   = 1'b0;
+  int  reset_line       = 0;
+  int  reset_pending    = 0;
+  bit  reset_stalled    = 1'b0;
+  int  reset_dropped    = 0;
+  int  resets           = 0;
 
   initial begin
     stimulus::aim_camera = default_camera;
@@ -452,25 +573,59 @@ module ccu_gating_tb;
     step = "camera commit";
     axil_write(8'h28, 32'h1);
 
-    // The first frame fills one copy, and the second fills the other while
-    // descent reads the first.
-    step = "first frame";
-    send_frame();
-    core_wait(200);
-
-    step = "second frame with primitives";
+    // A stream of frames under primitives and verdict back-pressure. The
+    // builder alternates the copies, so descent reads one copy while the
+    // next frame is written into the other, both ways round. The core reset
+    // falls in the middle of the last frame before it.
+    step = "stream before the core reset";
+    prims_on = 1'b1;
     fork
-      send_frame();
-      begin
-        core_wait(2000);
-        send_batch();
-        wait_verdicts();
-      end
-    join
-    core_wait(200);
+      send_frames(FRAMES_BEFORE);
+      stream_prims();
+      stream_ready();
+      do
+        @(negedge core_clk);
+      while (!(frames_started[0] == FRAMES_BEFORE && frame_line >= RESET_LINE && pending.size() != 0));
+    join_any
+    disable fork;
 
-    step = "primitives on the second frame";
-    send_batch();
+    // The drivers stop in mid-beat. Verdicts still move until the
+    // synchronizer output falls, so the pending list is dropped only once
+    // the domain is in reset.
+    step = "core reset";
+    reset_in_frame    = (frames_started[0] == FRAMES_BEFORE) && (frames_sent[0] < FRAMES_BEFORE);
+    reset_line        = frame_line;
+    reset_pending     = pending.size();
+    reset_stalled     = (m_verdict_tready !== 1'b1);
+    s_disp_tvalid     = 1'b0;
+    s_disp_tuser      = 1'b0;
+    s_disp_tlast      = 1'b0;
+    s_prim_tvalid     = 1'b0;
+    s_prim_tlast      = 1'b0;
+    core_rst_n        = 1'b0;
+    core_wait(RESET_CYCLES);
+    core_rst_n        = 1'b1;
+    reset_dropped     = pending.size();
+    pending.delete();
+    resets++;
+    phase             = 1;
+    frame_line        = 0;
+
+    // More frames after the reset, the first of them with no-frame verdicts
+    step = "stream after the core reset";
+    prims_on = 1'b1;
+    fork
+      stream_prims();
+      stream_ready();
+    join_none
+    send_frames(FRAMES_AFTER);
+    core_wait(2000);
+    prims_on = 1'b0;
+    wait (prims_idle);
+    disable fork;
+    m_verdict_tready = 1'b1;
+
+    step = "last verdicts";
     wait_verdicts();
     core_wait(16);
 
@@ -510,23 +665,46 @@ module ccu_gating_tb;
   // Report
   // ==========================================================================
 
+  function automatic string copy_list(input int order [$]);
+    string line;
+    line = "";
+    foreach (order[k])
+      line = {line, (k == 0) ? "" : " ", $sformatf("%0d", order[k])};
+    return (line == "") ? "none" : line;
+  endfunction
+
   // Edges that differ from the chip enables lead the verdict line, then
-  // gates that were not exercised, then a stalled run.
+  // cases that the stimulus did not reach, then a stalled run.
   function automatic void report(input string stopped);
     string wrong    [$];
     string unproven [$];
     string faults   [$];
     bit    upper;
 
-    $display("cycles checked %0d, %0d with scan_en, %0d primitives, %0d verdicts (%0d blocked, %0d no-frame)",
-             cycles_checked, scan_checked, prims_sent, verdicts, blocked, no_frame);
+    $display("cycles checked %0d, %0d with scan_en", cycles_checked, scan_checked);
+    for (int p = 0; p < 2; p++) begin
+      $display("%s %0d frames started, %0d complete, copies written in order %s",
+               (p == 0) ? "before the core reset:" : "after the core reset: ",
+               frames_started[p], frames_sent[p], copy_list(copy_order[p]));
+      $display("%s copy 0 written while copy 1 read %0d cycles, copy 1 written while copy 0 read %0d cycles",
+               (p == 0) ? "before the core reset:" : "after the core reset: ",
+               both_busy[p][0], both_busy[p][1]);
+      $display("%s %0d primitives, %0d verdicts (%0d blocked, %0d no-frame)",
+               (p == 0) ? "before the core reset:" : "after the core reset: ",
+               prims_sent[p], verdicts[p], blocked[p], no_frame[p]);
+    end
+    $display("core reset: %0d, %0d cycles long, in frame line %0d, %0d primitives pending, verdict port %s, %0d dropped",
+             resets, RESET_CYCLES, reset_line, reset_pending, reset_stalled ? "stalled" : "open",
+             reset_dropped);
+    $display("back-pressure: m_verdict_tready low %0d cycles, a verdict held %0d cycles",
+             ready_low, verdict_held);
 
     for (int g = 0; g < GATES; g++) begin
       upper = (g % 7 == 6);
-      $display("gate %s edges %0d enabled %0d writes %0d reads %0d%s shift %0d", GATE_NAME[g],
-               edges[g], enabled[g], writes[g], reads[g],
+      $display("gate %s edges %0d enabled %0d writes %0d reads %0d%s read-while-other-written %0d written-while-other-read %0d shift %0d",
+               GATE_NAME[g], edges[g], enabled[g], writes[g], reads[g],
                upper ? $sformatf(" (level 3: %0d writes, %0d reads)", upper_writes[g], upper_reads[g]) : "",
-               shift_edges[g]);
+               read_busy[g], write_busy[g], shift_edges[g]);
 
       faults.delete();
       if (extra[g] != 0)
@@ -548,16 +726,38 @@ module ccu_gating_tb;
       if (upper && (upper_reads[g] == 0 || upper_reads[g] == reads[g] ||
                     upper_writes[g] == 0 || upper_writes[g] == writes[g]))
         faults.push_back("not opened for both level 2 and level 3");
+      if (read_busy[g] == 0)
+        faults.push_back("never read while the other copy was written");
+      if (write_busy[g] == 0)
+        faults.push_back("never written while the other copy was read");
       if (shift_edges[g] != scan_checked)
         faults.push_back($sformatf("%0d of %0d shift edges", shift_edges[g], scan_checked));
       if (faults.size() != 0)
         unproven.push_back($sformatf("%s %s", GATE_NAME[g], joined(faults, ", ")));
     end
 
+    // Stream cases
+    if (frames_sent[0] < FRAMES_BEFORE - 1 || frames_sent[1] < FRAMES_AFTER)
+      unproven.push_back($sformatf("%0d and %0d complete frames before and after the core reset",
+                                   frames_sent[0], frames_sent[1]));
+    if (both_busy[0][0] == 0 || both_busy[0][1] == 0)
+      unproven.push_back("both copies busy in one cycle not seen for each copy assignment before the core reset");
+    if (both_busy[1][0] + both_busy[1][1] == 0)
+      unproven.push_back("both copies busy in one cycle not seen after the core reset");
+    if (resets != 1 || !reset_in_frame || reset_pending == 0)
+      unproven.push_back("no core reset within a frame with primitives pending");
+    if (verdict_held == 0)
+      unproven.push_back("no verdict held by back-pressure");
+    if (verdicts[1] == no_frame[1])
+      unproven.push_back("no primitive judged against a frame after the core reset");
+    if (wrong_id != 0 || stray_verdicts != 0)
+      unproven.push_back($sformatf("%0d verdicts out of order, %0d without a primitive", wrong_id,
+                                   stray_verdicts));
+
     if (stopped != "")
       unproven.push_back(stopped);
-    if (verdicts != prims_sent)
-      unproven.push_back($sformatf("%0d of %0d verdicts", verdicts, prims_sent));
+    if (pending.size() != 0)
+      unproven.push_back($sformatf("%0d primitives without a verdict", pending.size()));
     if (scan_checked < SCAN_CYCLES)
       unproven.push_back($sformatf("%0d of %0d cycles with scan_en", scan_checked, SCAN_CYCLES));
 

@@ -17,12 +17,14 @@ out=${2:-build/gating_faults}
 declare -A expected=(
   [gate_tied_open]='^GATING FAIL: c1_l1b0 [0-9]+ edges with the chip enable low$'
   [gate_other_copy]='^GATING FAIL: c0_l23 [0-9]+ edges with the chip enable low$'
+  [gate_other_copy_written]='^GATING FAIL: c1_l0b2 [0-9]+ edges with the chip enable low$'
 )
+names=(gate_tied_open gate_other_copy gate_other_copy_written)
 
 [[ -f $src/design.json ]] || { echo "seeded faults: no $src/design.json (run make gated-src)"; exit 1; }
 
 failed=0
-for name in gate_tied_open gate_other_copy; do
+for name in "${names[@]}"; do
   patch_file=tests/gating/$name.patch
   copy=$out/$name
 
@@ -52,7 +54,7 @@ for name in gate_tied_open gate_other_copy; do
 done
 
 if (( failed != 0 )); then
-  echo "seeded faults: $failed of 2 not refused as expected"
+  echo "seeded faults: $failed of ${#names[@]} not refused as expected"
   exit 1
 fi
-echo "seeded faults: both refused as expected"
+echo "seeded faults: all ${#names[@]} refused as expected"
