@@ -1,0 +1,19 @@
+# ============================================================================
+# port_reset.mk   Port handshakes around resets in mid-traffic
+# ============================================================================
+# SRC is a patched copy of the sources: release 1.3's by default, or
+# SRC=build/gated/src for release 1.2. This file must be included after
+# gated.mk and grade.mk, whose copies it names.
+
+SRC             ?= $(GRADE_SRC)
+PORT_RESET_DIR  := build/port_reset
+PORT_RESET_COPY := $(if $(filter $(GRADE_SRC),$(SRC)),grade-src,$(if $(filter $(GATED_SRC),$(SRC)),gated-src))
+
+.PHONY: check-port-reset test-port-reset
+
+check-port-reset: $(PORT_RESET_COPY)
+	scripts/check_port_reset.sh --src $(SRC) --work $(PORT_RESET_DIR)/check
+
+# The ungated ready must be refused, and the clean copy must pass.
+test-port-reset: $(PORT_RESET_COPY)
+	tests/port_reset/seeded_fault.sh $(SRC) $(PORT_RESET_DIR)/seeded
