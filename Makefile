@@ -36,6 +36,7 @@ include eco/eco1.mk
 include gated/gated.mk
 include gated/gating_check.mk
 include grade/grade.mk
+include grade/port_reset.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -234,7 +235,7 @@ test-cases:
 # Project checks
 # ----------------------------------------------------------------------------
 
-.PHONY: test-model test-layout check-layout check-four-state check-scan bench-ci signoff signoff-release
+.PHONY: test-model test-layout check-layout check-four-state check-scan check-scan-final bench-ci signoff signoff-release
 
 test-model:
 	python3 -m pytest -q tests
@@ -267,52 +268,83 @@ early: place
 bench-ci:
 	signoff run signoff/ccu.toml --only $(FUNCTION_CHECKS) --out build/signoff/ci
 
-# Each check prints its own verdict; the closing line counts them.
-CI_STEPS := test-cases test-vt-share test-lef test-model bench-ci bench-ci-eco bench-ci-gated test-gating \
-            place check-layout test-layout equiv early check-scan check-four-state
+# Each check prints its own verdict; the closing line counts them. The
+# function checks and the layout checks share no files, so they run as two
+# lanes side by side, each lane in its own order and with its own log.
+CI_FUNCTION_STEPS := test-cases test-vt-share test-lef test-model bench-ci bench-ci-eco bench-ci-gated \
+                     bench-ci-grade test-gating test-port-reset check-four-state
+CI_LAYOUT_STEPS   := place check-layout test-layout equiv early check-scan
+CI_DIR            := build/ci
+
+# $(call ci_lane,STEPS,NAME) runs STEPS in order into CI_DIR/NAME.log
+define ci_lane
+( passed=0; failed=0; \
+  for step in $(1); do \
+    echo "==== $$step"; \
+    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+  done; \
+  echo "$$passed $$failed" > $(CI_DIR)/$(2).counts ) > $(CI_DIR)/$(2).log 2>&1
+endef
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "==== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	@mkdir -p $(CI_DIR); rm -f $(CI_DIR)/*.counts; \
+	$(call ci_lane,$(CI_FUNCTION_STEPS),function) & \
+	$(call ci_lane,$(CI_LAYOUT_STEPS),layout) & \
+	wait; \
+	passed=0; failed=0; \
+	for lane in function layout; do \
+	  cat $(CI_DIR)/$$lane.log; \
+	  read lane_passed lane_failed < $(CI_DIR)/$$lane.counts || { echo "ci: the $$lane lane ended early"; lane_failed=1; lane_passed=0; }; \
+	  passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	(( failed == 0 ))
 
 # The whole sign-off rebuilds every stage, gathers the hand-off and runs the
-# command and the project's own checks on the final layout. The hand-off
+# project's own checks and the command on the final layout. The hand-off
 # manifest then takes the command's last line. The command stands on a recipe
 # line of its own, because make -n runs every line that names $(MAKE).
-SIGNOFF_COUNTS := build/signoff/own_checks.txt
+#
+# $(call signoff_recipe,LABEL,CHECKS,CONFIG,LOG,BUILD,HANDOFF) serves every
+# release: CHECKS are make targets, LOG takes the command's output, and BUILD
+# and HANDOFF are the release's layout and hand-off folders.
+define signoff_recipe
+	@mkdir -p $(dir $(4)); passed=0; failed=0; \
+	for step in $(2); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "$(1): $$step failed"; fi; \
+	done; \
+	echo "$$passed $$failed" > $(4).counts
+	@read passed failed < $(4).counts; \
+	signoff run $(3) 2>&1 | tee $(4); \
+	if (( PIPESTATUS[0] == 0 )); then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "$(1): the sign-off command failed"; fi; \
+	BUILD_DIR=$(5) scripts/handoff_manifest.sh $(6) "$$(tail -n 1 $(4))" || failed=$$((failed + 1)); \
+	echo "$(1): $$passed passed, $$failed failed"; \
+	(( failed == 0 ))
+endef
 
-# Release 1.0, ECO 1 (release 1.1) and release 1.2, each with its own checks,
-# one sign-off at a time
+# Releases 1.0, 1.1 (ECO 1), 1.2 and 1.3, each with its own checks, one
+# sign-off at a time
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-release || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory signoff-eco1 || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory signoff-gated || failed=$$((failed + 1)); \
-	echo "signoff: release 1.0, ECO 1 and release 1.2, $$failed of 3 failed"; \
+	$(MAKE) --no-print-directory signoff-grade || failed=$$((failed + 1)); \
+	echo "signoff: releases 1.0, 1.1, 1.2 and 1.3, $$failed of 4 failed"; \
 	(( failed == 0 ))
 
+RELEASE_CHECKS := check-withdrawn check-clock check-clock-ff check-vt check-four-state check-release-sums \
+                  check-scan-final
+
+# The scan shift check on the routed netlist
+check-scan-final: finish
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(BUILD_DIR)/6_final.v
+
 signoff-release: handoff
-	@mkdir -p $(dir $(SIGNOFF_LOG)); passed=0; failed=0; \
-	for step in check-withdrawn check-clock check-clock-ff check-vt check-four-state check-release-sums; do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
-	done; \
-	if $(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(BUILD_DIR)/6_final.v; then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); echo "signoff: check-scan failed"; fi; \
-	echo "$$passed $$failed" > $(SIGNOFF_COUNTS)
-	@read passed failed < $(SIGNOFF_COUNTS); \
-	signoff run signoff/ccu.toml 2>&1 | tee $(SIGNOFF_LOG); \
-	if (( PIPESTATUS[0] == 0 )); then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); echo "signoff: the sign-off command failed"; fi; \
-	scripts/handoff_manifest.sh $(HANDOFF_DIR) "$$(tail -n 1 $(SIGNOFF_LOG))" || failed=$$((failed + 1)); \
-	echo "signoff: $$passed passed, $$failed failed"; \
-	(( failed == 0 ))
+	$(call signoff_recipe,signoff,$(RELEASE_CHECKS),signoff/ccu.toml,$(SIGNOFF_LOG),$(BUILD_DIR),$(HANDOFF_DIR))
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD_DIR) $(EQUIV_DIR) build/kit

@@ -146,25 +146,14 @@ eco-frozen: eco-place
 # ----------------------------------------------------------------------------
 
 ECO_SIGNOFF_LOG    := build/signoff/ccu_eco1.log
-ECO_SIGNOFF_COUNTS := build/signoff/own_checks_eco1.txt
 
 .PHONY: eco-frozen signoff-eco1
 
+ECO_CHECKS := eco-frozen eco-check-withdrawn eco-check-clock eco-check-clock-ff eco-check-vt \
+              eco-check-four-state eco-check-scan eco-check-layout
+
 signoff-eco1: eco-handoff
-	@mkdir -p $(dir $(ECO_SIGNOFF_LOG)); passed=0; failed=0; \
-	for step in eco-frozen eco-check-withdrawn eco-check-clock eco-check-clock-ff eco-check-vt \
-	            eco-check-four-state eco-check-scan eco-check-layout; do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "signoff-eco1: $$step failed"; fi; \
-	done; \
-	echo "$$passed $$failed" > $(ECO_SIGNOFF_COUNTS)
-	@read passed failed < $(ECO_SIGNOFF_COUNTS); \
-	signoff run signoff/ccu_eco1.toml 2>&1 | tee $(ECO_SIGNOFF_LOG); \
-	if (( PIPESTATUS[0] == 0 )); then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); echo "signoff-eco1: the sign-off command failed"; fi; \
-	BUILD_DIR=$(ECO_BUILD_DIR) scripts/handoff_manifest.sh $(ECO_HANDOFF) "$$(tail -n 1 $(ECO_SIGNOFF_LOG))" || failed=$$((failed + 1)); \
-	echo "signoff-eco1: $$passed passed, $$failed failed"; \
-	(( failed == 0 ))
+	$(call signoff_recipe,signoff-eco1,$(ECO_CHECKS),signoff/ccu_eco1.toml,$(ECO_SIGNOFF_LOG),$(ECO_BUILD_DIR),$(ECO_HANDOFF))
 
 # The committed picture of the ECO layout, with the ECO's cells in black
 .PHONY: eco-pictures

@@ -119,25 +119,12 @@ bench-ci-gated: gated-src
 # ----------------------------------------------------------------------------
 
 GATED_SIGNOFF_LOG    := build/signoff/ccu_gated.log
-GATED_SIGNOFF_COUNTS := build/signoff/own_checks_gated.txt
 GATED_CHECKS         := gated-check-withdrawn gated-check-clock gated-check-clock-ff gated-check-vt \
                         gated-check-four-state gated-check-scan gated-check-layout gated-check-abstract \
                         gated-paths check-gating check-gating-netlist
 
 signoff-gated: gated-handoff
-	@mkdir -p $(dir $(GATED_SIGNOFF_LOG)); passed=0; failed=0; \
-	for step in $(GATED_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "signoff-gated: $$step failed"; fi; \
-	done; \
-	echo "$$passed $$failed" > $(GATED_SIGNOFF_COUNTS)
-	@read passed failed < $(GATED_SIGNOFF_COUNTS); \
-	signoff run signoff/ccu_gated.toml 2>&1 | tee $(GATED_SIGNOFF_LOG); \
-	if (( PIPESTATUS[0] == 0 )); then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); echo "signoff-gated: the sign-off command failed"; fi; \
-	BUILD_DIR=$(GATED_BUILD_DIR) scripts/handoff_manifest.sh $(GATED_HANDOFF) "$$(tail -n 1 $(GATED_SIGNOFF_LOG))" || failed=$$((failed + 1)); \
-	echo "signoff-gated: $$passed passed, $$failed failed"; \
-	(( failed == 0 ))
+	$(call signoff_recipe,signoff-gated,$(GATED_CHECKS),signoff/ccu_gated.toml,$(GATED_SIGNOFF_LOG),$(GATED_BUILD_DIR),$(GATED_HANDOFF))
 
 # The DRC windows of the whole sign-off and of the run with another seed that
 # hold each gate and its buffer

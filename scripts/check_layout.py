@@ -187,7 +187,7 @@ def sram_macros(layout, lef, dbu):
     return found
 
 
-def check_utilization(report, floorplan, lef):
+def check_utilization(report, floorplan, lef, held):
     dbu = floorplan["dbu"]
     macros = sram_macros(floorplan, lef, dbu)
     core = core_box(floorplan, macros, dbu)
@@ -199,8 +199,13 @@ def check_utilization(report, floorplan, lef):
         width, height = lef[component["master"]]["size"]
         used += width * height
     utilization = 100.0 * used / area(core)
-    report.result("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                  f"{utilization:.2f} % at the floorplan, target {UTILIZATION} +- {UTILIZATION_TOLERANCE}")
+    if held:
+        report.result("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                      f"{utilization:.2f} % at the floorplan, target {UTILIZATION} +- {UTILIZATION_TOLERANCE}")
+    else:
+        # A later release on release 1.0's fixed outline measures its utilization
+        report.result("utilization", 0.0 < utilization < 100.0,
+                      f"{utilization:.2f} % at the floorplan, measured on the fixed outline")
 
 
 def check_outline(report, layout, lef):
@@ -502,6 +507,7 @@ def main():
     parser.add_argument("--kit", default=os.environ.get("KIT_DIR", "build/kit/asap7"))
     parser.add_argument("--settings", default="flow/kit.tcl")
     parser.add_argument("--floorplan-script", default="flow/floorplan.tcl")
+    parser.add_argument("--utilization", choices=("hold", "measure"), default="hold")
     args = parser.parse_args()
 
     for path in (args.placed, args.floorplan, args.settings, args.floorplan_script):
@@ -521,7 +527,7 @@ def main():
     placed = read_def(args.placed)
     floorplan = read_def(args.floorplan)
     report = Report()
-    check_utilization(report, floorplan, lef)
+    check_utilization(report, floorplan, lef, args.utilization == "hold")
     check_outline(report, placed, lef)
     check_keepouts(report, placed, lef, halo)
     check_pins(report, placed)

@@ -157,3 +157,32 @@ min    = 0.0
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.0
+
+# ----------------------------------------------------------------------------
+# Faults for the gating check
+# ----------------------------------------------------------------------------
+
+# The bench cannot see a gate that opens too often, so each fault is planted
+# in the grade's patched copy of the RTL and only the gating check can refuse
+# it. -o keeps make from writing the copy again over the fault.
+
+[[fault]]
+name    = "gate_tied_open"
+build   = "sh -c 'patch -p1 -d build/grade/src < tests/gating/gate_tied_open.patch'"
+command = "make -o grade-src check-gating-grade"
+says    = "GATING FAIL: c1_l1b0"
+needs   = ["build/grade/src/design.json"]
+
+[[fault]]
+name    = "gate_other_copy"
+build   = "sh -c 'patch -p1 -d build/grade/src < tests/gating/gate_other_copy.patch'"
+command = "make -o grade-src check-gating-grade"
+says    = "GATING FAIL: c0_l23"
+needs   = ["build/grade/src/design.json"]
+
+[[fault]]
+name    = "gate_other_copy_written"
+build   = "sh -c 'patch -p1 -d build/grade/src < tests/gating/gate_other_copy_written.patch'"
+command = "make -o grade-src check-gating-grade"
+says    = "GATING FAIL: c1_l0b2"
+needs   = ["build/grade/src/design.json"]
