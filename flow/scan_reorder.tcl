@@ -44,7 +44,7 @@ proc loads {net} {
 # the polarity, and the input of a repeater that drives a scan output
 proc scan_loads {net {inverted 0} {depth 0}} {
   set found {}
-  if {$depth > 8} {
+  if {$depth > 16} {
     return $found
   }
   foreach iterm [loads $net] {
