@@ -9,6 +9,9 @@ SRC             ?= $(GRADE_SRC)
 PORT_RESET_DIR  := build/port_reset
 PORT_RESET_COPY := $(if $(filter $(GRADE_SRC),$(SRC)),grade-src,$(if $(filter $(GATED_SRC),$(SRC)),gated-src))
 
+# Release 1.3's ready leaves the port slice, release 1.2's the primitive input
+PORT_RESET_FAULT := $(if $(filter $(GRADE_SRC),$(SRC)),tests/port_reset/slice_ready_not_gated.patch,tests/port_reset/ready_not_gated.patch)
+
 .PHONY: check-port-reset test-port-reset
 
 check-port-reset: $(PORT_RESET_COPY)
@@ -16,4 +19,4 @@ check-port-reset: $(PORT_RESET_COPY)
 
 # The ungated ready must be refused, and the clean copy must pass.
 test-port-reset: $(PORT_RESET_COPY)
-	tests/port_reset/seeded_fault.sh $(SRC) $(PORT_RESET_DIR)/seeded
+	tests/port_reset/seeded_fault.sh $(SRC) $(PORT_RESET_DIR)/seeded $(PORT_RESET_FAULT)

@@ -186,3 +186,16 @@ build   = "sh -c 'patch -p1 -d build/grade/src < tests/gating/gate_other_copy_wr
 command = "make -o grade-src check-gating-grade"
 says    = "GATING FAIL: c1_l0b2"
 needs   = ["build/grade/src/design.json"]
+
+# ----------------------------------------------------------------------------
+# Fault for the port reset test
+# ----------------------------------------------------------------------------
+
+# A port slice whose ready leaves its flop without the reset gate
+# (CCU design review, case SG-1)
+[[fault]]
+name    = "slice_ready_not_gated"
+build   = "sh -c 'patch -p1 -d build/grade/src < tests/port_reset/slice_ready_not_gated.patch'"
+command = "make -o grade-src check-port-reset"
+says    = "PORT RESET FAIL"
+needs   = ["build/grade/src/design.json"]

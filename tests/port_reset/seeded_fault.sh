@@ -15,7 +15,7 @@ cd "$(dirname "$0")/../.."
 src=${1:?usage: seeded_fault.sh SRC_DIR WORK_DIR [PATCH]}
 work=${2:?usage: seeded_fault.sh SRC_DIR WORK_DIR [PATCH]}
 patch_file=${3:-tests/port_reset/ready_not_gated.patch}
-expected='^PORT RESET FAIL: s_prim [0-9]+ handshakes in reset'
+expected='^PORT RESET FAIL: (.*; )?s_prim [0-9]+ handshakes in reset'
 
 [[ -f $src/design.json ]] || { echo "seeded fault: no $src/design.json"; exit 1; }
 [[ -f $patch_file ]] || { echo "seeded fault: no $patch_file"; exit 1; }
