@@ -199,3 +199,23 @@ build   = "sh -c 'patch -p1 -d build/grade/src < tests/port_reset/slice_ready_no
 command = "make -o grade-src check-port-reset"
 says    = "PORT RESET FAIL"
 needs   = ["build/grade/src/design.json"]
+
+# ----------------------------------------------------------------------------
+# Faults for the comparison with release 1.2
+# ----------------------------------------------------------------------------
+
+# Two faults in the grade's new logic that the released bench cannot see,
+# refused by running the descent engine and projection beside release 1.2's
+[[fault]]
+name    = "descent_shadow_slot"
+build   = "sh -c 'patch -p1 -d build/grade/src < tests/grade/descent_shadow_slot.patch'"
+command = "make -o grade-src check-grade-compare"
+says    = "GRADE COMPARE FAIL: descent differs"
+needs   = ["build/grade/src/design.json", "build/gated/src/design.json"]
+
+[[fault]]
+name    = "projection_product_bit"
+build   = "sh -c 'patch -p1 -d build/grade/src < tests/grade/projection_product_bit.patch'"
+command = "make -o grade-src check-grade-compare"
+says    = "GRADE COMPARE FAIL: projection differs"
+needs   = ["build/grade/src/design.json", "build/gated/src/design.json"]
