@@ -37,6 +37,7 @@ include gated/gated.mk
 include gated/gating_check.mk
 include grade/grade.mk
 include grade/port_reset.mk
+include grade/grade_compare.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -269,31 +270,38 @@ bench-ci:
 	signoff run signoff/ccu.toml --only $(FUNCTION_CHECKS) --out build/signoff/ci
 
 # Each check prints its own verdict; the closing line counts them. The
-# function checks and the layout checks share no files, so they run as two
-# lanes side by side, each lane in its own order and with its own log.
-CI_FUNCTION_STEPS := test-cases test-vt-share test-lef test-model bench-ci bench-ci-eco bench-ci-gated \
-                     bench-ci-grade test-gating test-port-reset check-four-state
-CI_LAYOUT_STEPS   := place check-layout test-layout equiv early check-scan
-CI_DIR            := build/ci
+# lanes share no files, so they run side by side, each in its own order and
+# with its own log: the release 1.0 bench, the benches of releases 1.1 and
+# 1.2, and the layout checks with release 1.3's bench.
+CI_BENCH_STEPS  := test-cases test-vt-share test-lef test-model bench-ci
+CI_ECO_STEPS    := bench-ci-eco bench-ci-gated test-gating test-grade-compare
+CI_LAYOUT_STEPS := place check-layout test-layout equiv early check-scan bench-ci-grade test-port-reset \
+                   check-four-state
+CI_DIR          := build/ci
 
 # $(call ci_lane,STEPS,NAME) runs STEPS in order into CI_DIR/NAME.log
 define ci_lane
 ( passed=0; failed=0; \
   for step in $(1); do \
-    echo "==== $$step"; \
+    echo "==== $$step"; start=$$(date +%s); \
     if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
     else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+    echo "ci: $$step took $$(( $$(date +%s) - start )) s"; \
   done; \
   echo "$$passed $$failed" > $(CI_DIR)/$(2).counts ) > $(CI_DIR)/$(2).log 2>&1
 endef
 
+# The patched copies of the sources are written once, ahead of the lanes,
+# because lanes read the same copies.
 ci:
+	@$(MAKE) --no-print-directory eco-src gated-src grade-src
 	@mkdir -p $(CI_DIR); rm -f $(CI_DIR)/*.counts; \
-	$(call ci_lane,$(CI_FUNCTION_STEPS),function) & \
+	$(call ci_lane,$(CI_BENCH_STEPS),bench) & \
+	$(call ci_lane,$(CI_ECO_STEPS),eco) & \
 	$(call ci_lane,$(CI_LAYOUT_STEPS),layout) & \
 	wait; \
 	passed=0; failed=0; \
-	for lane in function layout; do \
+	for lane in bench eco layout; do \
 	  cat $(CI_DIR)/$$lane.log; \
 	  read lane_passed lane_failed < $(CI_DIR)/$$lane.counts || { echo "ci: the $$lane lane ended early"; lane_failed=1; lane_passed=0; }; \
 	  passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); \

@@ -68,15 +68,16 @@ grade-paths-before: gated-finish
 	scripts/path_classes.py $(GRADE_DIR)/paths_before.tsv \
 	  --title "Release 1.2 after its clock tree at 0.833 ns, failing setup endpoints at SS" | tee $(GRADE_DIR)/paths_before.txt
 
-# The grade's own layout: placed with its tree, or routed with its SPEF
+# The grade's own layout: placed with its tree, or routed with its SPEF.
+# Every endpoint within 600 ps is listed, so that each class shows its worst.
 PATHS_STAGE ?= 6_final
 
 grade-paths: grade-src
-	LAYOUT_DEF=$(GRADE_BUILD_DIR)/$(PATHS_STAGE).def SDC=$(GRADE_SDC) OUT=$(GRADE_DIR)/paths_$(PATHS_STAGE).tsv \
+	LAYOUT_DEF=$(GRADE_BUILD_DIR)/$(PATHS_STAGE).def SDC=$(GRADE_SDC) OUT=$(GRADE_DIR)/paths_$(PATHS_STAGE).tsv SLACK_MAX=600 \
 	  SPEF=$(if $(filter 6_final,$(PATHS_STAGE)),$(GRADE_BUILD_DIR)/6_final.spef,none) \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) -log $(GRADE_DIR)/paths_$(PATHS_STAGE).log scripts/report_endpoints.tcl
 	scripts/path_classes.py $(GRADE_DIR)/paths_$(PATHS_STAGE).tsv \
-	  --title "Release 1.3 at $(PATHS_STAGE), failing setup endpoints at SS" | tee $(GRADE_DIR)/paths_$(PATHS_STAGE).txt
+	  --title "Release 1.3 at $(PATHS_STAGE), setup endpoints at SS within 600 ps" | tee $(GRADE_DIR)/paths_$(PATHS_STAGE).txt
 
 # ----------------------------------------------------------------------------
 # Project checks on the layout of release 1.3
@@ -100,7 +101,7 @@ grade-check-clock-ff: grade-finish
 	$(GRADE_ENV) MACRO_GATES=14 CLOCK_CORNER=FF openroad -exit -no_init -no_splash scripts/report_clock.tcl
 
 grade-check-vt: grade-finish
-	scripts/check_vt_share.py $(GRADE_BUILD_DIR)/6_final.v
+	scripts/check_vt_share.py --by-unit $(GRADE_BUILD_DIR)/6_final.v
 
 grade-check-four-state: grade-src
 	DESIGN_JSON=$(GRADE_SRC)/design.json scripts/check_four_state.sh
@@ -166,7 +167,8 @@ grade-equiv: grade-finish
 GRADE_SIGNOFF_LOG := build/signoff/ccu_1200.log
 GRADE_CHECKS      := grade-check-withdrawn grade-check-clock grade-check-clock-ff grade-check-vt \
                      grade-check-four-state grade-check-scan grade-check-layout grade-check-abstract \
-                     grade-paths-gates check-gating-grade grade-check-gating-netlist
+                     grade-paths-gates check-gating-grade grade-check-gating-netlist check-port-reset \
+                     check-grade-compare
 
 signoff-grade: grade-handoff
 	$(call signoff_recipe,signoff-grade,$(GRADE_CHECKS),signoff/ccu_1200.toml,$(GRADE_SIGNOFF_LOG),$(GRADE_BUILD_DIR),$(GRADE_HANDOFF))

@@ -5,7 +5,7 @@
 # Usage: scripts/path_classes.py ENDPOINTS.tsv [--title TITLE]
 #
 # Reads the list that scripts/report_endpoints.tcl writes (the worst setup
-# path to each failing endpoint) and prints a table of the classes of the
+# path to each listed endpoint) and prints a table of the classes of the
 # release 1.3 plan, with each class's count of failing endpoints, its worst
 # slack and its worst path. Every class is printed, failing or not, and an
 # endpoint that no rule names is a class of its own ("other"), so nothing
@@ -109,11 +109,12 @@ def main():
     rows = []
     for name in ORDER:
         paths = sorted(classes[name])
+        failing = sum(1 for slack, _, _ in paths if slack < 0)
         if paths:
             slack, start, end = paths[0]
-            rows.append((name, str(len(paths)), f"{slack:.1f}", f"{start} to {end}"))
+            rows.append((name, str(failing), f"{slack:.1f}", f"{start} to {end}"))
         else:
-            rows.append((name, "0", "met", ""))
+            rows.append((name, "0", "none listed", ""))
     widths = [max(len(row[i]) for row in rows + [("Class", "Endpoints", "Worst ps", "Worst path")])
               for i in range(4)]
     rule = "  ".join("=" * width for width in widths)
@@ -126,9 +127,10 @@ def main():
     for row in rows:
         print("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
     print(rule)
-    total = sum(len(paths) for paths in classes.values())
+    total = sum(1 for paths in classes.values() for slack, _, _ in paths if slack < 0)
+    listed = sum(len(paths) for paths in classes.values())
     print()
-    print(f"{total} failing endpoints in all")
+    print(f"{total} failing endpoints in all, of {listed} listed")
 
 
 if __name__ == "__main__":

@@ -1,13 +1,15 @@
 # ============================================================================
 # report_endpoints.tcl   Worst setup path to every failing endpoint at SS
 # ============================================================================
-# Writes one line per endpoint whose worst setup path misses, with its slack,
-# start and end pins and the end's clock, for scripts/path_classes.py to sort by class.
+# Writes one line per endpoint whose worst setup path has less than SLACK_MAX
+# ps of slack (0, the failing ones, unless set), with its slack, start and
+# end pins and the end's clock, for scripts/path_classes.py to sort by class.
 #
 #   LAYOUT_DEF   layout to time (placed or routed)
 #   SPEF         extracted parasitics, or none for placement estimates
 #   SDC          constraints
 #   OUT          the endpoint list to write
+#   SLACK_MAX    slack below which an endpoint is listed, in ps (0)
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -26,6 +28,7 @@ set def_file [setting LAYOUT_DEF ""]
 set spef     [setting SPEF none]
 set sdc_file [setting SDC ""]
 set out_file [setting OUT ""]
+set slack_max [setting SLACK_MAX 0]
 if {$def_file eq "" || $sdc_file eq "" || $out_file eq ""} {
   fail "LAYOUT_DEF, SDC and OUT must be set"
 }
@@ -61,7 +64,7 @@ proc start_of {path} {
 }
 
 set ends [find_timing_paths -path_delay max -group_path_count 1000000 \
-            -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0]
+            -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $slack_max]
 set handle [open $out_file w]
 puts $handle "slack_ps\tstart\tend\tend_clock"
 foreach end $ends {
@@ -73,7 +76,7 @@ foreach end $ends {
                   $start $stop $end_clock]
 }
 close $handle
-puts "endpoints: [llength $ends] failing endpoints written to $out_file"
+puts "endpoints: [llength $ends] endpoints under $slack_max ps written to $out_file"
 if {[llength $ends]} {
   puts [format "endpoints: worst setup %.1f ps" [sta::time_sta_ui [[lindex $ends 0] slack]]]
 }
