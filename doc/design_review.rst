@@ -14,8 +14,9 @@ and the architecture alone. Each fault was shown with a concrete case worked
 through the plan, and the architecture was then fixed. The cases are grouped
 as ordinary operation (OP), limits, errors and mode changes (LM), budgets
 (BU), further cases found in the architecture text (AR), changes that the
-implementation makes to it (DP) and release 1.2's clock gating of the
-macros (CG). A change to the architecture is reviewed the same way.
+implementation makes to it (DP), release 1.2's clock gating of the
+macros (CG) and release 1.3's speed grade (SG). A change to the
+architecture is reviewed the same way.
 
 The following table gives each case, its severity, the fix and the testbench
 run (``+test=NAME``) or flow run that covers it, with its result on the
@@ -266,7 +267,14 @@ RTL of the depth-48 netlist.
        the other copy's read as an extra term (``c0_l23``, 60 edges). The
        same two faults are the ``[[fault]]`` entries of
        ``signoff/ccu_gated.toml``, both refused in the sign-off record run
-       of release 1.2.
+       of release 1.2. From release 1.3 the check runs a stream of four
+       frames under primitive traffic, with both copy assignments, each
+       copy read while the other is written, verdict back-pressure and a
+       core reset of minimum length in mid-frame, and fails when a case is
+       not reached. It refuses a third fault, a gate that also opens while
+       the other copy is written (``c1_l0b2``, 558 edges), which the first
+       stimulus passed. It passes on the RTL and routed netlist of releases
+       1.2 and 1.3.
    * - CG-2
      - The clock tree script makes the 22 macro clock pins sinks, with a
        leaf for each macro pair. Behind gates those pins sit on 14 gated
@@ -287,3 +295,58 @@ RTL of the depth-48 netlist.
        ps at SS and 150.7 to 156.7 ps at FF. Release 1.0 rebuilt with the
        changed scripts equals the sums of its run record (``make
        check-release-sums``, pass).
+   * - SG-1
+     - A register slice drives each ready and valid output from a flop that
+       takes the synchronized reset. The flop falls one edge after the
+       synchronizer output, so a handshake completes on the edge at which
+       the port must already be closed. A beat taken then is lost although
+       the fabric counts it sent, and a verdict leaves although the core
+       reset drops primitives without verdicts.
+     - high
+     - Every ready and valid output of a slice is gated after its flop by
+       its domain's synchronizer output, and ``s_prim_tready`` by both
+       (``rtl/ccu_skid_buffer.sv`` of the grade's patch). The reset rules of
+       CCU specification, section 4.1 are unchanged, since the assertion
+       is synchronous through two flops.
+     - ``make check-port-reset`` on release 1.3's RTL (pass, 49 resets of
+       minimum length a run, core, register and both, among them all four
+       primitive and verdict handshake signals high as the pin falls, no
+       handshake from the edge after the synchronizer output falls until
+       the domain leaves reset). ``make test-port-reset`` refuses a slice
+       whose ready is not gated (PORT RESET FAIL, 144 primitive handshakes
+       in reset), and the same fault is a ``[[fault]]`` entry of
+       ``signoff/ccu_1200.toml``.
+   * - SG-2
+     - A base window takes its rows from all four base banks, whose channels
+       are up to 139 um apart, so a row rotation beside each bank is a 4:1
+       choice across the array, and the descent loop's stages miss 0.833 ns.
+     - low
+     - The loop keeps its four stages and every cycle count. The select
+       stage keeps a copy of the stack head, forms the next child for each
+       source and only chooses among them, and takes the 24 candidate child
+       addresses summed in the compare stage. The compare stage searches the
+       children of each level side by side. Slot release and counts are
+       formed from flops. The masks were not rotated into bank order,
+       because the compare stage met without it.
+     - Worst setup path of each stage at SS on the routed layout of release
+       1.3 (``make grade-paths``): issue +82.1 ps, read +72.5 ps, compare
+       +57.6 ps, select +33.8 ps. The module equals release 1.2's cycle for
+       cycle in a co-simulation of 32 million cycles; the sequential
+       equivalence proof of the module did not finish. The released bench
+       measures the four-cycle step.
+   * - SG-3
+     - The grade's locked limits hold no power goal, so a layout of 90 mW
+       would pass.
+     - low
+     - ``signoff/ccu_1200.toml`` has the goal ``power_mw`` at most 85.
+     - The goals check of the grade's sign-off (pass, 77.9 mW in the record
+       run of release 1.3).
+   * - SG-4
+     - The port slices and projection stages add about 490 flops and their
+       selects on release 1.0's outline, so the layout cannot start at 54 %
+       utilization.
+     - low
+     - The outline is fixed and the utilization measured and recorded.
+       ``scripts/check_layout.py --utilization measure`` reports it.
+     - ``make grade-check-layout`` (pass): 56.05 % at the floorplan, 61 %
+       after routing, on 256.608 x 160.380 um.

@@ -21,7 +21,8 @@ the closure layout of release 1.0, which the README names with its sign-off
 run. Release 1.1 (ECO 1) keeps the pins, outline and LEF abstract of release
 1.0 byte for byte and changes the Liberty figures, netlist, SPEF and GDS;
 CCU change notice ECO 1 gives its figures. Release 1.2 gates the macro
-clocks and keeps the same abstract (section 12).
+clocks and keeps the same abstract (section 12), and so does release 1.3,
+the 1.2 GHz grade (section 13).
 
 2 Hand-off views
 ================
@@ -257,3 +258,81 @@ Liberty estimates. The macro's model charges its clock pin on every edge
 whatever the chip enable, and its views are typical only, so the saving on
 silicon would be smaller. The static drop still counts every macro at
 3 mW.
+
+13 Release 1.3
+==============
+
+Release 1.3 is the 1.2 GHz speed grade ``ccu_1200`` of release 1.2, for a
+fabric on LPDDR5X-9600. The function, the registers (ID still reads
+0x0CC00002), the reset rules and the outside port budgets in picoseconds
+are those of release 1.2. It is a new layout with the pins, outline and
+grid of release 1.0, and its LEF abstract equals release 1.0's byte for
+byte. The following table gives its clocks.
+
+==========  ========  =========  ==================================================
+Clock       Period    Frequency  Source
+==========  ========  =========  ==================================================
+core_clk    0.833 ns  1.2 GHz    an eighth of the fabric's data rate
+reg_clk     1.666 ns  600 MHz    core_clk's source divided by two outside the
+                                 block, every rising edge on a core_clk rising edge
+shift       10 ns     100 MHz    on both clock ports, as in release 1.0
+==========  ========  =========  ==================================================
+
+The rules of section 4 hold for the new periods. The minimum reset lengths
+of section 7 stay four cycles of each clock, 3.332 ns for ``core_rst_n``
+and 6.664 ns for ``reg_rst_n``. The shift mode is that of section 8, and
+``make grade-check-scan`` gives the chain lengths of the grade's netlist,
+which holds more flops. The outside budgets are unchanged, so the
+time inside the block is shorter, as the following table gives after 28 ps
+of uncertainty.
+
+===========================  ==========  ========  =======  ========
+Interface                    Clock       Period    Outside  Inside
+===========================  ==========  ========  =======  ========
+Disparity                    core_clk    833 ps    375 ps   430 ps
+Primitives and verdicts      core_clk    833 ps    470 ps   335 ps
+AXI4-Lite                    reg_clk     1666 ps   840 ps   798 ps
+===========================  ==========  ========  =======  ========
+
+The grade is built from ``constraints/ccu_1200_func.sdc`` and
+``constraints/ccu_1200_shift.sdc``, and the shift file reads release 1.0's
+shift constraints unchanged. Integration keeps the abstract and takes the
+following views from ``build/grade/handoff``, whose LEF and two Liberty
+files are also kept under ``views/1_3``:
+
+- ``ccu_ss.lib`` and ``ccu_ff.lib``, with the same pins and new timing
+- ``ccu.v``, the netlist with the port slices and the longer projection
+- ``ccu_ss.spef`` and ``ccu_ff.spef``
+- ``ccu_func.sdc`` and ``ccu_shift.sdc``, written from the grade's
+  constraints
+- ``ccu.gds``
+
+The stream ports have a register slice each, and the projection has three
+more stages, which changes the latencies of CCU interface specification,
+section 9. A verdict comes about 5 cycles later after the last beat of its
+primitive (about 34 cycles against 29), ``s_prim_tready`` falls up to two
+beats after the primitive buffer fills, and the block takes and holds
+those beats. Outside a frame ``s_disp_tready`` rises one cycle after a
+pyramid copy becomes free. The throughput of 8 cycles a primitive is
+unchanged. A fabric that counts on a fixed latency from a primitive to its
+verdict, or on ``s_prim_tready`` falling at the beat that fills the buffer,
+must allow for the slices.
+
+The SoC balances its clocks to the insertion of the following table, from
+``make grade-check-clock`` and ``make grade-check-clock-ff`` on the routed
+layout of release 1.3. The macro clock pins are traced through their gates.
+
+==========  ======  ==================  ==============  ===================
+Clock       Corner  Insertion           Mean            Macro clock pins
+==========  ======  ==================  ==============  ===================
+core_clk    SS      263.9 to 298.2 ps   279.3 ps        263.9 to 282.4 ps
+reg_clk     SS      281.0 to 287.9 ps   284.5 ps        none
+core_clk    FF      156.7 to 176.6 ps   167.4 ps        156.7 to 175.6 ps
+reg_clk     FF      160.4 to 164.9 ps   163.2 ps        none
+==========  ======  ==================  ==============  ===================
+
+The limit stays 350 ps at SS on both clocks. The routed layout has a worst
+setup slack of +27.5 ps at SS and a worst hold slack of +4.1 ps at
+FF. The power on the workload run is 77.9 mW against the goal of
+85 mW, a Liberty estimate on the macro's typical-only views, as in release
+1.2. The static drop still counts every macro at 3 mW.

@@ -55,6 +55,9 @@ scan_in                in   8                 Scan chain inputs
 scan_out               out  8                 Scan chain outputs (0 in the RTL)
 =====================  ===  =====  =========  =================================
 
+Release 1.3 is the 1.2 GHz grade ``ccu_1200`` with the same ports. Its
+``core_clk`` has a period of 0.833 ns and its ``reg_clk`` 1.666 ns.
+
 2 Disparity input
 =================
 
@@ -86,6 +89,23 @@ ignored.
   read copy free, as they do while the verdict port is stalled, ready is low
   for at most 16 cycles after the last beat of a complete frame.
 
+In release 1.3 a register slice stands between the port and the builder,
+and the builder takes each beat one cycle after the port accepts it. The
+port accepts a beat only when the builder will take it in the next cycle,
+so ready stays high within a frame and the rules above hold with the
+following differences:
+
+- Outside a frame, ``s_disp_tready`` rises one cycle after a pyramid copy
+  becomes free for writing, where release 1.2 raised it in the same cycle.
+  It is low in the cycle after a beat that completes a frame or breaks its
+  line framing, even while a copy is free. After a core reset, and once the
+  last tile row of a frame has been written, it rises in the same cycle as
+  the builder's own ready, as in release 1.2.
+- The frame events (FRAMES_DONE, the frame number and the switch of the read
+  copy) come one cycle later after the port beat than in release 1.2, so
+  ready is low for at most 17 cycles after the last beat of a complete frame
+  in the case above.
+
 3 Pyramid copies
 ================
 
@@ -112,7 +132,10 @@ changed ID) is discarded without a verdict and counted in PRIMS_DISCARDED, and
 framing restarts with the beat after its ``s_prim_tlast``.
 
 ``s_prim_tready`` is low during a core reset, during a register reset, and
-while the primitive buffer is full.
+while the primitive buffer is full. In release 1.3 a two-beat register slice
+stands in front of the buffer, so ``s_prim_tready`` falls up to two beats
+after the buffer fills, and those beats wait in the slice until the buffer
+has room.
 
 Every accepted primitive gets one verdict word, in the order of acceptance:
 
@@ -130,8 +153,10 @@ Bits     Field
 =======  ===========================================================
 
 The block holds up to four accepted primitives between the buffer and the
-verdict port. A decided primitive releases its copy, so back-pressure on
-``m_verdict_tready`` never stops the disparity input.
+verdict port. In release 1.3 up to two decided words can also wait in a
+register slice at the verdict port, and their primitives no longer hold a
+place among the four. A decided primitive releases its copy, so
+back-pressure on ``m_verdict_tready`` never stops the disparity input.
 
 5 Sphere test
 =============
@@ -218,6 +243,8 @@ set by a write of 1 to COMMIT bit 0 and cleared by a register reset, and while i
 every primitive is answered with no-camera. STATUS bit 1 is
 high while the set in use by the core differs from the committed set, and
 after a core reset until the first primitive has loaded a set. The counters wrap at 16 bits and are cleared by a core reset.
+In release 1.3 VERDICTS steps one core cycle after the handshake of its word
+at the port, where release 1.2 stepped at the handshake edge.
 
 The write channel accepts an address and data together, raises both ready
 signals for one cycle, and returns BVALID the next cycle. One write and one
@@ -260,6 +287,15 @@ reg_rst_n     The registers and the committed set return to their reset values,
               on with frames and with primitives already accepted.
 ============  ==================================================================
 
+In release 1.3 the ready and valid outputs of the port slices are gated
+after their flops by the synchronizer outputs, as in earlier releases, so
+the rules of this section hold unchanged. A core reset clears the three
+slices, and beats and words in them are dropped like primitives in flight.
+Beats that the primitive slice accepted before a register reset wait in it
+while the reset lasts and pass to the buffer afterwards. Each keeps the
+camera sample of the edge at which the port accepted it, so the no-camera
+rule above applies as in release 1.2.
+
 8 Scan
 ======
 
@@ -271,3 +307,32 @@ A bit that chain k takes from ``scan_in[k]`` at a rising edge appears at
 ``scan_out[k]`` after the next L - 1 rising edges, where L is the length of
 the chain. It is complemented when L is odd, because every scan flop has an
 inverted output only.
+
+9 Port latency
+==============
+
+Release 1.3 adds a register slice at each stream port and three stages to
+the projection pipeline, and keeps the throughput of 8 cycles a primitive
+(CCU specification, section 2.5). A port latency is counted in core cycles
+from the edge at which the port accepts a beat to the edge at which the unit
+acts on it, and for verdicts from the edge at which the word register loads
+to the first edge at which the word is shown at the port. The following
+table gives the latencies of the two grades.
+
+==============================================  ============  ===========
+Path                                            Release 1.2   Release 1.3
+==============================================  ============  ===========
+Primitive port to the primitive framing         0             1
+Verdict word register to the verdict port       0             1
+Disparity port to the builder                   0             1
+Projection pipeline                             10            13
+Last primitive beat to its verdict at the port  about 29      about 34
+==============================================  ============  ===========
+
+The last row is for a primitive that clears at first look with nothing
+ahead of it and ``m_verdict_tready`` high. The slices alone gave 31 cycles
+in the workload run, and the three projection stages add 3 to that. Release
+1.2's figure is the 31 cycles less the two slice cycles. Neither figure of
+the row was measured on the whole design. Releases 1.0 and 1.1 have the
+latencies of release 1.2. A partner must not count on a fixed latency from
+a primitive to its verdict, only on the order of the words.

@@ -54,6 +54,12 @@ threshold, so rounding can turn a clear sphere into a blocked one but not
 the reverse. The projection is checked against an exact-arithmetic model that
 reports each divergence by name.
 
+The pipeline has 10 stages in releases 1.0 to 1.2 and 13 in release 1.3.
+For the 0.833 ns period every wide product is split into two halves summed
+a stage later, the camera values are registered one stage ahead of their
+use, and the threshold clamp has a stage of its own. The values and the
+order of the results are the same in both.
+
 2.3 Descent
 -----------
 
@@ -99,6 +105,37 @@ Descent step                          4 cycles    window address to its first
                                                   without contention
 ====================================  ==========  ==================================
 
+The limits hold in both grades. A primitive that clears at first look needs
+eight window tests, and the descent loop takes one window a cycle, so 8
+cycles a primitive is the rate of the engine. The other resources on the
+way must not set a lower rate.
+
+The verdict unit has four primitive slots. A slot is taken when a primitive
+starts to issue its spheres and freed when the word register hands the
+word on, so at 8 cycles a primitive each slot must come round within 4 x 8
+= 32 cycles. In release 1.2 a slot was held 26 to 28 cycles, which left
+about four cycles spare. The three projection stages of release 1.3 lie
+inside this loop. In the workload run of release 1.3 a slot of
+back-to-back primitives that clear at first look was held 31 cycles (the
+most common hold, 132 times) and was taken again at the earliest 32 cycles
+after its last allocation, so four primitives in flight cover the loop
+exactly, with no spare cycle. Any further cycle between the issue of a
+primitive's spheres and the hand-over of its word would set the rate at
+(32 + k)/4 cycles a primitive for k added cycles, and would need a fifth
+slot.
+
+The port slices of release 1.3 lie outside this loop. The primitive slice
+is ahead of the primitive buffer and so ahead of slot allocation, and the
+buffer's second entry hides the slice's cycle, because the port needs only
+four beats in every eight cycles. The verdict slice takes the word after
+the word register has handed it over. The 16 sphere slots are held from
+admission to a sphere's last window, and the queue bound of 16 entries
+(section 7.2) rests on the four-stage loop and on the root rule of section
+7.1, under which admission reserves no queue space. None of these depends
+on the projection's depth or on the slices. The testbench measures 8.00
+cycles a primitive, a 4-cycle descent step and a queue peak of 16 entries
+on release 1.3.
+
 3 Clocks and modes
 ==================
 
@@ -138,6 +175,36 @@ Insertion delay is counted to flop and macro clock pins alike, and the two
 trees are balanced against each other. The 50 ps between the target and the
 cap is kept for the balance with the stereo engine and the fabric ports.
 
+The block ships in two speed grades with the same function, pins and
+abstract. Release 1.3 is the 1.2 GHz grade ``ccu_1200``, whose core clock is
+an eighth of the LPDDR5X-9600 data rate. The following table gives the
+clocks of each grade.
+
+=========  ===================  ==================  =====================
+Grade      core_clk             reg_clk             Constraints
+=========  ===================  ==================  =====================
+ccu        0.937 ns, 1.067 GHz  1.874 ns, 533 MHz   ``ccu_func.sdc``
+ccu_1200   0.833 ns, 1.2 GHz    1.666 ns, 600 MHz   ``ccu_1200_func.sdc``
+=========  ===================  ==================  =====================
+
+Every other condition of the table above holds in both grades. The outside
+budgets of the ports are wire and neighbour delays, so they stay the same in
+picoseconds and the time left inside the block falls by the whole 104 ps (208
+ps on reg_clk). The following table gives that time in each grade, the period
+less the outside budget and the 28 ps setup uncertainty, before on-chip
+variation and the flops' own delays. The shift mode is the same in both
+grades, so ``ccu_1200_shift.sdc`` reads release 1.0's shift constraints.
+
+=========================================  ========  ========  =========
+Path class                                 Outside   ccu       ccu_1200
+=========================================  ========  ========  =========
+Register to register, core_clk             0         909 ps    805 ps
+Primitive and verdict ports, core_clk      470 ps    439 ps    335 ps
+Disparity ports, core_clk                  375 ps    534 ps    430 ps
+AXI4-Lite ports, reg_clk                   840 ps    1,006 ps  798 ps
+SRAM read, after 240 ps of macro delay     0         669 ps    565 ps
+=========================================  ========  ========  =========
+
 In releases 1.0 and 1.1 every macro clock pin is a sink of the core_clk
 tree. Release 1.2 gates the macro clocks by their chip enables, with one
 clock gate for each logical bank and copy, or 14 gates for the 22 macros.
@@ -176,6 +243,12 @@ ordinary complete transfer, and none completes while it is low. A falling
 reset can therefore never complete a handshake. The effect of each reset
 alone is given in CCU interface specification, section 7.
 
+In release 1.3 the ports' ready and valid outputs leave the flops of the
+port slices, and each is still gated after its flop by the synchronizer
+output of its domain (``s_prim_tready`` by both), so the rules of this
+section hold unchanged (CCU design review, case SG-1). The slices take the
+synchronized reset with the other registers.
+
 The minimum reset length is the time from the fall of the pin to the first
 edge at which all registers of the domain have taken their reset, as the
 following table gives.
@@ -200,7 +273,8 @@ core_rst_n    core_clk    4           3.748 ns
 reg_rst_n     reg_clk     4           7.496 ns
 ============  ==========  ==========  ===========
 
-The minimum register reset spans eight core cycles.
+The minimum register reset spans eight core cycles. In release 1.3 the same
+four cycles are 3.332 ns for ``core_rst_n`` and 6.664 ns for ``reg_rst_n``.
 
 The release passes the same two stages, so a domain leaves reset at the
 second rising edge after its pin rises. Each reset may come alone, in any
@@ -360,26 +434,26 @@ hit.
 --------------
 
 The read stage runs from the macro clock pin to the data flop. The following
-table gives its budget at SS. The macro figures rest on its typical-only view
-and are estimates.
+table gives its budget at SS in each grade. The macro figures rest on its
+typical-only view and are estimates.
 
-=================================================  =========
-Item                                               ps
-=================================================  =========
-Period                                             937
-Setup uncertainty                                  -28
-Clock variation, 5% of 300 ps at launch and        -30
+=================================================  =======  ========
+Item, ps                                           ccu      ccu_1200
+=================================================  =======  ========
+Period                                             937      833
+Setup uncertainty                                  -28      -28
+Clock variation, 5% of 300 ps at launch and        -30      -30
 capture
-Macro clock-to-output, 218 typical plus 10%        -240
+Macro clock-to-output, 218 typical plus 10%        -240     -240
 (estimate)
-Left for copy select, wire and data flop setup     639
-=================================================  =========
+Left for copy select, wire and data flop setup     639      535
+=================================================  =======  ========
 
 The macro's 10% stands in place of the 5% variation, because its view is
 typical only. The 639 ps allows about 609 ps of logic and wire before the 5%
-derate, which keeps over 500 ps for the copy select and the channel wire.
-The copy select and the data flops stand in the bank's channel for this
-reason.
+derate, and the 535 ps of release 1.3 about 510 ps, which still keeps over
+500 ps for the copy select and the channel wire. The copy select and the
+data flops stand in the bank's channel for this reason.
 
 6.3 Issue and select stages
 ---------------------------
@@ -387,14 +461,35 @@ reason.
 The issue register drives the addresses across the array to the macro pins.
 The budget is 937 ps less 28 ps uncertainty, 30 ps clock variation and 50 ps
 macro setup (estimate), or 829 ps, which allows about 790 ps of logic and
-wire before the 5% derate.
+wire before the 5% derate. At 833 ps in release 1.3 it is 725 ps, or about
+690 ps of logic and wire.
 
 The select stage is the critical one. It runs from the hit flop through the
 priority search over the child groups, the child address, the queue push and
 the issue choice to the issue register. It must fit 937 ps less 28 ps
 uncertainty and 30 ps clock variation, or 879 ps, which allows about 837 ps
-of flop, logic, wire and setup delay before the 5% derate. The placed timing
+of flop, logic, wire and setup delay before the 5% derate. In release 1.3 it
+must fit 775 ps, or about 738 ps before the derate. The placed timing
 decides whether it holds.
+
+6.4 Stages at 0.833 ns
+----------------------
+
+Release 1.3 keeps the four stages and every cycle count of the loop,
+because a fifth stage would break the four-cycle descent step, and fits
+each stage to 0.833 ns by its logic. The select stage keeps a copy of the
+queue entry below the top in flops, so a pop loads the top from that copy
+and not through the read of the whole queue. It forms the next child of
+each issue source in parallel, so the issue choice only picks one. The compare stage runs the child search of each level side by
+side and picks by the level at the end, and it sums the candidate child
+word addresses, of which the select stage chooses one by the one-hot child.
+The lowest free sphere slot is found from flops alone, and the slot counts are
+stepped by every amount ahead of the late fire and pop signals, which then
+only choose a step. CCU design review, case SG-2, proposed that the masks
+be rotated into bank order at issue and the hit bits rotated at the hit
+flops. That was not needed, because the compare stage met with +62.9 ps
+after the clock tree in the grade's placed layout (placement parasitics, an
+estimate).
 
 7 Descent queue
 ===============

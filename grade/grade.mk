@@ -142,7 +142,7 @@ $(GRADE_GATE_CELLS): $(GRADE_BUILD_DIR)/6_final.def
 
 grade-drc-windows: grade-finish $(GRADE_GATE_CELLS)
 	$(PYTHON_EXE) eco/drc_windows.py --each $(GRADE_GATE_CELLS) $(GRADE_BUILD_DIR)/6_final.def \
-	  build/signoff/ccu_1200/drc build/signoff/grade_drc_seed$(DRC_SEED)/drc
+	  build/signoff/ccu_1200/drc $(foreach seed,$(DRC_SEED),build/signoff/grade_drc_seed$(seed)/drc)
 
 grade-pictures: grade-finish $(GRADE_GATE_CELLS)
 	flow/picture_units.py $(GRADE_BUILD_DIR)/6_final.def doc/images/ccu_1200.png --scale 4.5 \

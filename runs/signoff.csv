@@ -15,6 +15,22 @@ ccu,setup_slack_ns,0.031318
 ccu,synth_cells,37283
 ccu,timed_endpoints,48842
 ccu,wire_length_um,422759
+ccu_1200,bench_clear_primitive_cycles,8
+ccu_1200,bench_descent_step_cycles,4
+ccu_1200,bench_queue_peak_entries,16
+ccu_1200,cell_area_um2,8530.8
+ccu_1200,core_area_um2,39780.8
+ccu_1200,die_area_um2,41154.8
+ccu_1200,excepted_endpoints,4
+ccu_1200,exceptions,8
+ccu_1200,hold_slack_ns,0.004066
+ccu_1200,max_delays_ns,2.499
+ccu_1200,period_ns,0.833
+ccu_1200,power_mw,77.8558
+ccu_1200,setup_slack_ns,0.027486
+ccu_1200,synth_cells,42183
+ccu_1200,timed_endpoints,55936
+ccu_1200,wire_length_um,448492
 ccu_eco1,bench_clear_primitive_cycles,8
 ccu_eco1,bench_descent_step_cycles,4
 ccu_eco1,bench_queue_peak_entries,16

@@ -67,16 +67,35 @@ set ends [find_timing_paths -path_delay max -group_path_count 1000000 \
             -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $slack_max]
 set handle [open $out_file w]
 puts $handle "slack_ps\tstart\tend\tend_clock"
+set worst ""
 foreach end $ends {
+  set slack [sta::time_sta_ui [$end slack]]
+  if {$worst eq "" || $slack < $worst} {
+    set worst $slack
+  }
   set path  [$end path]
   set start [start_of $path]
   set stop  [get_full_name [$end pin]]
   set end_clock   [clock_name [$end target_clk]]
+  puts $handle [format "%.1f\t%s\t%s\t%s" $slack $start $stop $end_clock]
+}
+set listed [llength $ends]
+if {$listed} {
+  puts [format "endpoints: worst setup %.1f ps" $worst]
+}
+
+# The worst path into a data flop often starts at a register, which hides
+# the macro read behind it, so the paths from the macro clock pins are
+# listed as well.
+set macro_clocks [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name == fakeram_256x64"] -filter "name == clk"]
+set reads {}
+if {[llength $macro_clocks]} {
+  set reads [find_timing_paths -path_delay max -from $macro_clocks -group_path_count 1000000 \
+               -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $slack_max]
+}
+foreach end $reads {
   puts $handle [format "%.1f\t%s\t%s\t%s" [sta::time_sta_ui [$end slack]] \
-                  $start $stop $end_clock]
+                  [start_of [$end path]] [get_full_name [$end pin]] [get_name [$end target_clk]]]
 }
 close $handle
-puts "endpoints: [llength $ends] endpoints under $slack_max ps written to $out_file"
-if {[llength $ends]} {
-  puts [format "endpoints: worst setup %.1f ps" [sta::time_sta_ui [[lindex $ends 0] slack]]]
-}
+puts "endpoints: $listed endpoints under $slack_max ps, and [llength $reads] read from the macros, written to $out_file"
