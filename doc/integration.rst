@@ -309,9 +309,9 @@ files are also kept under ``views/1_3``:
 
 The stream ports have a register slice each, and the projection has three
 more stages, which changes the latencies of CCU interface specification,
-section 9. A verdict comes about 5 cycles later after the last beat of its
-primitive (about 34 cycles against 29), ``s_prim_tready`` falls up to two
-beats after the primitive buffer fills, and the block takes and holds
+section 9. A verdict comes 5 cycles later after the last beat of its
+primitive (34 cycles against 29 in the workload run), ``s_prim_tready``
+falls up to two beats after the primitive buffer fills, and the block takes and holds
 those beats. Outside a frame ``s_disp_tready`` rises one cycle after a
 pyramid copy becomes free. The throughput of 8 cycles a primitive is
 unchanged. A fabric that counts on a fixed latency from a primitive to its

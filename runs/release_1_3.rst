@@ -155,6 +155,12 @@ every cycle, and matched (section 11 gives the proof that did not end).
 3.5 The release layout
 ----------------------
 
+The shortest latency from the last beat of a primitive that clears at first
+look to its verdict at the port was measured in the workload run with the
+bench's trace: 29 cycles on release 1.2's RTL, 31 with the slices alone and
+34 on release 1.3's (32, 34 and 37 for such primitives back to back in a
+stream).
+
 The three changes joined in one patch passed the released bench unchanged
 (16 of 16 items, ``bench_clear_primitive_cycles=8``,
 ``bench_descent_step_cycles=4``, queue peak 16) and were laid out as the
