@@ -329,8 +329,39 @@ Twelve of the 14 gates lie in a window of at least one run, and 23 of the
 10 Clean run and release run
 ============================
 
-A clean ``make signoff`` of the four releases had not run when this
-section was written.
+``make signoff`` ran in a fresh clone of commit 8a8b49d with the lock
+beside the checkout and an empty build folder, and took 131.4 minutes, the
+first 20 of them beside a CI run in another clone. The following lines are
+its verdicts (``runs/reports/release_1_3.txt``)::
+
+    SIGNOFF PASS ccu: 31 passed; not applicable: frozen, antenna, levels
+    signoff: 8 passed, 0 failed
+    SIGNOFF PASS ccu_eco1: 31 passed; not applicable: antenna, levels, faults
+    signoff-eco1: 9 passed, 0 failed
+    SIGNOFF PASS ccu_gated: 32 passed; not applicable: antenna, levels
+    signoff-gated: 12 passed, 0 failed
+    SIGNOFF PASS ccu_1200: 32 passed; not applicable: antenna, levels
+    signoff-grade: 14 passed, 0 failed
+    signoff: releases 1.0, 1.1, 1.2 and 1.3, 0 of 4 failed
+
+Release 1.0's hand-off files equalled the sums of its run record, release
+1.1's final DEF its record (cdfc7f74...), release 1.2's its record
+(a0b7d1d9...) and release 1.3's the record run's (a9939777...), and the
+record check of ``ccu_1200`` passed against the rows of the record run. The
+hand-off manifest names the commit, a clean tree and the verdict line. The
+run covers the scripts that commits 8a1bd3d to e26bb12 changed after
+release 1.2.
+
+``signoff run signoff/ccu_1200.toml --release`` then ran in the same clone
+and gave ``SIGNOFF PASS ccu_1200: 32 passed; not applicable: antenna,
+levels``, with ``release: true`` and nothing not run, in 26.1 minutes. It
+noted that the grade's patched ``design.json`` still names release 1.0's
+``ccu_func.sdc`` as the flow's constraints, which its modes do not list.
+
+CI (``.ci/run`` with an empty HOME and a cleared environment, in a fresh
+clone of 8a8b49d) ended ``ci: 18 passed, 0 failed`` in 19.7 minutes beside
+the clean run. Its three lanes took 12.1, 19.7 and 12.0 minutes; the
+longest holds the benches and mutants of releases 1.1 and 1.2.
 
 11 What failed or went unchecked
 ================================

@@ -23,3 +23,4 @@ release_1_1_5aaf4d1,finish,0.0316,0.0,0.0064,1,0,23191
 release_1_2_record,finish,0.0390,0.0,0.0083,51,0,23228
 release_1_2_0a8c634,finish,0.0390,0.0,0.0083,51,0,23228
 release_1_3_record,finish,0.0275,0.0,0.0041,35,0,24173
+release_1_3_8a8b49d,finish,0.0275,0.0,0.0041,35,0,24173
