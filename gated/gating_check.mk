@@ -23,5 +23,7 @@ check-gating-grade: grade-src
 
 # Every seeded gate fault must be refused, and the clean RTL must pass.
 test-gating: gated-src
-	tests/gating/seeded_faults.sh $(GATED_SRC) $(GATING_FAULTS)
-	scripts/check_gating.sh --src $(GATED_SRC) --work $(GATING_DIR)/rtl
+	tests/seeded_faults.sh --check scripts/check_gating.sh --src $(GATED_SRC) --work $(GATING_FAULTS) \
+	  --fault tests/gating/gate_tied_open.patch          '^GATING FAIL: c1_l1b0 [0-9]+ edges with the chip enable low$$' \
+	  --fault tests/gating/gate_other_copy.patch         '^GATING FAIL: c0_l23 [0-9]+ edges with the chip enable low$$' \
+	  --fault tests/gating/gate_other_copy_written.patch '^GATING FAIL: c1_l0b2 [0-9]+ edges with the chip enable low$$'

@@ -16,4 +16,7 @@ check-grade-compare: gated-src grade-src
 
 # Both seeded faults must be refused, and the clean copy must pass.
 test-grade-compare: gated-src grade-src
-	tests/grade/seeded_faults.sh $(GATED_SRC) $(GRADE_SRC) $(GRADE_COMPARE_FAULTS)
+	tests/seeded_faults.sh --check scripts/check_grade_compare.sh --base $(GATED_SRC) --src $(GRADE_SRC) \
+	  --work $(GRADE_COMPARE_FAULTS) \
+	  --fault tests/grade/descent_shadow_slot.patch    '^GRADE COMPARE FAIL: descent differs in [0-9]+ of [0-9]+ runs$$' \
+	  --fault tests/grade/projection_product_bit.patch '^GRADE COMPARE FAIL: projection differs in [0-9]+ of [0-9]+ runs$$'

@@ -19,4 +19,5 @@ check-port-reset: $(PORT_RESET_COPY)
 
 # The ungated ready must be refused, and the clean copy must pass.
 test-port-reset: $(PORT_RESET_COPY)
-	tests/port_reset/seeded_fault.sh $(SRC) $(PORT_RESET_DIR)/seeded $(PORT_RESET_FAULT)
+	tests/seeded_faults.sh --check scripts/check_port_reset.sh --src $(SRC) --work $(PORT_RESET_DIR)/seeded \
+	  --fault $(PORT_RESET_FAULT) '^PORT RESET FAIL: (.*; )?s_prim [0-9]+ handshakes in reset'
