@@ -63,6 +63,11 @@ proc start_of {path} {
   return [get_full_name [lindex $pins end]]
 }
 
+proc write_endpoint {handle end slack} {
+  puts $handle [format "%.1f\t%s\t%s\t%s" $slack [start_of [$end path]] \
+                  [get_full_name [$end pin]] [clock_name [$end target_clk]]]
+}
+
 set ends [find_timing_paths -path_delay max -group_path_count 1000000 \
             -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $slack_max]
 set handle [open $out_file w]
@@ -73,11 +78,7 @@ foreach end $ends {
   if {$worst eq "" || $slack < $worst} {
     set worst $slack
   }
-  set path  [$end path]
-  set start [start_of $path]
-  set stop  [get_full_name [$end pin]]
-  set end_clock   [clock_name [$end target_clk]]
-  puts $handle [format "%.1f\t%s\t%s\t%s" $slack $start $stop $end_clock]
+  write_endpoint $handle $end $slack
 }
 set listed [llength $ends]
 if {$listed} {
@@ -94,8 +95,7 @@ if {[llength $macro_clocks]} {
                -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $slack_max]
 }
 foreach end $reads {
-  puts $handle [format "%.1f\t%s\t%s\t%s" [sta::time_sta_ui [$end slack]] \
-                  [start_of [$end path]] [get_full_name [$end pin]] [get_name [$end target_clk]]]
+  write_endpoint $handle $end [sta::time_sta_ui [$end slack]]
 }
 close $handle
 puts "endpoints: $listed endpoints under $slack_max ps, and [llength $reads] read from the macros, written to $out_file"
