@@ -2,7 +2,7 @@
 # cts.tcl   Clock trees, then setup and hold repair
 # ============================================================================
 
-read_db $::env(BUILD_DIR)/3_place.odb
+read_db $::env(BUILD_DIR)/[expr {[info exists ::env(CTS_START)] ? $::env(CTS_START) : "3_place.odb"}]
 source [file join [file dirname [info script]] corners.tcl]
 
 read_sdc $sdc_file
