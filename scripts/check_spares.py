@@ -1,0 +1,403 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_spares.py   Spare cell clusters of a placed or routed layout
+# ============================================================================
+
+import argparse
+import glob
+import math
+import os
+import re
+import sys
+from collections import Counter, defaultdict
+
+import numpy
+
+from unit_placement import GROUPS
+
+MIN_CLUSTERS = 36
+REG_CLK_FLOPS = 2
+CLOCKS = ("core_clk", "reg_clk")
+
+# The clusters are set so that every point of the rows lies within 20 um of
+# a cluster centre, and legalization spreads a cluster over about 1.5 um. A
+# 20 um link is about 3.5 fF of M2 and M3 at the kit's wire value, a few gate
+# inputs, so a fix that takes a spare from that far moves its path by a few
+# ps at SS. The limit adds the spread to the 20 um.
+DISTANCE_LIMIT = 22.0
+
+# Cells around a cluster that name its unit
+UNIT_RADIUS = 20.0
+
+# Kind in the instance name, master prefix and count in each cluster
+KINDS = {
+    "inv":   ("INV",   2),
+    "buf":   ("BUF",   2),
+    "nand2": ("NAND2", 2),
+    "nor2":  ("NOR2",  2),
+    "and2":  ("AND2",  1),
+    "or2":   ("OR2",   1),
+    "xor2":  ("XOR2",  1),
+    "aoi22": ("AOI22", 1),
+    "oai22": ("OAI22", 1),
+    "flop":  ("SDF",   1),
+    "tie":   ("TIELO", 1),
+}
+SPARE = re.compile(r"^spare_([a-z]+\d*_\d+)_(" + "|".join(KINDS) + r")(?:_(\d+))?$")
+UNIT_PREFIXES = [group[2] for group in GROUPS if group[2]]
+
+
+# ----------------------------------------------------------------------------
+# Readers
+# ----------------------------------------------------------------------------
+
+def read_lef(paths):
+    cells = {}
+    name = None
+    pin = None
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    cells[name] = {"class": "", "size": (0.0, 0.0), "pins": {}}
+                elif name is None:
+                    continue
+                elif words[0] == "CLASS" and pin is None:
+                    cells[name]["class"] = " ".join(w for w in words[1:] if w != ";")
+                elif words[0] == "SIZE":
+                    cells[name]["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN":
+                    pin = words[1]
+                    cells[name]["pins"][pin] = {"direction": "", "use": "SIGNAL"}
+                elif pin and words[0] == "DIRECTION":
+                    cells[name]["pins"][pin]["direction"] = words[1]
+                elif pin and words[0] == "USE":
+                    cells[name]["pins"][pin]["use"] = words[1]
+                elif words[0] == "END" and len(words) > 1:
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] == name:
+                        name = None
+    return cells
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    layout = {"components": {}, "nets": {}, "pins": {}, "declared": {}}
+    section = None
+    statement = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                layout["dbu"] = int(words[3])
+            elif words[0] in ("COMPONENTS", "NETS", "PINS") and section is None:
+                section = words[0]
+                layout["declared"][section] = int(words[1])
+                statement = []
+            elif words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+            elif section:
+                # Routing after the first '+' of a net is not kept
+                if not (section == "NETS" and "+" in statement):
+                    statement += words
+                if words[-1] == ";":
+                    store(layout, section, statement)
+                    statement = []
+    return layout
+
+
+def store(layout, section, words):
+    if words[0] != "-":
+        return
+    name = unescape(words[1])
+    if section == "COMPONENTS":
+        place = None
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                place = (int(words[index + 2]), int(words[index + 3]), words[index + 5])
+        layout["components"][name] = {"master": words[2], "place": place}
+    elif section == "NETS":
+        terms = []
+        index = 2
+        while index + 2 < len(words) and words[index] == "(":
+            terms.append((unescape(words[index + 1]), words[index + 2]))
+            index += 4
+        layout["nets"][name] = terms
+    elif section == "PINS":
+        layout["pins"][name] = unescape(words[words.index("NET") + 1]) if "NET" in words else None
+
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def result(self, name, passed, detail):
+        print(f"{'PASS' if passed else 'FAIL'}  {name:<14} {detail}")
+        if not passed:
+            self.failures += 1
+
+    def finish(self):
+        print("check_spares: " + ("passed" if self.failures == 0 else f"{self.failures} checks failed"))
+        return 1 if self.failures else 0
+
+
+def centre(component, lef, dbu):
+    x, y, orient = component["place"]
+    width, height = lef[component["master"]]["size"]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x / dbu + width / 2, y / dbu + height / 2)
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("--kit", default=os.environ.get("KIT_DIR", "build/kit/asap7"))
+    args = parser.parse_args()
+    report = Report()
+
+    lef_files = sorted(glob.glob(os.path.join(args.kit, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
+    lef_files.append(os.path.join(args.kit, "lef", "fakeram_256x64.lef"))
+    missing = [path for path in [args.def_file] + lef_files if not os.path.isfile(path)]
+    if missing or len(lef_files) < 2:
+        report.result("input", False, f"missing {missing or 'cell views under ' + args.kit}")
+        return report.finish()
+    lef = read_lef(lef_files)
+    layout = read_def(args.def_file)
+
+    # Sections
+    faults = []
+    for section in ("COMPONENTS", "NETS"):
+        declared = layout["declared"].get(section)
+        parsed = len(layout["components" if section == "COMPONENTS" else "nets"])
+        if declared is None or parsed == 0 or parsed != declared:
+            faults.append(f"{section} {parsed} read of {declared}")
+    if "dbu" not in layout:
+        faults.append("no UNITS")
+    unknown = sorted({c["master"] for c in layout["components"].values() if c["master"] not in lef})
+    if unknown:
+        faults.append(f"masters without a view {unknown[:3]}")
+    report.result("input", not faults, f"{args.def_file}, {len(layout['components'])} components, "
+                  f"{len(layout['nets'])} nets; faults: {faults}")
+    if faults:
+        return report.finish()
+    dbu = layout["dbu"]
+    components = layout["components"]
+
+    # Connectivity
+    pin_net = {}
+    drivers = {}
+    for net, terms in layout["nets"].items():
+        for component, pin in terms:
+            pin_net[(component, pin)] = net
+            if component == "PIN":
+                drivers.setdefault(net, ("PIN", pin))
+            elif lef[components[component]["master"]]["pins"].get(pin, {}).get("direction") == "OUTPUT":
+                drivers[net] = (component, pin)
+
+    # ------------------------------------------------------------------------
+    # Count by kind
+    # ------------------------------------------------------------------------
+
+    clusters = defaultdict(lambda: defaultdict(list))
+    kinds = defaultdict(list)
+    misnamed = []
+    for name, component in components.items():
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE.match(name)
+        if not match:
+            misnamed.append(name)
+            continue
+        cluster, kind = match.group(1), match.group(2)
+        clusters[cluster][kind].append(name)
+        kinds[kind].append(name)
+    total = sum(len(names) for names in kinds.values())
+    counts = ", ".join(f"{kind} {len(kinds[kind])}" for kind in KINDS)
+    report.result("count", total > 0 and not misnamed,
+                  f"{total} spare cells ({counts}); names outside the scheme: {misnamed[:3]}")
+    if total == 0:
+        return report.finish()
+
+    # ------------------------------------------------------------------------
+    # Clusters
+    # ------------------------------------------------------------------------
+
+    design_flops = Counter(c["master"] for n, c in components.items()
+                           if c["master"].startswith("SDF") and not n.startswith("spare_"))
+    flop_master = design_flops.most_common(1)[0][0] if design_flops else None
+    faults = []
+    for cluster, members in sorted(clusters.items()):
+        for kind, (prefix, count) in KINDS.items():
+            if len(members[kind]) != count:
+                faults.append(f"{cluster} has {len(members[kind])} {kind}")
+            for name in members[kind]:
+                master = components[name]["master"]
+                if not master.startswith(prefix) or not master.endswith("_ASAP7_75t_L"):
+                    faults.append(f"{name} is {master}")
+                elif kind == "flop" and master != flop_master:
+                    faults.append(f"{name} is {master}, the design's scan flops {flop_master}")
+                if components[name]["place"] is None:
+                    faults.append(f"{name} unplaced")
+    report.result("clusters", len(clusters) >= MIN_CLUSTERS and not faults,
+                  f"{len(clusters)} clusters, at least {MIN_CLUSTERS}; faults: {faults[:5]}")
+
+    # Standard cells, as centres in um
+    standard = []
+    units = []
+    for name, component in components.items():
+        cell = lef[component["master"]]
+        if cell["class"] not in ("CORE", "CORE TIELOW", "CORE TIEHIGH"):
+            continue
+        if component["place"] is None:
+            continue
+        standard.append(centre(component, lef, dbu))
+        prefix = name.split(".")[0]
+        units.append(prefix if prefix in UNIT_PREFIXES else "")
+    points = numpy.array(standard)
+    units = numpy.array(units)
+
+    # Clusters by unit
+    by_unit = Counter()
+    print("      cluster        unit          centre (um)")
+    for cluster, members in sorted(clusters.items()):
+        places = [centre(components[n], lef, dbu) for names in members.values() for n in names
+                  if components[n]["place"] is not None]
+        if not places:
+            continue
+        x = sum(p[0] for p in places) / len(places)
+        y = sum(p[1] for p in places) / len(places)
+        distance = numpy.hypot(points[:, 0] - x, points[:, 1] - y)
+        around = Counter(unit for unit in units[distance <= UNIT_RADIUS] if unit)
+        if around:
+            unit = around.most_common(1)[0][0]
+        elif (units != "").any():
+            # A corner with no unit cell in reach takes the nearest one's unit
+            unit = units[numpy.where(units != "", distance, numpy.inf).argmin()]
+        else:
+            unit = "none"
+        by_unit[unit] += 1
+        print(f"      {cluster:<14} {unit:<13} ({x:6.1f}, {y:6.1f})")
+    report.result("units", "none" not in by_unit,
+                  ", ".join(f"{unit} {count}" for unit, count in by_unit.most_common()))
+
+    # ------------------------------------------------------------------------
+    # Distance to each kind
+    # ------------------------------------------------------------------------
+
+    worst = {}
+    for kind in KINDS:
+        spares = numpy.array([centre(components[n], lef, dbu) for n in kinds[kind]
+                              if components[n]["place"] is not None])
+        if len(spares) == 0:
+            worst[kind] = math.inf
+            continue
+        nearest = numpy.full(len(points), numpy.inf)
+        for spare in spares:
+            nearest = numpy.minimum(nearest, numpy.hypot(points[:, 0] - spare[0], points[:, 1] - spare[1]))
+        index = int(numpy.argmax(nearest))
+        worst[kind] = (float(nearest[index]), points[index])
+    over = [kind for kind, value in worst.items() if value is math.inf or value[0] > DISTANCE_LIMIT]
+    detail = ", ".join(f"{kind} {value[0]:.1f}" if value is not math.inf else f"{kind} none"
+                       for kind, value in worst.items())
+    farthest = max((value for value in worst.values() if value is not math.inf), key=lambda v: v[0], default=None)
+    where = f", farthest cell at ({farthest[1][0]:.1f}, {farthest[1][1]:.1f})" if farthest else ""
+    report.result("distance", not over,
+                  f"largest distance to each kind in um, at most {DISTANCE_LIMIT}: {detail}{where}")
+
+    # ------------------------------------------------------------------------
+    # Gate pins
+    # ------------------------------------------------------------------------
+
+    def on_tie(net):
+        driver = drivers.get(net)
+        return driver is not None and driver[0] != "PIN" and components[driver[0]]["master"].startswith("TIELO")
+
+    faults = []
+    gates = 0
+    for kind, names in kinds.items():
+        if kind in ("flop", "tie"):
+            continue
+        for name in names:
+            gates += 1
+            for pin, record in lef[components[name]["master"]]["pins"].items():
+                if record["use"] in ("POWER", "GROUND"):
+                    continue
+                net = pin_net.get((name, pin))
+                if record["direction"] == "INPUT" and not on_tie(net):
+                    faults.append(f"{name}/{pin} on {net}")
+                elif record["direction"] == "OUTPUT" and net is not None and len(layout["nets"][net]) > 1:
+                    faults.append(f"{name}/{pin} drives {net}")
+    for name in kinds["flop"]:
+        if not on_tie(pin_net.get((name, "D"))):
+            faults.append(f"{name}/D on {pin_net.get((name, 'D'))}")
+    report.result("tie and open", gates > 0 and not faults,
+                  f"{gates} gates with inputs tied low and outputs open, flop D tied; faults: {faults[:5]}")
+
+    # ------------------------------------------------------------------------
+    # Flop clocks and chains
+    # ------------------------------------------------------------------------
+
+    def clock_of(name):
+        net = pin_net.get((name, "CLK"))
+        for _ in range(100):
+            if net is None or net not in drivers:
+                return None
+            driver, pin = drivers[net]
+            if driver == "PIN":
+                return pin
+            net = pin_net.get((driver, "CLK")) or pin_net.get((driver, "A"))
+        return None
+
+    # Before the tree the core_clk port reaches flop clock pins itself
+    port_net = layout["pins"].get("core_clk")
+    tree = port_net is not None and not any(
+        pin == "CLK" and components[c]["master"].startswith("SDF")
+        for c, pin in layout["nets"].get(port_net, []) if c != "PIN")
+
+    faults = []
+    on_clock = Counter()
+    for name in kinds["flop"]:
+        clock = clock_of(name)
+        on_clock[clock] += 1
+        if clock not in CLOCKS:
+            faults.append(f"{name} clocked from {clock}")
+        net = pin_net.get((name, "CLK"))
+        driver = drivers.get(net, (None, None))[0]
+        if tree and (driver in (None, "PIN") or not re.match(r"(BUF|CKINV|INV)", components[driver]["master"])):
+            faults.append(f"{name} clock net {net} not driven by a clock buffer")
+        if pin_net.get((name, "SI")) is None or pin_net.get((name, "SE")) is None:
+            faults.append(f"{name} has SI or SE open")
+        output = pin_net.get((name, "QN"))
+        if output is None or len(layout["nets"][output]) < 2:
+            faults.append(f"{name} drives no scan input")
+    if on_clock["reg_clk"] != REG_CLK_FLOPS:
+        faults.append(f"{on_clock['reg_clk']} on reg_clk, {REG_CLK_FLOPS} expected")
+    stage = "behind clock tree leaves" if tree else "on the clock ports' nets, before the tree"
+    report.result("flop clocks", bool(kinds["flop"]) and not faults,
+                  f"{on_clock['core_clk']} on core_clk and {on_clock['reg_clk']} on reg_clk, {stage}; "
+                  f"faults: {faults[:5]}")
+
+    return report.finish()
+
+
+if __name__ == "__main__":
+    sys.exit(main())
