@@ -32,12 +32,14 @@ export BUILD_DIR KIT_DIR NETLIST SDC SHIFT_SDC THREADS
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 include tools/tools.mk
+include flow/release.mk
 include eco/eco1.mk
 include gated/gated.mk
 include gated/gating_check.mk
 include grade/grade.mk
 include grade/port_reset.mk
 include grade/grade_compare.mk
+include compact/compact.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -88,11 +90,15 @@ synth: kit
 
 # Each stage takes the stamp of the one before, so a change upstream reaches it.
 # PIN_DEF, where set, is a floorplan whose pins the layout takes.
-PIN_DEF     ?=
-export PIN_DEF
+# LAYOUT_SETTINGS, where set, gives a derivative's outline and regions, and
+# SPARES = 1 adds the spare cell stage between placement and the clock tree.
+PIN_DEF         ?=
+LAYOUT_SETTINGS ?=
+SPARES          ?=
+export PIN_DEF LAYOUT_SETTINGS
 
 floorplan: synth
-	$(call stage,$(BUILD_DIR)/floorplan.stamp,$(SYNTH_STAMP) $(SDC) flow/kit.tcl flow/floorplan.tcl $(PIN_DEF),$(BUILD_DIR)/1_floorplan.odb,$(PNR) -log $(BUILD_DIR)/floorplan.log flow/floorplan.tcl)
+	$(call stage,$(BUILD_DIR)/floorplan.stamp,$(SYNTH_STAMP) $(SDC) flow/kit.tcl flow/floorplan.tcl $(PIN_DEF) $(LAYOUT_SETTINGS),$(BUILD_DIR)/1_floorplan.odb,$(PNR) -log $(BUILD_DIR)/floorplan.log flow/floorplan.tcl)
 
 pdn: floorplan
 	$(call stage,$(BUILD_DIR)/pdn.stamp,$(BUILD_DIR)/floorplan.stamp flow/kit.tcl flow/pdn.tcl,$(BUILD_DIR)/2_pdn.odb,$(PNR) -log $(BUILD_DIR)/pdn.log flow/pdn.tcl)
@@ -101,7 +107,7 @@ scan: pdn
 	$(call stage,$(BUILD_DIR)/scan.stamp,$(BUILD_DIR)/pdn.stamp flow/kit.tcl flow/scan_swap.tcl,$(BUILD_DIR)/2_scan.odb,$(PNR) -log $(BUILD_DIR)/scan.log flow/scan_swap.tcl)
 
 place: scan
-	$(call stage,$(BUILD_DIR)/place.stamp,$(BUILD_DIR)/scan.stamp $(SHIFT_SDC) flow/kit.tcl flow/place.tcl flow/scan_stitch.tcl,$(BUILD_DIR)/3_place.odb,$(PNR) -log $(BUILD_DIR)/place.log flow/place.tcl)
+	$(call stage,$(BUILD_DIR)/place.stamp,$(BUILD_DIR)/scan.stamp $(SHIFT_SDC) flow/kit.tcl flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SETTINGS),$(BUILD_DIR)/3_place.odb,$(PNR) -log $(BUILD_DIR)/place.log flow/place.tcl)
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and hand-off views
@@ -117,11 +123,16 @@ SIGNOFF_LOG     := build/signoff/ccu.log
 
 export HANDOFF_DIR
 
-.PHONY: cts route finish views handoff release-views check-lef test-lef check-views \
+.PHONY: spares cts route finish views handoff release-views check-lef test-lef check-views \
         check-clock check-clock-ff check-vt test-vt-share
 
-cts: place
-	$(call stage,$(BUILD_DIR)/cts.stamp,$(BUILD_DIR)/place.stamp $(BACKEND_SCRIPTS) flow/cts.tcl flow/scan_reorder.tcl,$(BUILD_DIR)/4_cts.odb,$(PNR) -log $(BUILD_DIR)/cts.log flow/cts.tcl)
+spares: place
+	$(call stage,$(BUILD_DIR)/spares.stamp,$(BUILD_DIR)/place.stamp flow/kit.tcl flow/spares.tcl,$(BUILD_DIR)/3_spares.odb,$(PNR) -log $(BUILD_DIR)/spares.log flow/spares.tcl)
+
+CTS_AFTER := $(if $(SPARES),spares,place)
+
+cts: $(CTS_AFTER)
+	$(call stage,$(BUILD_DIR)/cts.stamp,$(BUILD_DIR)/$(CTS_AFTER).stamp $(BACKEND_SCRIPTS) flow/cts.tcl flow/scan_reorder.tcl,$(BUILD_DIR)/4_cts.odb,$(if $(SPARES),CTS_START=3_spares.odb) $(PNR) -log $(BUILD_DIR)/cts.log flow/cts.tcl)
 
 # One routing run at a time may take eight threads.
 route: private THREADS := 8

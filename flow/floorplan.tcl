@@ -36,13 +36,26 @@ proc snap {value grid} {
 
 # The outline was derived from the netlist frozen with the RTL, whose cells
 # and macros filled 54 % of a 1.6:1 core (CCU specification, section 8). It
-# is fixed from then on, so that later changes and ECOs keep the outline.
-set core_width  252.288
-set core_height 157.680
+# is fixed from then on, so that later changes and ECOs keep the outline. A
+# derivative's settings file gives its own die, whose core keeps the margins
+# and must hold whole rows and sites.
 set margin_x    2.160
 set margin_y    1.350
-set die_width   [expr {$core_width + 2 * $margin_x}]
-set die_height  [expr {$core_height + 2 * $margin_y}]
+set die_size    {256.608 160.380}
+source_layout_settings
+lassign $die_size die_width die_height
+set core_width  [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+foreach library [[ord::get_db] getLibs] {
+  if {[set site [$library findSite asap7sc7p5t]] ne "NULL"} {
+    break
+  }
+}
+foreach {length pitch} [list $core_width [microns [$site getWidth]] $core_height [microns [$site getHeight]]] {
+  if {abs($length / $pitch - round($length / $pitch)) > 1e-6} {
+    error "floorplan: core of $core_width x $core_height um is not whole sites and rows"
+  }
+}
 set core_lx     $margin_x
 set core_ly     $margin_y
 set core_ux     [expr {$margin_x + $core_width}]
@@ -66,7 +79,7 @@ initialize_floorplan \
   -site      asap7sc7p5t
 source $kit_dir/openRoad/make_tracks.tcl
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f %% against 54 %%" \
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f %%" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
@@ -115,11 +128,12 @@ set pair_width   [expr {2 * $macro_width + $channel}]
 set array_width  [expr {4 * $pair_width + 3 * $pair_gap}]
 set array_height [expr {3 * $macro_height + 2 * $row_gap}]
 
-# The builder strip west of the array takes 30 % of the spare width, which
-# keeps its rows over 14 um beside the halo. The projection, descent and
-# verdict strip east of it takes the rest. The north strip holds the register
-# file and the clock trunk.
-set array_x [expr {$core_lx + 0.30 * ($core_width - $array_width)}]
+# The builder strip west of the array takes 30 % of the spare width, but at
+# least 15.1 um, which keeps its rows over 14 um in whole sites beside the
+# halo. The projection, descent and verdict strip east of it takes the rest.
+# The north strip holds the register file and the clock trunk.
+set west_strip [expr {max(0.30 * ($core_width - $array_width), 15.1)}]
+set array_x [expr {$core_lx + $west_strip}]
 set array_y [expr {$core_ly + 0.40 * ($core_height - $array_height)}]
 
 # Rows from the top: copy 0 of the base banks, copy 1 of the base banks, then
@@ -277,7 +291,20 @@ set_io_pin_constraint -pin_names [port_names {scan_*}] -region bottom:*
 
 # A later layout of the same abstract takes every pin shape from the
 # floorplan of release 1.0 (PIN_DEF), because the pin placer's result moves
-# with the netlist and the LEF abstract must stay as it was released.
+# with the netlist and the LEF abstract must stay as it was released. On
+# another die each pin keeps its edge and its order along it: its position
+# is scaled to the new edge length and snapped to its layer's next free
+# track, at least the source's closest spacing after the pin before it.
+proc track_pattern {layer axis} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if {$axis eq "x"} {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  return [list $origin $step]
+}
+
 proc copy_pins {def_file} {
   set block [ord::get_db_block]
   set tech  [ord::get_db_tech]
@@ -288,29 +315,81 @@ proc copy_pins {def_file} {
   if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> def_units] || $def_units != $::dbu} {
     error "floorplan: $def_file is not in $::dbu units a micron"
   }
+  if {![regexp {\nDIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $text -> old_width old_height]} {
+    error "floorplan: no DIEAREA from the origin in $def_file"
+  }
   if {![regexp {\nPINS \d+ ;(.*)\nEND PINS} $text -> pins]} {
     error "floorplan: no PINS section in $def_file"
   }
+  set die [$block getDieArea]
+  set new_width  [$die xMax]
+  set new_height [$die yMax]
 
+  # Pins by edge, in order along it
   set pattern {- (\S+) \+ NET [^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
-  set count 0
+  set edges [dict create west {} east {} south {} north {}]
   foreach {-> name layer lx ly ux uy x y} [regexp -all -inline -- $pattern $pins] {
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} {
-      error "floorplan: pin $name of $def_file is no port of the netlist"
+    set gaps [dict create west $x east [expr {$old_width - $x}] south $y north [expr {$old_height - $y}]]
+    set edge [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+    set along [expr {$edge in {west east} ? $y : $x}]
+    dict lappend edges $edge [list $along $name $layer $lx $ly $ux $uy $x $y]
+  }
+
+  set count 0
+  set moved 0
+  dict for {edge list} $edges {
+    set horizontal [expr {$edge in {west east}}]
+    set ratio [expr {$horizontal ? double($new_height) / $old_height : double($new_width) / $old_width}]
+    set sorted [lsort -integer -index 0 $list]
+    set spacing inf
+    foreach first [lrange $sorted 0 end-1] second [lrange $sorted 1 end] {
+      set spacing [expr {min($spacing, [lindex $second 0] - [lindex $first 0])}]
     }
-    set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin [$tech findLayer $layer] \
-      [expr {$x + $lx}] [expr {$y + $ly}] [expr {$x + $ux}] [expr {$y + $uy}]
-    $bpin setPlacementStatus PLACED
-    incr count
+    set previous -inf
+    foreach pin $sorted {
+      lassign $pin along name layer lx ly ux uy x y
+      if {$new_width != $old_width || $new_height != $old_height} {
+        lassign [track_pattern $layer [expr {$horizontal ? "y" : "x"}]] origin step
+        set target [expr {max($along * $ratio, $previous + $spacing)}]
+        set along  [expr {$origin + $step * int(ceil(($target - $origin) / double($step) - 0.5))}]
+        if {$along < $previous + $spacing} {
+          incr along $step
+        }
+        switch $edge {
+          west  { set y $along }
+          east  { set y $along; set x [expr {$x + $new_width - $old_width}] }
+          south { set x $along }
+          north { set x $along; set y [expr {$y + $new_height - $old_height}] }
+        }
+        incr moved
+      }
+      set previous $along
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        error "floorplan: pin $name of $def_file is no port of the netlist"
+      }
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin [$tech findLayer $layer] \
+        [expr {$x + $lx}] [expr {$y + $ly}] [expr {$x + $ux}] [expr {$y + $uy}]
+      $bpin setPlacementStatus PLACED
+      incr count
+    }
   }
 
   set ports [llength [$block getBTerms]]
   if {$count != $ports} {
     error "floorplan: $count pins read from $def_file for $ports ports"
   }
-  puts "floorplan: $count pins copied from $def_file"
+  if {$moved > 0} {
+    foreach name {core_clk core_rst_n reg_clk reg_rst_n} {
+      set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+      set offset [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $::dbu - $::centre_x)}]
+      if {$offset > $::clock_span} {
+        error "floorplan: $name lies [format %.3f $offset] um from the north centre"
+      }
+    }
+  }
+  puts "floorplan: $count pins copied from $def_file, $moved of them scaled to the new die"
 }
 
 if {[info exists ::env(PIN_DEF)] && $::env(PIN_DEF) ne ""} {

@@ -6,6 +6,10 @@ set kit_dir   $::env(KIT_DIR)
 set build_dir $::env(BUILD_DIR)
 set netlist   $::env(NETLIST)
 set sdc_file  $::env(SDC)
+set layout_settings ""
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+  set layout_settings $::env(LAYOUT_SETTINGS)
+}
 file mkdir $build_dir
 set_thread_count $::env(THREADS)
 
@@ -48,3 +52,15 @@ if {"R" ni $vt_flavours} {
 set tap_master      TAPCELL_ASAP7_75t_R
 set signal_layers   M2-M7
 set clock_layers    M4-M7
+
+# ----------------------------------------------------------------------------
+# Settings of a derivative layout
+# ----------------------------------------------------------------------------
+
+# A derivative on another outline sets its die and regions in a file of its
+# own, read by the stages that use them.
+proc source_layout_settings {} {
+  if {$::layout_settings ne ""} {
+    uplevel 1 [list source $::layout_settings]
+  }
+}

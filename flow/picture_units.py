@@ -207,7 +207,34 @@ def read_marked(path):
     return names
 
 
-def draw_legend(canvas, floorplan, counts, size, regions, marked=None):
+def read_congestion(path):
+    """Global-route cells of a congestion report, each with its overflow"""
+    cells = []
+    overflow = 0
+    for line in open(path):
+        match = re.search(r"usage:(\d+)", line)
+        if match:
+            capacity = int(re.search(r"capacity:(\d+)", line).group(1))
+            overflow = int(match.group(1)) - capacity
+            continue
+        match = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
+        if match:
+            cells.append((tuple(float(v) for v in match.groups()), overflow))
+    return cells
+
+
+def draw_congestion(canvas, cells):
+    """Congested global-route cells as red squares, darker with more overflow"""
+    canvas.add("push graphic-context", "stroke none")
+    for box, overflow in cells:
+        colour = "#ff6060" if overflow <= 0 else "#e00000" if overflow == 1 else "#800000"
+        middle_x, middle_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        canvas.add(f"fill '{colour}'",
+                   f"rectangle {canvas.box((middle_x - 0.9, middle_y - 0.9, middle_x + 0.9, middle_y + 0.9))}")
+    canvas.add("pop graphic-context")
+
+
+def draw_legend(canvas, floorplan, counts, size, regions, marked=None, congestion=None):
     x = canvas.x(floorplan.die[2]) + canvas.margin + size * 1.2
     y = canvas.margin + size
     step = size * 1.55
@@ -247,6 +274,10 @@ def draw_legend(canvas, floorplan, counts, size, regions, marked=None):
         canvas.add("fill '#000000'", "stroke none", f"rectangle {x:.1f},{y - swatch:.1f} {x + swatch:.1f},{y:.1f}")
         canvas.text(x + swatch * 1.6, y - 1, f"{marked[0]}, {marked[1]:,}", size * 0.9)
         y += step
+    if congestion is not None:
+        canvas.add("fill '#e00000'", "stroke none", f"rectangle {x:.1f},{y - swatch:.1f} {x + swatch:.1f},{y:.1f}")
+        canvas.text(x + swatch * 1.6, y - 1, f"Global-route cells at or over capacity, {congestion:,}", size * 0.9)
+        y += step
     canvas.text(x, y + step * 0.4, "Fill and tap cells not drawn", size * 0.8, colour="#606060")
 
 
@@ -261,6 +292,7 @@ def main():
     parser.add_argument("--colours", type=int, default=128, help="colours of the written PNG")
     parser.add_argument("--mark", help="ECO record of cells whose added cells are drawn in black")
     parser.add_argument("--mark-label", default="ECO 1 cells", help="legend line of the marked cells")
+    parser.add_argument("--congestion", help="global-route congestion report whose cells are drawn in red")
     args = parser.parse_args()
     if not os.path.isfile(args.def_file):
         raise SystemExit(f"picture_units: {args.def_file} is missing")
@@ -277,6 +309,9 @@ def main():
     marked = read_marked(args.mark) if args.mark else set()
     if marked:
         draw_marked(canvas, floorplan, marked)
+    congestion = read_congestion(args.congestion) if args.congestion else None
+    if congestion:
+        draw_congestion(canvas, congestion)
     draw_macros(canvas, floorplan, size * 0.85)
     draw_placement_regions(canvas, floorplan)
     if args.regions:
@@ -287,7 +322,8 @@ def main():
     shown = sum(1 for name, _, _ in floorplan.cells if name in marked)
     if marked and shown != len(marked):
         raise SystemExit(f"picture_units: {len(marked) - shown} of the marked cells are not in {args.def_file}")
-    draw_legend(canvas, floorplan, counts, size, args.regions, (args.mark_label, shown) if marked else None)
+    draw_legend(canvas, floorplan, counts, size, args.regions, (args.mark_label, shown) if marked else None,
+                len(congestion) if congestion is not None else None)
 
     mvg = "\n".join(canvas.commands) + "\n"
     command = ["convert", "mvg:-", "+dither", "-colors", str(args.colours), "-strip", "PNG8:" + args.picture]

@@ -28,9 +28,11 @@ set halo  [expr {1 * $dbu}]
 set array_lx [$core xMax]
 set array_ux [$core xMin]
 set array_uy [$core yMin]
+set array_ly [$core yMax]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
+    set array_ly [expr {min($array_ly, [$box yMin])}]
     set array_lx [expr {min($array_lx, [$box xMin])}]
     set array_ux [expr {max($array_ux, [$box xMax])}]
     set array_uy [expr {max($array_uy, [$box yMax])}]
@@ -67,6 +69,117 @@ puts [format "place: %d register file cells in (%.1f %.1f) (%.1f %.1f)" $members
   {*}[lmap value [list $region_lx $region_ly $region_ux $region_uy] {expr {$value / double($dbu)}}]]
 if {$members == 0} {
   error "place: no register file cells found"
+}
+
+# ----------------------------------------------------------------------------
+# Descent queue region
+# ----------------------------------------------------------------------------
+
+# On the compact outline the north strip is too low for the queue's flops
+# beside the register file. They are held in the free bottom place of the
+# easternmost macro pair instead, next to the compare lanes whose hits they
+# take.
+set queue_region_held 0
+source_layout_settings
+if {$queue_region_held} {
+  set pair_lx [$core xMax]
+  set pair_ux [$core xMin]
+  set pair_ly [$core yMax]
+  set columns {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend columns [[$inst getBBox] xMin]
+    }
+  }
+  set columns [lsort -integer -unique $columns]
+  set east_columns [lrange $columns end-1 end]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] in $east_columns} {
+      set pair_lx [expr {min($pair_lx, [$box xMin])}]
+      set pair_ux [expr {max($pair_ux, [$box xMax])}]
+      set pair_ly [expr {min($pair_ly, [$box yMin])}]
+    }
+  }
+  if {$pair_ly <= $array_ly} {
+    error "place: the east pair has a macro in the bottom row"
+  }
+  set queue_cells {}
+  foreach inst [$block getInsts] {
+    if {[string match u_descent.g_stack* [$inst getName]]} {
+      lappend queue_cells $inst
+    }
+  }
+  if {[llength $queue_cells] == 0} {
+    error "place: no descent queue flops found"
+  }
+  set queue_flops [llength $queue_cells]
+
+  # The read multiplexer goes with the entries, or every entry's output
+  # crosses the region's edge. A gate joins when at least half of its inputs
+  # come from queue cells, up to six levels on from the flops.
+  set members [dict create]
+  foreach inst $queue_cells {
+    dict set members [$inst getName] 1
+  }
+  set frontier $queue_cells
+  for {set level 0} {$level < 6} {incr level} {
+    set candidates [dict create]
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach load [$net getITerms] {
+          set gate [$load getInst]
+          set master [$gate getMaster]
+          if {[$load isInputSignal] && ![dict exists $members [$gate getName]] &&
+              ![$master isBlock] && ![$master isSequential] && [string match u_descent.* [$gate getName]]} {
+            dict set candidates [$gate getName] $gate
+          }
+        }
+      }
+    }
+    set next {}
+    dict for {name gate} $candidates {
+      set inputs 0
+      set from_queue 0
+      foreach iterm [$gate getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        incr inputs
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [dict exists $members [[$driver getInst] getName]]} {
+          incr from_queue
+        }
+      }
+      if {2 * $from_queue >= $inputs} {
+        lappend next $gate
+      }
+    }
+    foreach gate $next {
+      dict set members [$gate getName] 1
+      lappend queue_cells $gate
+    }
+    set frontier $next
+  }
+
+  set queue_region [odb::dbRegion_create $block descent_queue]
+  odb::dbBox_create $queue_region $pair_lx [$core yMin] $pair_ux [expr {$pair_ly - $halo}]
+  set queue_group [odb::dbGroup_create $queue_region descent_queue]
+  foreach inst $queue_cells {
+    $queue_group addInst $inst
+  }
+  puts [format "place: %d descent queue flops and %d gates in (%.1f %.1f) (%.1f %.1f)" $queue_flops \
+    [expr {[llength $queue_cells] - $queue_flops}] \
+    {*}[lmap value [list $pair_lx [$core yMin] $pair_ux [expr {$pair_ly - $halo}]] \
+    {expr {$value / double($dbu)}}]]
 }
 
 # ----------------------------------------------------------------------------

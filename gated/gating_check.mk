@@ -6,16 +6,14 @@
 
 GATING_DIR     := build/gating
 GATING_FAULTS  := build/gating_faults
-GATING_NETLIST ?= $(GATED_BUILD_DIR)/6_final.v
 
 .PHONY: check-gating check-gating-netlist check-gating-grade test-gating
 
 check-gating: gated-src
 	scripts/check_gating.sh --src $(GATED_SRC) --work $(GATING_DIR)/rtl
 
-# The netlist is taken as it stands. The routed one comes from gated-finish.
-check-gating-netlist: gated-src
-	scripts/check_gating.sh --src $(GATED_SRC) --netlist $(GATING_NETLIST) --work $(GATING_DIR)/netlist
+# Release 1.2's routed netlist, by the name of its notice and run record
+check-gating-netlist: gated-check-gating-netlist
 
 # Release 1.3's RTL, from the speed grade's patched copy
 check-gating-grade: grade-src

@@ -15,7 +15,7 @@ UTILIZATION = 54.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.6
 DIE = (256.608, 160.380)
-CORE = (2.160, 1.350, 254.448, 159.030)
+MARGIN = (2.160, 1.350)
 CHANNEL = 12.0
 CHANNEL_TOLERANCE = 0.5
 CHAINS = 8
@@ -205,26 +205,29 @@ def check_utilization(report, floorplan, lef, held):
     else:
         # A later release on release 1.0's fixed outline measures its utilization
         report.result("utilization", 0.0 < utilization < 100.0,
-                      f"{utilization:.2f} % at the floorplan, measured on the fixed outline")
+                      f"{utilization:.2f} % at the floorplan, measured, not held to a target")
 
 
-def check_outline(report, layout, lef):
-    # The outline is frozen with the RTL, so it must match exactly
+def check_outline(report, layout, lef, expected_die):
+    # The outline is frozen with the RTL, so it must match exactly. A
+    # derivative's die is given, with the same margins around its core.
+    expected_core = (MARGIN[0], MARGIN[1], expected_die[0] - MARGIN[0], expected_die[1] - MARGIN[1])
     dbu = layout["dbu"]
     x0, y0, x1, y1 = layout["die"]
     die = ((x1 - x0) / dbu, (y1 - y0) / dbu)
     core = core_box(layout, sram_macros(layout, lef, dbu), dbu)
     aspect = (core[2] - core[0]) / (core[3] - core[1])
     faults = []
-    if (x0, y0) != (0, 0) or any(abs(a - b) > 0.5 / dbu for a, b in zip(die, DIE)):
+    if (x0, y0) != (0, 0) or any(abs(a - b) > 0.5 / dbu for a, b in zip(die, expected_die)):
         faults.append(f"die {die[0]:.3f} x {die[1]:.3f} um at ({x0 / dbu}, {y0 / dbu})")
-    if any(abs(a - b) > 0.5 / dbu for a, b in zip(core, CORE)):
+    if any(abs(a - b) > 0.5 / dbu for a, b in zip(core, expected_core)):
         faults.append("core " + " ".join(f"{v:.3f}" for v in core))
     if abs(aspect - ASPECT) > 0.5e-3:
         faults.append(f"core aspect {aspect:.4f}:1")
     report.result("outline", not faults,
                   f"die {die[0]:.3f} x {die[1]:.3f} um, core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, "
-                  f"{aspect:.4f}:1, frozen {DIE[0]} x {DIE[1]} um; faults: {faults}")
+                  f"{aspect:.4f}:1, {die[0] * die[1]:,.0f} um2, expected {expected_die[0]} x {expected_die[1]} um; "
+                  f"faults: {faults}")
 
 
 def check_keepouts(report, layout, lef, halo):
@@ -508,6 +511,8 @@ def main():
     parser.add_argument("--settings", default="flow/kit.tcl")
     parser.add_argument("--floorplan-script", default="flow/floorplan.tcl")
     parser.add_argument("--utilization", choices=("hold", "measure"), default="hold")
+    parser.add_argument("--die", type=float, nargs=2, default=DIE, metavar=("WIDTH", "HEIGHT"),
+                        help="expected die in um, release 1.0's unless given")
     args = parser.parse_args()
 
     for path in (args.placed, args.floorplan, args.settings, args.floorplan_script):
@@ -528,7 +533,7 @@ def main():
     floorplan = read_def(args.floorplan)
     report = Report()
     check_utilization(report, floorplan, lef, args.utilization == "hold")
-    check_outline(report, placed, lef)
+    check_outline(report, placed, lef, tuple(args.die))
     check_keepouts(report, placed, lef, halo)
     check_pins(report, placed)
     check_macros(report, placed, lef)

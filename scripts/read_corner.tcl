@@ -23,7 +23,8 @@ proc read_corner {kit_dir corner def_file sdc_file spef_file} {
   }
   read_def $def_file
 
-  set ::clock_tree_built 1
+  # A placed layout without its tree is timed with ideal clocks (IDEAL_CLOCKS)
+  set ::clock_tree_built [expr {!([info exists ::env(IDEAL_CLOCKS)] && $::env(IDEAL_CLOCKS) eq "1")}]
   read_sdc $sdc_file
   source $kit_dir/setRC.tcl
   if {$spef_file eq "none"} {

@@ -1,0 +1,75 @@
+# ============================================================================
+# compact.mk   Release 1.4, the compact derivative ccu_compact
+# ============================================================================
+# Release 1.4 lays out release 1.2's patched sources and netlist on a die of
+# 85 % of the released one, with spare cells. Its pins are release 1.2's,
+# scaled along their edges.
+
+COMPACT_DIR        := build/compact
+COMPACT_BUILD_DIR  := $(COMPACT_DIR)/ccu
+COMPACT_HANDOFF    := $(COMPACT_DIR)/handoff
+COMPACT_SETTINGS   := compact/layout.tcl
+
+COMPACT_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(GATED_SYNTH_DIR) RTL_FILES="$(GATED_RTL_FILES)" \
+                 BUILD_DIR=$(COMPACT_BUILD_DIR) HANDOFF_DIR=$(COMPACT_HANDOFF) PIN_DEF=$(GATED_BUILD_DIR)/1_floorplan.def \
+                 LAYOUT_SETTINGS=$(COMPACT_SETTINGS) SPARES=1
+
+.PHONY: compact-check-spares compact-check-abstract compact-study
+
+# ----------------------------------------------------------------------------
+# Layout, hand-off and own checks
+# ----------------------------------------------------------------------------
+
+# The layout check holds the derivative to its own die and measures its
+# utilization.
+compact_SRC_TARGET  := gated-src
+compact_SRC         := $(GATED_SRC)
+compact_MAKE         = $(COMPACT_MAKE)
+compact_PIN_TARGET  := gated-floorplan
+compact_SYNTH_DIR   := $(GATED_SYNTH_DIR)
+compact_BUILD_DIR   := $(COMPACT_BUILD_DIR)
+compact_HANDOFF     := $(COMPACT_HANDOFF)
+compact_VIEWS       := views/1_4
+compact_CONFIG      := signoff/ccu_compact.toml
+compact_ENV         := BUILD_DIR=$(COMPACT_BUILD_DIR)
+compact_VT_ARGS     := --by-unit
+compact_LAYOUT_ARGS := --utilization measure --die 236.304 147.690
+compact_PICTURE     := doc/images/ccu_compact.png
+compact_MARK_LABEL  := Clock gates and their buffers
+compact_CHECKS      := compact-check-withdrawn compact-check-clock compact-check-clock-ff compact-check-vt \
+                       compact-check-four-state compact-check-scan compact-check-layout compact-check-abstract \
+                       compact-paths-gates check-gating compact-check-gating-netlist compact-check-spares
+
+$(eval $(call release_targets,compact))
+
+# The new abstract against the project's LEF rules
+compact-check-abstract: compact-handoff
+	scripts/check_lef.py $(COMPACT_HANDOFF)/ccu.lef
+
+# ----------------------------------------------------------------------------
+# Floorplan study
+# ----------------------------------------------------------------------------
+
+# Each placed layout, release 1.2's and the compact one, is routed globally
+# and timed by path class at placement. Cell area by strip and unit, the
+# congestion map and the picture go beside them in build/compact/study.
+COMPACT_STUDY := $(COMPACT_DIR)/study
+
+.PHONY: compact-study
+
+compact-study: compact-place gated-place
+	@for layout in gated compact; do \
+	  dir=$(COMPACT_STUDY)/$$layout; build=build/$$layout/ccu; mkdir -p $$dir; \
+	  scripts/unit_placement.py $$build/3_place.def > $$dir/cells_by_strip.rst || exit 1; \
+	  STUDY_DIR=$$dir BUILD_DIR=$$build NETLIST=$$build/3_place.v \
+	    $(PNR) -log $$dir/global_route.log flow/floorplan_study.tcl || exit 1; \
+	  LAYOUT_DEF=$$build/3_place.def SPEF=none IDEAL_CLOCKS=1 SDC=$(SDC) OUT=$$dir/paths_place.tsv SLACK_MAX=600 \
+	    openroad -exit -no_init -no_splash -threads $(THREADS) -log $$dir/paths_place.log scripts/report_endpoints.tcl || exit 1; \
+	  scripts/path_classes.py $$dir/paths_place.tsv --title "$$layout placed, setup endpoints at SS within 600 ps" \
+	    > $$dir/paths_place.txt || exit 1; \
+	  flow/picture_units.py $$build/3_place.def $$dir/placed.png --scale 3 --congestion $$dir/congestion.rpt || exit 1; \
+	done
+	@for layout in gated compact; do \
+	  echo "== $$layout"; grep -E 'Total|overflow|^worst slack|^tns' $(COMPACT_STUDY)/$$layout/global_route.log | tail -6; \
+	  cat $(COMPACT_STUDY)/$$layout/paths_place.txt; \
+	done
