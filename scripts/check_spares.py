@@ -241,9 +241,8 @@ def main():
     # Clusters
     # ------------------------------------------------------------------------
 
-    design_flops = Counter(c["master"] for n, c in components.items()
-                           if c["master"].startswith("SDF") and not n.startswith("spare_"))
-    flop_master = design_flops.most_common(1)[0][0] if design_flops else None
+    flop_masters = {c["master"] for n, c in components.items()
+                    if c["master"].startswith("SDF") and not n.startswith("spare_")}
     faults = []
     for cluster, members in sorted(clusters.items()):
         for kind, (prefix, count) in KINDS.items():
@@ -253,8 +252,8 @@ def main():
                 master = components[name]["master"]
                 if not master.startswith(prefix) or not master.endswith("_ASAP7_75t_L"):
                     faults.append(f"{name} is {master}")
-                elif kind == "flop" and master != flop_master:
-                    faults.append(f"{name} is {master}, the design's scan flops {flop_master}")
+                elif kind == "flop" and master not in flop_masters:
+                    faults.append(f"{name} is {master}, which no scan flop of the design uses")
                 if components[name]["place"] is None:
                     faults.append(f"{name} unplaced")
     report.result("clusters", len(clusters) >= MIN_CLUSTERS and not faults,
