@@ -132,7 +132,7 @@ spares: place
 CTS_AFTER := $(if $(SPARES),spares,place)
 
 cts: $(CTS_AFTER)
-	$(call stage,$(BUILD_DIR)/cts.stamp,$(BUILD_DIR)/$(CTS_AFTER).stamp $(BACKEND_SCRIPTS) flow/cts.tcl flow/scan_reorder.tcl,$(BUILD_DIR)/4_cts.odb,$(if $(SPARES),CTS_START=3_spares.odb) $(PNR) -log $(BUILD_DIR)/cts.log flow/cts.tcl)
+	$(call stage,$(BUILD_DIR)/cts.stamp,$(BUILD_DIR)/$(CTS_AFTER).stamp $(BACKEND_SCRIPTS) flow/cts.tcl flow/scan_reorder.tcl $(LAYOUT_SETTINGS),$(BUILD_DIR)/4_cts.odb,$(if $(SPARES),CTS_START=3_spares.odb) $(PNR) -log $(BUILD_DIR)/cts.log flow/cts.tcl)
 
 # One routing run at a time may take eight threads.
 route: private THREADS := 8
@@ -287,7 +287,7 @@ bench-ci:
 CI_BENCH_STEPS  := test-cases test-vt-share test-lef test-model bench-ci
 CI_ECO_STEPS    := bench-ci-eco bench-ci-gated test-gating test-grade-compare
 CI_LAYOUT_STEPS := place check-layout test-layout equiv early check-scan bench-ci-grade test-port-reset \
-                   check-four-state
+                   check-four-state compact-lock test-spares
 CI_DIR          := build/ci
 
 # $(call ci_lane,STEPS,NAME) runs STEPS in order into CI_DIR/NAME.log
@@ -344,7 +344,7 @@ define signoff_recipe
 	(( failed == 0 ))
 endef
 
-# Releases 1.0, 1.1 (ECO 1), 1.2 and 1.3, each with its own checks, one
+# Releases 1.0, 1.1 (ECO 1), 1.2, 1.3 and 1.4, each with its own checks, one
 # sign-off at a time
 signoff:
 	@failed=0; \
@@ -352,7 +352,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-eco1 || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory signoff-gated || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory signoff-grade || failed=$$((failed + 1)); \
-	echo "signoff: releases 1.0, 1.1, 1.2 and 1.3, $$failed of 4 failed"; \
+	$(MAKE) --no-print-directory signoff-compact || failed=$$((failed + 1)); \
+	echo "signoff: releases 1.0, 1.1, 1.2, 1.3 and 1.4, $$failed of 5 failed"; \
 	(( failed == 0 ))
 
 RELEASE_CHECKS := check-withdrawn check-clock check-clock-ff check-vt check-four-state check-release-sums \

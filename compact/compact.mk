@@ -14,7 +14,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(GATED_SYNTH_DIR) RTL_FIL
                  BUILD_DIR=$(COMPACT_BUILD_DIR) HANDOFF_DIR=$(COMPACT_HANDOFF) PIN_DEF=$(GATED_BUILD_DIR)/1_floorplan.def \
                  LAYOUT_SETTINGS=$(COMPACT_SETTINGS) SPARES=1
 
-.PHONY: compact-check-spares compact-check-abstract compact-study
+.PHONY: compact-check-spares compact-check-abstract compact-study compact-lock test-spares
 
 # ----------------------------------------------------------------------------
 # Layout, hand-off and own checks
@@ -73,3 +73,20 @@ compact-study: compact-place gated-place
 	  echo "== $$layout"; grep -E 'Total|overflow|^worst slack|^tns' $(COMPACT_STUDY)/$$layout/global_route.log | tail -6; \
 	  cat $(COMPACT_STUDY)/$$layout/paths_place.txt; \
 	done
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Count by kind, clusters by unit and the largest distance from any cell to
+# each kind, on the routed layout
+compact-check-spares: compact-finish
+	scripts/check_spares.py $(COMPACT_BUILD_DIR)/6_final.def
+
+# CI reads the derivative's configuration against the locked limits.
+compact-lock:
+	signoff run $(compact_CONFIG) --only lock --out build/signoff/ci_compact_lock
+
+# The check must refuse the layout with clusters removed and pass the real one.
+test-spares: compact-cts
+	tests/spares/spare_faults.sh $(COMPACT_BUILD_DIR)/4_cts.def build/spare_faults

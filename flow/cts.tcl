@@ -158,15 +158,25 @@ if {[llength $gate_names] != 0 && [llength $gate_names] != 14} {
 # Skew is bounded so that the builder does not spend it on timing. The slew
 # is aimed at 50 ps at SS, because routing added up to 1 ps over a 60 ps aim
 # and the clock pin limit is 60 ps.
+# A derivative's settings may add options of the tree builder.
 set tree_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set max_skew     40
 set max_slew     50
+set tree_options {}
+set tree_gate_cells {}
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}
+if {[llength $tree_gate_cells] > 0} {
+  unset_dont_use [get_lib_cells $tree_gate_cells]
+}
 
 clock_tree_synthesis \
   -buf_list    $tree_buffers \
   -root_buf    BUFx12f_ASAP7_75t_L \
   -max_skew    $max_skew \
-  -max_slew    $max_slew
+  -max_slew    $max_slew \
+  {*}$tree_options
 
 report_cts -out_file $build_dir/4_cts_tree.rpt
 
