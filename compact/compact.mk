@@ -14,7 +14,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(GATED_SYNTH_DIR) RTL_FIL
                  BUILD_DIR=$(COMPACT_BUILD_DIR) HANDOFF_DIR=$(COMPACT_HANDOFF) PIN_DEF=$(GATED_BUILD_DIR)/1_floorplan.def \
                  LAYOUT_SETTINGS=$(COMPACT_SETTINGS) SPARES=1
 
-.PHONY: compact-check-spares compact-check-abstract compact-study compact-lock test-spares
+.PHONY: compact-check-spares compact-check-abstract compact-study compact-lock test-spares compact-spare-picture compact-paths
 
 # ----------------------------------------------------------------------------
 # Layout, hand-off and own checks
@@ -34,7 +34,7 @@ compact_CONFIG      := signoff/ccu_compact.toml
 compact_ENV         := BUILD_DIR=$(COMPACT_BUILD_DIR)
 compact_VT_ARGS     := --by-unit
 compact_LAYOUT_ARGS := --utilization measure --die 236.304 147.690
-compact_PICTURE     := doc/images/ccu_compact.png
+compact_PICTURE     := doc/images/ccu_compact_gates.png
 compact_MARK_LABEL  := Clock gates and their buffers
 compact_CHECKS      := compact-check-withdrawn compact-check-clock compact-check-clock-ff compact-check-vt \
                        compact-check-four-state compact-check-scan compact-check-layout compact-check-abstract \
@@ -90,3 +90,25 @@ compact-lock:
 # The check must refuse the layout with clusters removed and pass the real one.
 test-spares: compact-cts
 	tests/spares/spare_faults.sh $(COMPACT_BUILD_DIR)/4_cts.def build/spare_faults
+
+# The committed picture of release 1.4, with the spare cells in black
+COMPACT_SPARE_CELLS := $(COMPACT_BUILD_DIR)/spare_cells.txt
+
+$(COMPACT_SPARE_CELLS): $(COMPACT_BUILD_DIR)/6_final.def
+	grep -E '^ *- spare_[A-Za-z0-9_]+ [A-Za-z0-9_]+ \+ ' $< | awk '{print "added", $$2}' > $@
+	[[ $$(wc -l < $@) -gt 0 ]] || { echo "spare cells: none in $<"; rm -f $@; exit 1; }
+
+compact-spare-picture: compact-finish $(COMPACT_SPARE_CELLS)
+	flow/picture_units.py $(COMPACT_BUILD_DIR)/6_final.def doc/images/ccu_compact.png --scale 4.5 \
+	  --mark $(COMPACT_SPARE_CELLS) --mark-label "Spare cells"
+
+# Worst setup path of each class at SS on the routed layouts of releases
+# 1.2 and 1.4, with their SPEF
+compact-paths: compact-finish gated-finish
+	@for layout in gated compact; do \
+	  dir=$(COMPACT_STUDY)/$$layout; build=build/$$layout/ccu; mkdir -p $$dir; \
+	  LAYOUT_DEF=$$build/6_final.def SPEF=$$build/6_final.spef SDC=$(SDC) OUT=$$dir/paths_routed.tsv SLACK_MAX=600 \
+	    openroad -exit -no_init -no_splash -threads $(THREADS) -log $$dir/paths_routed.log scripts/report_endpoints.tcl || exit 1; \
+	  scripts/path_classes.py $$dir/paths_routed.tsv --title "$$layout routed, setup endpoints at SS within 600 ps" \
+	    | tee $$dir/paths_routed.txt || exit 1; \
+	done

@@ -15,7 +15,8 @@ through the plan, and the architecture was then fixed. The cases are grouped
 as ordinary operation (OP), limits, errors and mode changes (LM), budgets
 (BU), further cases found in the architecture text (AR), changes that the
 implementation makes to it (DP), release 1.2's clock gating of the
-macros (CG) and release 1.3's speed grade (SG). A change to the
+macros (CG), release 1.3's speed grade (SG) and release 1.4's compact
+derivative (CD). A change to the
 architecture is reviewed the same way.
 
 The following table gives each case, its severity, the fix and the testbench
@@ -350,3 +351,60 @@ RTL of the depth-48 netlist.
        ``scripts/check_layout.py --utilization measure`` reports it.
      - ``make grade-check-layout`` (pass): 56.05 % at the floorplan, 61 %
        after routing, on 256.608 x 160.380 um.
+   * - CD-1
+     - With the east strip at about 40 um on the compact die, the west strip
+       is about 7 um and its row pieces fall under the 14 um that the
+       floorplan keeps beside a macro, so the builder's cells lose the strip
+       next to the disparity pins.
+     - high
+     - The west strip takes 30 % of the spare width but at least 15.1 um,
+       so that its row pieces keep 14 um in whole sites. The east strip
+       takes the rest (about 32 um).
+     - ``make compact-study``: at 14.98 um the floorplan dropped 486 row
+       pieces and the west strip held 219 um2 of rows. At 15.12 um it holds
+       2,058 um2 of rows and 3,507 cells (696 um2, 34 %), 3,108 of them the
+       builder's. Global-route overflow 11 against release 1.2's 23, map in
+       run record release 1.4.
+   * - CD-2
+     - A spare flop kept from optimization stops the clock tree builder.
+     - medium
+     - Only spare gates and tie cells are kept (``spare_*``). Spare flops
+       are left free.
+     - Clock tree stage of release 1.4 (pass). All 42 spare flops are leaf
+       sinks (``make compact-check-spares``: 40 on core_clk and 2 on
+       reg_clk behind tree leaves). Insertion 252.5 to 321.2 ps at SS on
+       ``core_clk`` (``make compact-check-clock``).
+   * - CD-3
+     - One reg_clk spare flop cannot take a two-bit register field, and 30
+       clusters do not cover the four channels and thin strips at a 20 um
+       pitch.
+     - medium
+     - Two clusters in the register file region have reg_clk flops on
+       chain 7's reg_clk part ahead of its lockup latch, and the cluster
+       count follows from a 20 um pitch in each region.
+     - ``make compact-check-spares`` (pass): 42 clusters of 15 cells,
+       largest distance to each kind 18.9 to 19.8 um (limit 22 um), 2
+       reg_clk flops. ``make compact-check-scan`` (pass) with the spare
+       flops on their chains (1,418 and 1,419 flops, chain 7 240 reg_clk
+       and 1,178 core_clk).
+   * - CD-4
+     - Pins copied from release 1.2 lie outside the compact die, and pins
+       placed anew take the placer's order, so the frozen pin order fails.
+     - medium
+     - Each pin takes release 1.2's position scaled along its edge to the
+       new edge length, snapped to its layer's next free track at no less
+       than the source's closest spacing, clock pins within 6 um of the
+       north centre.
+     - The sign-off's frozen check of ``ccu_compact`` against release 1.2's
+       final DEF, with ports and pin order kept (pass).
+   * - CD-5
+     - The layout check holds utilization to 54 +- 1 % on any outline but
+       release 1.0's, which the compact die cannot meet.
+     - high
+     - Releases 1.0 to 1.3 keep 54 % and release 1.0's die. The derivative's
+       die is set by its slot, and the layout check takes it (``--die``)
+       with the utilization measured.
+     - ``make compact-check-layout`` (pass): die 236.304 x 147.690 um,
+       1.6000:1, 34,900 um2, 64.02 % at the floorplan. The check on release
+       1.2's layout with release 1.0's die and the 54 % target passes
+       unchanged (54.13 %).

@@ -336,3 +336,31 @@ setup slack of +27.5 ps at SS and a worst hold slack of +4.1 ps at
 FF. The power on the workload run is 77.9 mW against the goal of
 85 mW, a Liberty estimate on the macro's typical-only views, as in release
 1.2. The static drop still counts every macro at 3 mW.
+
+14 Release 1.4 and the two abstracts
+====================================
+
+Release 1.4 is the compact derivative ``ccu_compact`` of release 1.2 for a
+smaller SoC, with the same function, registers, clocks, resets, scan and
+outside port budgets, on a die of 236.304 x 147.690 um. It carries spare
+cells for a later change in the metal layers alone. The following table
+gives which abstract each SoC takes.
+
+===============================  ============================  =========================
+SoC                              Abstract                      Releases
+===============================  ============================  =========================
+Slot of 256.608 x 160.380 um     ``views/ccu.lef`` (41,155     1.0, 1.1, 1.2 and 1.3,
+                                 um2)                          one LEF for all four
+Slot of at most 34,980 um2,      ``views/1_4/ccu.lef``         1.4
+1.6:1                            (34,900 um2)
+===============================  ============================  =========================
+
+The compact abstract keeps every port's name, layer, edge and order along
+the edge, so the SoC's channel plan holds, but the pin positions move with
+the edge length (CCU change notice release 1.4, section 3). The supply pins
+are the M8 and M9 straps of the same grid pitch. A top that changes from
+release 1.2 to release 1.4 takes the new LEF and GDS, and the Liberty,
+netlist and SPEF of ``build/compact/handoff``. The SDC files of section 5
+apply unchanged, and the clock trees meet the same insertion cap, so the
+top's clock balance of section 4 holds within the figures of the change
+notice.

@@ -645,6 +645,36 @@ The projection's divider is a reciprocal table with one Newton step rather
 than a long division. The depth was then set to 48, the end of the accepted
 range nearest 50,000 (section 7.3).
 
+8.3 Compact outline
+-------------------
+
+Release 1.4 (``ccu_compact``) is the same function on the die of a smaller
+SoC slot, at most 34,980 um2 and 1.6:1. Its die is derived as release 1.0's,
+with the same margins, a core of 1.6:1 in whole rows and sites, and the
+largest whole number of rows whose die fits the slot. A core of n rows is
+0.432n x 0.270n um, so the die is 0.11664 (n + 10)^2 um2, and n = 537 is the
+largest count within 34,980 um2. The utilization then follows from the die,
+as the following table gives. Releases 1.0 to 1.3 keep section 8.1's outline
+and its 54%.
+
+========================================  ===================
+Quantity                                  Value
+========================================  ===================
+Cells of release 1.2's netlist            6,083.2 um2
+Macros                                    15,449.3 um2
+Core, 1.6:1 (537 rows)                    231.984 x 144.990 um
+Margins, x and y                          2.160 and 1.350 um
+Die                                       236.304 x 147.690 um
+Die area                                  34,899.7 um2
+Utilization at the floorplan              64.02%
+========================================  ===================
+
+The macro array keeps its pairs, rows, orientations and channels, so the
+area comes out of the strips around it. The west strip is 15.12 um, the
+least that keeps 14 um of whole sites beside the macro halo, and the east
+strip takes the other 31.9 um. The north and south strips are 10.1 and
+6.7 um. The spare cells of section 10.5 come on top of the table's cells.
+
 9 Power and threshold voltage
 =============================
 
@@ -926,6 +956,44 @@ gives 251.7 to 273.3 ps for the macro clock pins, mean 262.0 ps. The macro clock
 release 1.2 therefore sit about 10 ps later at SS and 5 ps later at FF,
 which costs hold at the macro inputs and gives setup to the address paths
 (CCU change notice release 1.2, sections 3 and 6).
+
+10.5 Spare cells
+----------------
+
+From release 1.4 every layout carries spare cells, so that a later fix can
+be made in the metal layers alone. A stage of its own (``flow/spares.tcl``)
+places them after global placement and before the clock tree, in clusters
+over every standard-cell region of the data flow: the west strip, the four
+channels, the east strip, the north strip on both sides of the register
+file, the register file region, the south strip and the east pair's free
+bottom place. Each region is cut into the fewest equal parts that leave no
+point more than 20 um from a cluster centre, which gives 42 clusters on the
+compact die. The following table gives a cluster.
+
+========================================  =======  ==========================
+Cell                                      Count    Connection
+========================================  =======  ==========================
+INV, BUF, NAND2, NOR2 (LVT)               2 each   inputs tied low, output
+                                                   open
+AND2, OR2, XOR2, AOI22, OAI22 (LVT)       1 each   inputs tied low, output
+                                                   open
+Tie-low cell                              1        drives the cluster's
+                                                   inputs
+Scan flop (SDFHx1)                        1        D tied low, leaf sink of
+                                                   the tree, on a chain
+========================================  =======  ==========================
+
+The gates and tie cells (``spare_*``) are kept from optimization. The spare
+flops are not, because the tree builder must move their clock pins to leaf
+buffers. Each spare flop takes the clock of the nearest ungated flop of its
+clock and is stitched ahead of a nearby flop of that clock, so that shift
+tests it. The two clusters in the register file region have reg_clk flops
+on chain 7's reg_clk part ahead of its lockup latch, so that a two-bit
+register field can be added. The clusters are sized for a change of about
+20 gates and two flops within any unit. ``scripts/check_spares.py`` reports
+the count by kind, the clusters by unit and the largest distance from any
+cell to each kind, with a limit of 22 um (the 20 um pitch plus the
+legalization spread).
 
 11 Test
 =======
