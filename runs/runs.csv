@@ -24,3 +24,9 @@ release_1_2_record,finish,0.0390,0.0,0.0083,51,0,23228
 release_1_2_0a8c634,finish,0.0390,0.0,0.0083,51,0,23228
 release_1_3_record,finish,0.0275,0.0,0.0041,35,0,24173
 release_1_3_8a8b49d,finish,0.0275,0.0,0.0041,35,0,24173
+compact_attempt1_west_strip,place,0.0055,0.0,,,,22776
+compact_attempt2_queue_flops,global_route,0.0478,0.0,,124,,22820
+compact_attempt3_queue_write_cone,global_route,-0.0877,,,596,,
+compact_attempt4_queue_read_mux,global_route,0.0389,0.0,,11,,22820
+compact_no_spares_no_clones,finish,0.0246,,,83,0,23281
+release_1_4_5d495cf,finish,0.0512,0.0,0.0074,83,0,23402
