@@ -31,6 +31,22 @@ ccu_1200,setup_slack_ns,0.027486
 ccu_1200,synth_cells,42183
 ccu_1200,timed_endpoints,55936
 ccu_1200,wire_length_um,448492
+ccu_compact,bench_clear_primitive_cycles,8
+ccu_compact,bench_descent_step_cycles,4
+ccu_compact,bench_queue_peak_entries,16
+ccu_compact,cell_area_um2,7770.4
+ccu_compact,core_area_um2,33635.4
+ccu_compact,die_area_um2,34899.7
+ccu_compact,excepted_endpoints,4
+ccu_compact,exceptions,8
+ccu_compact,hold_slack_ns,0.007446
+ccu_compact,max_delays_ns,2.811
+ccu_compact,period_ns,0.937
+ccu_compact,power_mw,75.4798
+ccu_compact,setup_slack_ns,0.051169
+ccu_compact,synth_cells,37563
+ccu_compact,timed_endpoints,49214
+ccu_compact,wire_length_um,488424
 ccu_eco1,bench_clear_primitive_cycles,8
 ccu_eco1,bench_descent_step_cycles,4
 ccu_eco1,bench_queue_peak_entries,16
