@@ -257,8 +257,17 @@ of commit 5d495cf passed 31 checks and failed ``record`` alone, because
 
 Its figures are those of section 4: setup +51.2 ps at SS and hold +7.4 ps at
 FF in both modes, 75.5 mW, 0.19 % drop, DRC 0 violations, LVS and the
-frozen ports and pin order passed, mutants 96.7 % and 95 %. A ``--record``
-run on the same layout then writes the rows.
+frozen ports and pin order passed, mutants 96.7 % and 95 %. A first
+``--record`` run was stopped after its gate simulation compile was killed
+for memory while CI ran beside it. The second, alone on the machine, wrote
+the rows of ``runs/signoff.csv`` (commit 1d3287a)::
+
+    SIGNOFF PASS ccu_compact: 31 passed; not applicable: antenna, levels, record
+
+``signoff run signoff/ccu_compact.toml --release`` then passed on the same
+layout, with ``release: true`` and nothing not run, in 25 minutes::
+
+    SIGNOFF PASS ccu_compact: 32 passed; not applicable: antenna, levels
 
 Releases 1.0, 1.2 and 1.3 were rebuilt from an empty layout folder with the
 flow scripts of this release (``build/rebuild``), and each final DEF equals
