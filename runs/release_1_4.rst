@@ -242,9 +242,35 @@ east pair is the descent queue's region, drawn like the register file's.
 7 DRC windows
 =============
 
-The DRC windows that hold each of the 14 macro clock gates are tabled
-after the further seeded runs, which had not run when this record was
-written.
+The sign-off's DRC reads a share of the die's windows in a run. The record
+run and the release run read the default seed's windows, and ``make
+compact-drc-seed DRC_SEED="2 3 4 5"`` read four further seeds, each with its
+own ``--out``, six runs in all. Every run found 0 violations. The following
+table gives the windows (w) that hold each macro clock gate, from ``make
+compact-drc-windows``.
+
+=======  ============  =======  ========  ========  ======
+Gate     Default       Seed 2   Seed 3    Seed 4    Seed 5
+=======  ============  =======  ========  ========  ======
+c0_l0b0  none          none     none      w61, w64  none
+c0_l0b1  w43           w40      none      none      none
+c0_l0b2  w30           w29      none      w29       w28
+c0_l0b3  none          none     w10       none      none
+c0_l1b0  w46, w49      w44      none      none      none
+c0_l1b1  w5            w7       w11       w2        w5
+c0_l23   w12, w6       w8       none      w11, w3   w8
+c1_l0b0  none          none     none      none      w30
+c1_l0b1  none          w5       w9        none      none
+c1_l0b2  w8            w2       w6        w6        none
+c1_l0b3  w9            w3       w7        w7        none
+c1_l1b0  none          none     none      none      none
+c1_l1b1  w5, w54, w57  w58, w7  w11, w62  w2, w57   w5
+c1_l23   w12, w6       w8       none      w11, w3   w8
+=======  ============  =======  ========  ========  ======
+
+13 of the 14 gates lie in a window of at least one run. ``c1_l1b0`` lies in
+none of the six, as in releases 1.2 and 1.3, and the limit of six runs was
+reached.
 
 8 Release run and rebuilds
 ==========================
@@ -276,6 +302,7 @@ the released one byte for byte.
 9 What failed or went unchecked
 ===============================
 
+- The macro clock gate ``c1_l1b0`` lies in no DRC window of the six runs.
 - Global routing went to detailed routing with 83 cells of overflow after
   the tree and repair, against release 1.2's 51, because the study's 11
   cells before the tree rose with the tree's and repair's cells. Detailed
