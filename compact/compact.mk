@@ -14,7 +14,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(GATED_SYNTH_DIR) RTL_FIL
                  BUILD_DIR=$(COMPACT_BUILD_DIR) HANDOFF_DIR=$(COMPACT_HANDOFF) PIN_DEF=$(GATED_BUILD_DIR)/1_floorplan.def \
                  LAYOUT_SETTINGS=$(COMPACT_SETTINGS) SPARES=1
 
-.PHONY: compact-check-spares compact-check-abstract compact-study compact-lock test-spares compact-spare-picture compact-paths
+.PHONY: compact-check-spares compact-check-abstract compact-study compact-lock test-spares compact-paths
 
 # ----------------------------------------------------------------------------
 # Layout, hand-off and own checks
@@ -34,8 +34,9 @@ compact_CONFIG      := signoff/ccu_compact.toml
 compact_ENV         := BUILD_DIR=$(COMPACT_BUILD_DIR)
 compact_VT_ARGS     := --by-unit
 compact_LAYOUT_ARGS := --utilization measure --die 236.304 147.690
-compact_PICTURE     := doc/images/ccu_compact_gates.png
-compact_MARK_LABEL  := Clock gates and their buffers
+compact_PICTURE     := doc/images/ccu_compact.png
+compact_MARKS       := $(COMPACT_BUILD_DIR)/spare_cells.txt
+compact_MARK_LABEL  := Spare cells
 compact_CHECKS      := compact-check-withdrawn compact-check-clock compact-check-clock-ff compact-check-vt \
                        compact-check-four-state compact-check-scan compact-check-layout compact-check-abstract \
                        compact-paths-gates check-gating compact-check-gating-netlist compact-check-spares
@@ -55,6 +56,14 @@ compact-check-abstract: compact-handoff
 # congestion map and the picture go beside them in build/compact/study.
 COMPACT_STUDY := $(COMPACT_DIR)/study
 
+# $(call path_classes,DEF,SPEF,OUT,TITLE[,SETTINGS]) lists every setup
+# endpoint within 600 ps at SS into OUT.tsv and the worst path of each class
+# into OUT.txt. SETTINGS go to the timer (IDEAL_CLOCKS=1 before the tree).
+comma := ,
+path_classes = $(5) LAYOUT_DEF=$(1) SPEF=$(2) SDC=$(SDC) OUT=$(3).tsv SLACK_MAX=600 \
+                 openroad -exit -no_init -no_splash -threads $(THREADS) -log $(3).log scripts/report_endpoints.tcl && \
+               scripts/path_classes.py $(3).tsv --title "$(4)" > $(3).txt
+
 .PHONY: compact-study
 
 compact-study: compact-place gated-place
@@ -63,10 +72,7 @@ compact-study: compact-place gated-place
 	  scripts/unit_placement.py $$build/3_place.def > $$dir/cells_by_strip.rst || exit 1; \
 	  STUDY_DIR=$$dir BUILD_DIR=$$build NETLIST=$$build/3_place.v \
 	    $(PNR) -log $$dir/global_route.log flow/floorplan_study.tcl || exit 1; \
-	  LAYOUT_DEF=$$build/3_place.def SPEF=none IDEAL_CLOCKS=1 SDC=$(SDC) OUT=$$dir/paths_place.tsv SLACK_MAX=600 \
-	    openroad -exit -no_init -no_splash -threads $(THREADS) -log $$dir/paths_place.log scripts/report_endpoints.tcl || exit 1; \
-	  scripts/path_classes.py $$dir/paths_place.tsv --title "$$layout placed, setup endpoints at SS within 600 ps" \
-	    > $$dir/paths_place.txt || exit 1; \
+	  { $(call path_classes,$$build/3_place.def,none,$$dir/paths_place,$$layout placed$(comma) setup endpoints at SS within 600 ps,IDEAL_CLOCKS=1); } || exit 1; \
 	  flow/picture_units.py $$build/3_place.def $$dir/placed.png --scale 3 --congestion $$dir/congestion.rpt || exit 1; \
 	done
 	@for layout in gated compact; do \
@@ -91,24 +97,16 @@ compact-lock:
 test-spares: compact-cts
 	tests/spares/spare_faults.sh $(COMPACT_BUILD_DIR)/4_cts.def build/spare_faults
 
-# The committed picture of release 1.4, with the spare cells in black
-COMPACT_SPARE_CELLS := $(COMPACT_BUILD_DIR)/spare_cells.txt
-
-$(COMPACT_SPARE_CELLS): $(COMPACT_BUILD_DIR)/6_final.def
+# The spare cells marked in the committed picture of release 1.4
+$(compact_MARKS): $(COMPACT_BUILD_DIR)/6_final.def
 	grep -E '^ *- spare_[A-Za-z0-9_]+ [A-Za-z0-9_]+ \+ ' $< | awk '{print "added", $$2}' > $@
 	[[ $$(wc -l < $@) -gt 0 ]] || { echo "spare cells: none in $<"; rm -f $@; exit 1; }
-
-compact-spare-picture: compact-finish $(COMPACT_SPARE_CELLS)
-	flow/picture_units.py $(COMPACT_BUILD_DIR)/6_final.def doc/images/ccu_compact.png --scale 4.5 \
-	  --mark $(COMPACT_SPARE_CELLS) --mark-label "Spare cells"
 
 # Worst setup path of each class at SS on the routed layouts of releases
 # 1.2 and 1.4, with their SPEF
 compact-paths: compact-finish gated-finish
 	@for layout in gated compact; do \
 	  dir=$(COMPACT_STUDY)/$$layout; build=build/$$layout/ccu; mkdir -p $$dir; \
-	  LAYOUT_DEF=$$build/6_final.def SPEF=$$build/6_final.spef SDC=$(SDC) OUT=$$dir/paths_routed.tsv SLACK_MAX=600 \
-	    openroad -exit -no_init -no_splash -threads $(THREADS) -log $$dir/paths_routed.log scripts/report_endpoints.tcl || exit 1; \
-	  scripts/path_classes.py $$dir/paths_routed.tsv --title "$$layout routed, setup endpoints at SS within 600 ps" \
-	    | tee $$dir/paths_routed.txt || exit 1; \
+	  { $(call path_classes,$$build/6_final.def,$$build/6_final.spef,$$dir/paths_routed,$$layout routed$(comma) setup endpoints at SS within 600 ps); } || exit 1; \
+	  cat $$dir/paths_routed.txt; \
 	done

@@ -18,6 +18,7 @@
 #   NAME_VT_ARGS      options of the SLVT share check
 #   NAME_LAYOUT_ARGS  options of the layout check
 #   NAME_PICTURE      committed picture, with the cells of NAME_MARKS marked
+#   NAME_MARKS        record of the cells marked in the picture
 #   NAME_MARK_LABEL   legend line of the marked cells
 #   NAME_CHECKS       own checks of the whole sign-off
 
@@ -101,9 +102,9 @@ $(1)-drc-windows: $(1)-finish $$($(1)_BUILD_DIR)/gate_cells.txt
 	$$(PYTHON_EXE) eco/drc_windows.py --each $$($(1)_BUILD_DIR)/gate_cells.txt $$($(1)_BUILD_DIR)/6_final.def \
 	  build/signoff/$$(basename $$(notdir $$($(1)_CONFIG)))/drc $$(foreach seed,$$(DRC_SEED),build/signoff/$(1)_drc_seed$$(seed)/drc)
 
-$(1)-pictures: $(1)-finish $$($(1)_BUILD_DIR)/gate_cells.txt
+$(1)-pictures: $(1)-finish $$($(1)_MARKS)
 	flow/picture_units.py $$($(1)_BUILD_DIR)/6_final.def $$($(1)_PICTURE) --scale 4.5 \
-	  --mark $$($(1)_BUILD_DIR)/gate_cells.txt --mark-label "$$($(1)_MARK_LABEL)"
+	  --mark $$($(1)_MARKS) --mark-label "$$($(1)_MARK_LABEL)"
 
 # CI runs the lock, design and bench checks. Mutants and coverage run in the
 # whole sign-off alone.

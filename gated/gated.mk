@@ -46,6 +46,7 @@ gated_ENV         := BUILD_DIR=$(GATED_BUILD_DIR)
 gated_VT_ARGS     :=
 gated_LAYOUT_ARGS :=
 gated_PICTURE     := doc/images/ccu_gated.png
+gated_MARKS       := $(GATED_BUILD_DIR)/gate_cells.txt
 gated_MARK_LABEL  := Clock gates and their buffers
 gated_CHECKS      := gated-check-withdrawn gated-check-clock gated-check-clock-ff gated-check-vt \
                      gated-check-four-state gated-check-scan gated-check-layout gated-check-abstract \

@@ -51,6 +51,7 @@ grade_ENV         := BUILD_DIR=$(GRADE_BUILD_DIR) SDC=$(GRADE_SDC)
 grade_VT_ARGS     := --by-unit
 grade_LAYOUT_ARGS := --utilization measure
 grade_PICTURE     := doc/images/ccu_1200.png
+grade_MARKS       := $(GRADE_BUILD_DIR)/gate_cells.txt
 grade_MARK_LABEL  := Clock gates and their buffers
 grade_CHECKS      := grade-check-withdrawn grade-check-clock grade-check-clock-ff grade-check-vt \
                      grade-check-four-state grade-check-scan grade-check-layout grade-check-abstract \

@@ -234,7 +234,7 @@ layout. The chains hold 1,418 or 1,419 flops, and chain 7 holds 240
 chain with 0 mismatches.
 
 The following picture shows the routed layout with the spare cells in
-black (``make compact-spare-picture``). The dashed box at the bottom of the
+black (``make compact-pictures``). The dashed box at the bottom of the
 east pair is the descent queue's region, drawn like the register file's.
 
 .. image:: ../doc/images/ccu_compact.png
