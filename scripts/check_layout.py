@@ -50,6 +50,7 @@ def read_lef(paths):
     macros = {}
     for path in paths:
         name = None
+        pin = None
         with open(path) as handle:
             for line in handle:
                 words = line.split()
@@ -57,13 +58,26 @@ def read_lef(paths):
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
-                    macros[name] = {"class": "", "size": (0.0, 0.0)}
-                elif name and words[0] == "CLASS" and len(words) > 1:
+                    pin = None
+                    macros[name] = {"class": "", "size": (0.0, 0.0), "pins": {}}
+                elif name is None:
+                    continue
+                elif words[0] == "CLASS" and len(words) > 1 and pin is None:
                     macros[name]["class"] = " ".join(w for w in words[1:] if w != ";")
-                elif name and words[0] == "SIZE":
+                elif words[0] == "SIZE":
                     macros[name]["size"] = (float(words[1]), float(words[3]))
-                elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
-                    name = None
+                elif words[0] == "PIN":
+                    pin = words[1]
+                    macros[name]["pins"][pin] = {"direction": "", "use": "SIGNAL"}
+                elif pin and words[0] == "DIRECTION":
+                    macros[name]["pins"][pin]["direction"] = words[1]
+                elif pin and words[0] == "USE":
+                    macros[name]["pins"][pin]["use"] = words[1]
+                elif words[0] == "END" and len(words) > 1:
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] == name:
+                        name = None
     return macros
 
 
@@ -72,7 +86,7 @@ def unescape(name):
 
 
 def read_def(path):
-    layout = {"components": {}, "pins": {}, "rows": [], "blockages": [], "nets": {}}
+    layout = {"components": {}, "pins": {}, "rows": [], "blockages": [], "nets": {}, "declared": {}}
     section = None
     statement = []
     with open(path) as handle:
@@ -92,6 +106,7 @@ def read_def(path):
                 layout["rows"].append((words[1], origin_x, origin_y, origin_x + count * step))
             elif words[0] in ("COMPONENTS", "PINS", "NETS", "BLOCKAGES", "SPECIALNETS") and section is None:
                 section = words[0]
+                layout["declared"][section] = int(words[1])
                 statement = []
             elif words[0] == "END" and len(words) > 1 and words[1] == section:
                 section = None

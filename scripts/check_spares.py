@@ -13,6 +13,7 @@ from collections import Counter, defaultdict
 
 import numpy
 
+from check_layout import outline, read_def, read_lef
 from unit_placement import GROUPS
 
 MIN_CLUSTERS = 36
@@ -48,96 +49,6 @@ UNIT_PREFIXES = [group[2] for group in GROUPS if group[2]]
 
 
 # ----------------------------------------------------------------------------
-# Readers
-# ----------------------------------------------------------------------------
-
-def read_lef(paths):
-    cells = {}
-    name = None
-    pin = None
-    for path in paths:
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    name = words[1]
-                    cells[name] = {"class": "", "size": (0.0, 0.0), "pins": {}}
-                elif name is None:
-                    continue
-                elif words[0] == "CLASS" and pin is None:
-                    cells[name]["class"] = " ".join(w for w in words[1:] if w != ";")
-                elif words[0] == "SIZE":
-                    cells[name]["size"] = (float(words[1]), float(words[3]))
-                elif words[0] == "PIN":
-                    pin = words[1]
-                    cells[name]["pins"][pin] = {"direction": "", "use": "SIGNAL"}
-                elif pin and words[0] == "DIRECTION":
-                    cells[name]["pins"][pin]["direction"] = words[1]
-                elif pin and words[0] == "USE":
-                    cells[name]["pins"][pin]["use"] = words[1]
-                elif words[0] == "END" and len(words) > 1:
-                    if words[1] == pin:
-                        pin = None
-                    elif words[1] == name:
-                        name = None
-    return cells
-
-
-def unescape(name):
-    return name.replace("\\", "")
-
-
-def read_def(path):
-    layout = {"components": {}, "nets": {}, "pins": {}, "declared": {}}
-    section = None
-    statement = []
-    with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "UNITS":
-                layout["dbu"] = int(words[3])
-            elif words[0] in ("COMPONENTS", "NETS", "PINS") and section is None:
-                section = words[0]
-                layout["declared"][section] = int(words[1])
-                statement = []
-            elif words[0] == "END" and len(words) > 1 and words[1] == section:
-                section = None
-            elif section:
-                # Routing after the first '+' of a net is not kept
-                if not (section == "NETS" and "+" in statement):
-                    statement += words
-                if words[-1] == ";":
-                    store(layout, section, statement)
-                    statement = []
-    return layout
-
-
-def store(layout, section, words):
-    if words[0] != "-":
-        return
-    name = unescape(words[1])
-    if section == "COMPONENTS":
-        place = None
-        for index, word in enumerate(words):
-            if word in ("PLACED", "FIXED", "FIRM", "COVER"):
-                place = (int(words[index + 2]), int(words[index + 3]), words[index + 5])
-        layout["components"][name] = {"master": words[2], "place": place}
-    elif section == "NETS":
-        terms = []
-        index = 2
-        while index + 2 < len(words) and words[index] == "(":
-            terms.append((unescape(words[index + 1]), words[index + 2]))
-            index += 4
-        layout["nets"][name] = terms
-    elif section == "PINS":
-        layout["pins"][name] = unescape(words[words.index("NET") + 1]) if "NET" in words else None
-
-
-# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
@@ -156,11 +67,8 @@ class Report:
 
 
 def centre(component, lef, dbu):
-    x, y, orient = component["place"]
-    width, height = lef[component["master"]]["size"]
-    if orient in ("E", "W", "FE", "FW"):
-        width, height = height, width
-    return (x / dbu + width / 2, y / dbu + height / 2)
+    box = outline(component, lef, dbu)
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
 
 
 # ----------------------------------------------------------------------------
@@ -205,8 +113,8 @@ def main():
     # Connectivity
     pin_net = {}
     drivers = {}
-    for net, terms in layout["nets"].items():
-        for component, pin in terms:
+    for net, record in layout["nets"].items():
+        for component, pin in record["terms"]:
             pin_net[(component, pin)] = net
             if component == "PIN":
                 drivers.setdefault(net, ("PIN", pin))
@@ -343,7 +251,7 @@ def main():
                 net = pin_net.get((name, pin))
                 if record["direction"] == "INPUT" and not on_tie(net):
                     faults.append(f"{name}/{pin} on {net}")
-                elif record["direction"] == "OUTPUT" and net is not None and len(layout["nets"][net]) > 1:
+                elif record["direction"] == "OUTPUT" and net is not None and len(layout["nets"][net]["terms"]) > 1:
                     faults.append(f"{name}/{pin} drives {net}")
     for name in kinds["flop"]:
         if not on_tie(pin_net.get((name, "D"))):
@@ -367,10 +275,10 @@ def main():
         return None
 
     # Before the tree the core_clk port reaches flop clock pins itself
-    port_net = layout["pins"].get("core_clk")
+    port_net = layout["pins"].get("core_clk", {}).get("net")
     tree = port_net is not None and not any(
         pin == "CLK" and components[c]["master"].startswith("SDF")
-        for c, pin in layout["nets"].get(port_net, []) if c != "PIN")
+        for c, pin in layout["nets"].get(port_net, {"terms": []})["terms"] if c != "PIN")
 
     faults = []
     on_clock = Counter()
@@ -386,7 +294,7 @@ def main():
         if pin_net.get((name, "SI")) is None or pin_net.get((name, "SE")) is None:
             faults.append(f"{name} has SI or SE open")
         output = pin_net.get((name, "QN"))
-        if output is None or len(layout["nets"][output]) < 2:
+        if output is None or len(layout["nets"][output]["terms"]) < 2:
             faults.append(f"{name} drives no scan input")
     if on_clock["reg_clk"] != REG_CLK_FLOPS:
         faults.append(f"{on_clock['reg_clk']} on reg_clk, {REG_CLK_FLOPS} expected")
