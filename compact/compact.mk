@@ -97,10 +97,10 @@ compact-lock:
 test-spares: compact-cts
 	tests/spares/spare_faults.sh $(COMPACT_BUILD_DIR)/4_cts.def build/spare_faults
 
-# The spare cells marked in the committed picture of release 1.4
+# The spare cells marked in the committed picture of release 1.4: 42
+# clusters of 15 cells
 $(compact_MARKS): $(COMPACT_BUILD_DIR)/6_final.def
-	grep -E '^ *- spare_[A-Za-z0-9_]+ [A-Za-z0-9_]+ \+ ' $< | awk '{print "added", $$2}' > $@
-	[[ $$(wc -l < $@) -gt 0 ]] || { echo "spare cells: none in $<"; rm -f $@; exit 1; }
+	$(call cell_record,$<,$@,spare_[A-Za-z0-9_]+,630,spare cells: 42 clusters of 15)
 
 # Worst setup path of each class at SS on the routed layouts of releases
 # 1.2 and 1.4, with their SPEF

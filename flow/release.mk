@@ -22,12 +22,18 @@
 #   NAME_MARK_LABEL   legend line of the marked cells
 #   NAME_CHECKS       own checks of the whole sign-off
 
+# Record of the cells of a DEF whose instance names match a pattern, as the
+# picture marks them and the DRC windows read them. Arguments: DEF, record,
+# name pattern, expected count, what the cells are.
+define cell_record
+	grep -oE '^ *- ($(3)) [A-Za-z]' $(1) | awk '{print "added", $$2}' > $(2)
+	[[ $$(wc -l < $(2)) == $(4) ]] || { echo "$(5) expected in $(1)"; rm -f $(2); exit 1; }
+endef
+
 # The 14 macro clock gates and their buffers of a routed layout, for the
 # picture and the DRC windows
 define gate_cells
-	grep -oE '^ *- (sram_clock_gated_[0-9]+|u_mem\.u_clock_gate_c[01]_l[0-9a-z]+\.u_icg) [A-Za-z]' $(1) \
-	  | awk '{print "added", $$2}' > $(2)
-	[[ $$(wc -l < $(2)) == 28 ]] || { echo "gate cells: 14 gates and 14 buffers expected in $(1)"; rm -f $(2); exit 1; }
+	$(call cell_record,$(1),$(2),sram_clock_gated_[0-9]+|u_mem\.u_clock_gate_c[01]_l[0-9a-z]+\.u_icg,28,gate cells: 14 gates and 14 buffers)
 endef
 
 define release_targets
