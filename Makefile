@@ -95,25 +95,26 @@ synth: kit
 PIN_DEF         ?=
 LAYOUT_SETTINGS ?=
 SPARES          ?=
+KIT_SCRIPTS     := flow/settings.tcl flow/kit.tcl
 export PIN_DEF LAYOUT_SETTINGS
 
 floorplan: synth
-	$(call stage,$(BUILD_DIR)/floorplan.stamp,$(SYNTH_STAMP) $(SDC) flow/kit.tcl flow/floorplan.tcl $(PIN_DEF) $(LAYOUT_SETTINGS),$(BUILD_DIR)/1_floorplan.odb,$(PNR) -log $(BUILD_DIR)/floorplan.log flow/floorplan.tcl)
+	$(call stage,$(BUILD_DIR)/floorplan.stamp,$(SYNTH_STAMP) $(SDC) $(KIT_SCRIPTS) flow/floorplan.tcl $(PIN_DEF) $(LAYOUT_SETTINGS),$(BUILD_DIR)/1_floorplan.odb,$(PNR) -log $(BUILD_DIR)/floorplan.log flow/floorplan.tcl)
 
 pdn: floorplan
-	$(call stage,$(BUILD_DIR)/pdn.stamp,$(BUILD_DIR)/floorplan.stamp flow/kit.tcl flow/pdn.tcl,$(BUILD_DIR)/2_pdn.odb,$(PNR) -log $(BUILD_DIR)/pdn.log flow/pdn.tcl)
+	$(call stage,$(BUILD_DIR)/pdn.stamp,$(BUILD_DIR)/floorplan.stamp $(KIT_SCRIPTS) flow/pdn.tcl,$(BUILD_DIR)/2_pdn.odb,$(PNR) -log $(BUILD_DIR)/pdn.log flow/pdn.tcl)
 
 scan: pdn
-	$(call stage,$(BUILD_DIR)/scan.stamp,$(BUILD_DIR)/pdn.stamp flow/kit.tcl flow/scan_swap.tcl,$(BUILD_DIR)/2_scan.odb,$(PNR) -log $(BUILD_DIR)/scan.log flow/scan_swap.tcl)
+	$(call stage,$(BUILD_DIR)/scan.stamp,$(BUILD_DIR)/pdn.stamp $(KIT_SCRIPTS) flow/scan_swap.tcl,$(BUILD_DIR)/2_scan.odb,$(PNR) -log $(BUILD_DIR)/scan.log flow/scan_swap.tcl)
 
 place: scan
-	$(call stage,$(BUILD_DIR)/place.stamp,$(BUILD_DIR)/scan.stamp $(SHIFT_SDC) flow/kit.tcl flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SETTINGS),$(BUILD_DIR)/3_place.odb,$(PNR) -log $(BUILD_DIR)/place.log flow/place.tcl)
+	$(call stage,$(BUILD_DIR)/place.stamp,$(BUILD_DIR)/scan.stamp $(SHIFT_SDC) $(KIT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SETTINGS),$(BUILD_DIR)/3_place.odb,$(PNR) -log $(BUILD_DIR)/place.log flow/place.tcl)
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and hand-off views
 # ----------------------------------------------------------------------------
 
-BACKEND_SCRIPTS := flow/corners.tcl
+BACKEND_SCRIPTS := flow/settings.tcl flow/corners.tcl
 VIEW_FILES      := $(BUILD_DIR)/ccu.lef $(BUILD_DIR)/ccu_ss.lib $(BUILD_DIR)/ccu_ff.lib \
                    $(BUILD_DIR)/6_final_func.sdc $(BUILD_DIR)/6_final_shift.sdc
 HANDOFF_DIR     := build/handoff
@@ -127,12 +128,12 @@ export HANDOFF_DIR
         check-clock check-clock-ff check-vt test-vt-share
 
 spares: place
-	$(call stage,$(BUILD_DIR)/spares.stamp,$(BUILD_DIR)/place.stamp flow/kit.tcl flow/spares.tcl,$(BUILD_DIR)/3_spares.odb,$(PNR) -log $(BUILD_DIR)/spares.log flow/spares.tcl)
+	$(call stage,$(BUILD_DIR)/spares.stamp,$(BUILD_DIR)/place.stamp $(KIT_SCRIPTS) flow/spares.tcl flow/scan_trace.tcl,$(BUILD_DIR)/3_spares.odb,$(PNR) -log $(BUILD_DIR)/spares.log flow/spares.tcl)
 
 CTS_AFTER := $(if $(SPARES),spares,place)
 
 cts: $(CTS_AFTER)
-	$(call stage,$(BUILD_DIR)/cts.stamp,$(BUILD_DIR)/$(CTS_AFTER).stamp $(BACKEND_SCRIPTS) flow/cts.tcl flow/scan_reorder.tcl $(LAYOUT_SETTINGS),$(BUILD_DIR)/4_cts.odb,$(if $(SPARES),CTS_START=3_spares.odb) $(PNR) -log $(BUILD_DIR)/cts.log flow/cts.tcl)
+	$(call stage,$(BUILD_DIR)/cts.stamp,$(BUILD_DIR)/$(CTS_AFTER).stamp $(BACKEND_SCRIPTS) flow/cts.tcl flow/scan_reorder.tcl flow/scan_trace.tcl $(LAYOUT_SETTINGS),$(BUILD_DIR)/4_cts.odb,$(if $(SPARES),CTS_START=3_spares.odb) $(PNR) -log $(BUILD_DIR)/cts.log flow/cts.tcl)
 
 # One routing run at a time may take eight threads.
 route: private THREADS := 8

@@ -2,12 +2,7 @@
 # corners.tcl   Corners and hold repair of the stages after placement
 # ============================================================================
 
-set kit_dir       $::env(KIT_DIR)
-set build_dir     $::env(BUILD_DIR)
-set sdc_file      $::env(SDC)
-set signal_layers M2-M7
-set clock_layers  M4-M7
-set_thread_count  $::env(THREADS)
+source [file join [file dirname [info script]] settings.tcl]
 
 # A stage sets timing_corners before it sources this file. The default loads
 # both corners into one session, as repair needs them together.

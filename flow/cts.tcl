@@ -164,9 +164,7 @@ set max_skew     40
 set max_slew     50
 set tree_options {}
 set tree_gate_cells {}
-if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
-  source $::env(LAYOUT_SETTINGS)
-}
+source_layout_settings
 if {[llength $tree_gate_cells] > 0} {
   unset_dont_use [get_lib_cells $tree_gate_cells]
 }

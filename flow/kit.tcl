@@ -2,16 +2,9 @@
 # kit.tcl   ASAP7 views and run settings for every layout stage
 # ============================================================================
 
-set kit_dir   $::env(KIT_DIR)
-set build_dir $::env(BUILD_DIR)
-set netlist   $::env(NETLIST)
-set sdc_file  $::env(SDC)
-set layout_settings ""
-if {[info exists ::env(LAYOUT_SETTINGS)]} {
-  set layout_settings $::env(LAYOUT_SETTINGS)
-}
+source [file join [file dirname [info script]] settings.tcl]
+set netlist $::env(NETLIST)
 file mkdir $build_dir
-set_thread_count $::env(THREADS)
 
 # ----------------------------------------------------------------------------
 # Timing views at SS
@@ -46,21 +39,7 @@ if {"R" ni $vt_flavours} {
 }
 
 # ----------------------------------------------------------------------------
-# Cell and layer choices
+# Cell choices
 # ----------------------------------------------------------------------------
 
-set tap_master      TAPCELL_ASAP7_75t_R
-set signal_layers   M2-M7
-set clock_layers    M4-M7
-
-# ----------------------------------------------------------------------------
-# Settings of a derivative layout
-# ----------------------------------------------------------------------------
-
-# A derivative on another outline sets its die and regions in a file of its
-# own, read by the stages that use them.
-proc source_layout_settings {} {
-  if {$::layout_settings ne ""} {
-    uplevel 1 [list source $::layout_settings]
-  }
-}
+set tap_master TAPCELL_ASAP7_75t_R

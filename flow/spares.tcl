@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] scan_trace.tcl]
 
 read_db $build_dir/3_place.odb
 
@@ -13,15 +14,6 @@ set core  [$block getCoreArea]
 
 proc microns {value} {
   return [expr {$value / double($::dbu)}]
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc gap {from to} {
-  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
 }
 
 # ----------------------------------------------------------------------------
@@ -330,45 +322,8 @@ foreach inst [$block getInsts] {
 # Chains as stitched
 # ----------------------------------------------------------------------------
 
-proc is_repeater {inst} {
-  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
-}
-
-proc is_lockup {inst} {
-  return [regexp {^DLL} [[$inst getMaster] getName]]
-}
-
-# SI pins, lockup latch inputs and scan outputs behind a net, through
-# repeaters that keep the polarity
-proc scan_loads {net {inverted 0} {depth 0}} {
-  set found {}
-  if {$depth > 16} {
-    return $found
-  }
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]] && !$inverted} {
-      lappend found $bterm
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SI" || ($pin eq "D" && [is_lockup $inst])} {
-      if {!$inverted} {
-        lappend found $iterm
-      }
-    } elseif {[is_repeater $inst]} {
-      set flip [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
-      set found [concat $found [scan_loads [[$inst findITerm Y] getNet] [expr {$inverted ^ $flip}] [expr {$depth + 1}]]]
-    }
-  }
-  return $found
-}
-
-# Members of a chain in shift order, each as {flop inst} or {lockup inst}
+# Members of a chain in shift order, each as {flop inst} or {lockup inst}.
+# The chain ends at the buffer of its own scan output.
 proc trace_chain {index} {
   set net [[$::block findBTerm "scan_in\[$index\]"] getNet]
   set members {}
@@ -377,14 +332,17 @@ proc trace_chain {index} {
     if {[llength $next] != 1} {
       error "spares: chain $index branches or stops after [llength $members] members"
     }
-    set term [lindex $next 0]
-    if {[string match *dbBTerm* $term]} {
-      if {[$term getName] ne "scan_out\[$index\]"} {
-        error "spares: chain $index ends on [$term getName]"
+    set inst [[lindex $next 0] getInst]
+    if {[drives_scan_out $inst]} {
+      set ports {}
+      foreach bterm [[[$inst findITerm Y] getNet] getBTerms] {
+        lappend ports [$bterm getName]
+      }
+      if {"scan_out\[$index\]" ni $ports} {
+        error "spares: chain $index ends on $ports"
       }
       return $members
     }
-    set inst [$term getInst]
     if {[is_lockup $inst]} {
       lappend members [list lockup $inst]
       set net [[$inst findITerm Q] getNet]
@@ -471,7 +429,7 @@ foreach spare $spare_flops {
       continue
     }
     set chain    [dict get $chain_of $design_inst]
-    set distance [gap $point $design_point]
+    set distance [distance $point $design_point]
     if {![dict exists $nearest $inst $chain] || $distance < [lindex [dict get $nearest $inst $chain] 0]} {
       dict set nearest $inst $chain [list $distance $design_inst]
     }
@@ -554,7 +512,7 @@ foreach spare $spare_flops {
   set enable_best {}
   foreach flop $design_flops {
     lassign $flop design_inst design_clock design_point
-    set distance [gap $point $design_point]
+    set distance [distance $point $design_point]
     if {$enable_best eq "" || $distance < [lindex $enable_best 0]} {
       set enable_best [list $distance [[$design_inst findITerm SE] getNet]]
     }
