@@ -523,7 +523,7 @@ def main():
     parser.add_argument("--placed", default="build/ccu/3_place.def")
     parser.add_argument("--floorplan", default="build/ccu/1_floorplan.def")
     parser.add_argument("--kit", default=os.environ.get("KIT_DIR", "build/kit/asap7"))
-    parser.add_argument("--settings", default="flow/kit.tcl")
+    parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--floorplan-script", default="flow/floorplan.tcl")
     parser.add_argument("--utilization", choices=("hold", "measure"), default="hold")
     parser.add_argument("--die", type=float, nargs=2, default=DIE, metavar=("WIDTH", "HEIGHT"),
