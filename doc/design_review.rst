@@ -408,3 +408,6 @@ RTL of the depth-48 netlist.
        1.6000:1, 34,900 um2, 64.02 % at the floorplan. The check on release
        1.2's layout with release 1.0's die and the 54 % target passes
        unchanged (54.13 %).
+       The clean ``make signoff`` of 89df95d ran the layout checks of
+       releases 1.1 to 1.4 and release 1.0's own through its faults check
+       (all pass).

@@ -299,6 +299,49 @@ Releases 1.0, 1.2 and 1.3 were rebuilt from an empty layout folder with the
 flow scripts of this release (``build/rebuild``), and each final DEF equals
 the released one byte for byte.
 
+The first clean ``make signoff``, in a fresh clone of commit b9f88e6 with
+the lock beside the checkout, failed release 1.0's sign-off on its faults
+check and release 1.1's layout check: b9f88e6 moved the routing layers
+from ``flow/kit.tcl`` to ``flow/settings.tcl``, and the layout check's
+layer rule still read them from ``kit.tcl``. In the same run release 1.0's
+hand-off equalled its sums and release 1.1's final DEF its record. The run
+was stopped during release 1.2, the rule's default was changed (89df95d),
+and the 53 own checks of the five releases and the spare test passed on
+the working build before the clean run started again::
+
+    FAIL  layers         signals up to M7; faults: ['signal_layers not set in flow/kit.tcl', 'clock_layers not set in flow/kit.tcl']
+
+``make signoff`` then ran in a fresh clone of commit 89df95d with the lock
+beside the checkout and an empty build folder, alone on the machine, in
+157.1 minutes (``runs/reports/release_1_4.txt``)::
+
+    SIGNOFF PASS ccu: 31 passed; not applicable: frozen, antenna, levels
+    signoff: 8 passed, 0 failed
+    SIGNOFF PASS ccu_eco1: 31 passed; not applicable: antenna, levels, faults
+    signoff-eco1: 9 passed, 0 failed
+    SIGNOFF PASS ccu_gated: 32 passed; not applicable: antenna, levels
+    signoff-gated: 12 passed, 0 failed
+    SIGNOFF PASS ccu_1200: 32 passed; not applicable: antenna, levels
+    signoff-grade: 14 passed, 0 failed
+    SIGNOFF PASS ccu_compact: 32 passed; not applicable: antenna, levels
+    signoff-compact: 13 passed, 0 failed
+    signoff: releases 1.0, 1.1, 1.2, 1.3 and 1.4, 0 of 5 failed
+
+Release 1.0's hand-off files equalled the sums of its run record, and the
+final DEFs of releases 1.1 (cdfc7f74...), 1.2 (a0b7d1d9...) and 1.3
+(a9939777...) their records, which shows them unchanged by the shared
+release targets, the one seeded-fault runner and the shared flow files of
+this release. Release 1.4's final DEF is 58b979d6...; its GDS and netlist
+equal those of the layout of 5d495cf that the record and release runs
+above read, and the run's figures are theirs (setup +51.2 ps, hold +7.4
+ps, 75.48 mW, 34,900 um2, 4.8842e5 um of wire). The hand-off manifest names
+commit 89df95d, a clean tree and the verdict line.
+
+``signoff run signoff/ccu_compact.toml --release`` then ran in the same
+clone on the clean run's build and gave ``SIGNOFF PASS ccu_compact: 32
+passed; not applicable: antenna, levels``, with ``release: true`` and
+nothing not run, in 22.8 minutes.
+
 9 What failed or went unchecked
 ===============================
 
@@ -314,10 +357,9 @@ the released one byte for byte.
   clones.
 - Power, macro-pin hold and drop rest on the macro's typical-only views, as
   in release 1.2.
-- A clean ``make signoff`` of all five releases from a fresh clone did not
-  run in this work. Releases 1.0 and 1.2 were rebuilt from scratch with the
-  changed flow scripts into ``build/rebuild``, and their final DEFs equal
-  the released ones (release 1.2's a0b7d1d9...).
-  Release 1.3 was rebuilt the same way, and its final DEF equals its record
-  (a9939777...). Release 1.1's ECO stages read release 1.0's routed
-  database, which is unchanged, and were not run again.
+- The first clean ``make signoff`` (of b9f88e6) failed on the layout
+  check's stale settings file, as section 8 gives; the second (of
+  89df95d) passed.
+- The record run and the first release run read the working build's
+  layout of 5d495cf, not the clean run's; the two are equal in GDS and
+  netlist.

@@ -30,3 +30,4 @@ compact_attempt3_queue_write_cone,global_route,-0.0877,,,596,,
 compact_attempt4_queue_read_mux,global_route,0.0389,0.0,,11,,22820
 compact_no_spares_no_clones,finish,0.0246,,,83,0,23281
 release_1_4_5d495cf,finish,0.0512,0.0,0.0074,83,0,23402
+release_1_4_89df95d,finish,0.0512,0.0,0.0074,83,0,23402
