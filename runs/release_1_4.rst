@@ -306,8 +306,9 @@ from ``flow/kit.tcl`` to ``flow/settings.tcl``, and the layout check's
 layer rule still read them from ``kit.tcl``. In the same run release 1.0's
 hand-off equalled its sums and release 1.1's final DEF its record. The run
 was stopped during release 1.2, the rule's default was changed (89df95d),
-and the 53 own checks of the five releases and the spare test passed on
-the working build before the clean run started again::
+and the 53 own-check targets of the five releases (the spare test and
+release 1.4's lock check among them) passed on the working build before
+the clean run started again::
 
     FAIL  layers         signals up to M7; faults: ['signal_layers not set in flow/kit.tcl', 'clock_layers not set in flow/kit.tcl']
 
