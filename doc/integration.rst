@@ -155,8 +155,9 @@ reg_rst_n     reg_clk     4 cycles, 7.496 ns
 From power-up, the ready and valid outputs of a domain are undefined until
 the second rising edge of its clock with its pin low, so the partners keep
 their own valid and ready low until then. A domain leaves reset at the
-second rising edge of its clock after the pin rises, and it can accept a
-transfer at the next edge. While a register reset lasts, ``s_prim_tready``
+second rising edge of its clock after the pin rises. A stream port can then
+accept a transfer at the next edge, and the register port at the second
+edge, since its ready signals are registered. While a register reset lasts, ``s_prim_tready``
 is low. After a core reset, verdicts carry no-frame until the next frame is
 complete. After a register reset, and from power-up, verdicts carry
 no-camera until software writes COMMIT, so the camera must be committed

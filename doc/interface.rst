@@ -40,14 +40,14 @@ s_axil_wdata           in   32     reg_clk
 s_axil_wstrb           in   4      reg_clk
 s_axil_wvalid          in   1      reg_clk
 s_axil_wready          out  1      reg_clk
-s_axil_bresp           out  2      reg_clk    Always OKAY (0)
+s_axil_bresp           out  2      reg_clk    Write response (section 6.1)
 s_axil_bvalid          out  1      reg_clk
 s_axil_bready          in   1      reg_clk
 s_axil_araddr          in   8      reg_clk
 s_axil_arvalid         in   1      reg_clk
 s_axil_arready         out  1      reg_clk
 s_axil_rdata           out  32     reg_clk
-s_axil_rresp           out  2      reg_clk    Always OKAY (0)
+s_axil_rresp           out  2      reg_clk    Read response (section 6.1)
 s_axil_rvalid          out  1      reg_clk
 s_axil_rready          in   1      reg_clk
 scan_en                in   1                 Scan shift enable, 0 in function
@@ -57,6 +57,11 @@ scan_out               out  8                 Scan chain outputs (0 in the RTL)
 
 Release 1.3 is the 1.2 GHz grade ``ccu_1200`` with the same ports. Its
 ``core_clk`` has a period of 0.833 ns and its ``reg_clk`` 1.666 ns.
+Release 1.4 is the compact derivative ``ccu_compact``, with release 1.2's
+ports, clocks, function, registers and latencies. Release 1.5 is release
+1.4 with the responses of section 6.1 and ID 0x0CC00003. Wherever this
+specification gives a difference of release 1.3, releases 1.4 and 1.5
+behave as release 1.2.
 
 2 Disparity input
 =================
@@ -205,13 +210,14 @@ committed set or its no-camera state.
 
 The registers are 32 bits wide on ``reg_clk``, at byte addresses with bits 1:0
 ignored. Writes honour ``s_axil_wstrb``. Unmapped addresses read 0 and ignore
-writes. Every response is OKAY.
+writes. Section 6.1 gives the response of each access.
 
 =======  ===============  ====  ===========  =====================================
 Address  Name             Type  Reset        Function
 =======  ===============  ====  ===========  =====================================
-0x00     ID               RO    0x0CC00002   Block identifier (release 1.0:
-                                             0x0CC00001)
+0x00     ID               RO    0x0CC00003   Block identifier of release 1.5
+                                             (release 1.0: 0x0CC00001, releases
+                                             1.1 to 1.4: 0x0CC00002)
 0x04     INVALID          RW    0x000        [7:0] invalid pixel code, bit 8
                                              ZERO_INVALID (0 counts as 255)
 0x10     FX               RW    0x2800       [15:0] fx, 4 fraction bits (640.0)
@@ -247,9 +253,58 @@ In release 1.3 VERDICTS steps one core cycle after the handshake of its word
 at the port, where release 1.2 stepped at the handshake edge.
 
 The write channel accepts an address and data together, raises both ready
-signals for one cycle, and returns BVALID the next cycle. One write and one
-read may be outstanding. A read in the same cycle as a write to the same
+signals for one cycle, and returns BVALID the next cycle. A write whose
+address and data are both valid at an edge, with no write response waiting
+or with the waiting one taken at that edge, is taken at the next edge, at
+which ``s_axil_awready`` and ``s_axil_wready`` are high together. A read is
+taken in the same way under ``s_axil_arvalid`` and ``s_axil_arready``, and
+RVALID rises in the cycle after it is taken. After a register reset the
+first transfer is therefore taken at the second edge after the domain
+leaves reset at the earliest. One write and one read may be outstanding. A read in the same cycle as a write to the same
 address returns the value before the write.
+
+6.1 Responses
+-------------
+
+The mapped words are those of the table above: 0x00, 0x04 and 0x10 to 0x40.
+The unmapped words are 0x08, 0x0C and 0x44 to 0xFC. Bits 1:0 of an address
+are ignored here as everywhere, so 0x0B is the word 0x08 and 0x41 the word
+0x40. The block decodes address bits 7:2 only. Its window in the SoC must
+be 256 bytes, or the interconnect must itself answer every address above
+it, because an address above 0xFF reaches the block without its upper bits
+and is answered as the word that its low eight bits name.
+
+In releases 1.0 to 1.4 every read and every write is answered OKAY (2'b00).
+
+Release 1.5 answers a read or a write of an unmapped word with SLVERR
+(2'b10). The read returns 0 in ``s_axil_rdata``. A write to an unmapped
+word changes no register, whatever its data and strobes, none included.
+Every access to a mapped word is answered OKAY, also where the register
+ignores it or part of it. This covers the read of the write-only COMMIT,
+which returns 0, the writes of the read-only ID, STATUS and counters, which
+change nothing, and writes to a mapped word with no strobe bit set or with
+strobes only on bytes that the register does not hold.
+
+Each response is decided by the address of its own transfer, whatever the
+other channel does in the same cycle. A read of a mapped word and a write
+of an unmapped one taken at the same edge are answered OKAY and SLVERR, and
+the reverse. Bit 1 of ``s_axil_rresp`` is 1 only while ``s_axil_rvalid`` is
+high with the response to a read of an unmapped word, and bit 1 of
+``s_axil_bresp`` likewise with ``s_axil_bvalid``. While its valid is 0 a
+response is 0 (OKAY). Bit 0 of both responses is tied to 0, so the block
+never answers EXOKAY or DECERR. ``s_axil_rresp`` and ``s_axil_rdata`` hold
+while ``s_axil_rvalid`` is high, up to the edge at which ``s_axil_rready``
+takes the response, and ``s_axil_bresp`` likewise with ``s_axil_bvalid`` and
+``s_axil_bready``. An address presented meanwhile for the next transfer
+changes neither.
+
+The first transfer taken after a register reset gets the code of its own
+address (section 7 gives which transfers a register reset drops). A core
+reset alone changes no response code and no register of the register file.
+Reads of STATUS and of the counters show the core's state, which section 7
+gives for a core reset. A read taken within one ``reg_clk`` cycle of the
+edge at which the core domain enters reset may return the value before the
+reset or after it, and a later read returns the value after it.
 
 7 Resets
 ========
@@ -282,10 +337,22 @@ core_rst_n    The pyramid is emptied (no frame readable, no-frame verdicts until
 reg_rst_n     The registers and the committed set return to their reset values,
               STATUS bit 2 is cleared, so primitives whose first beat is
               accepted from then until the next COMMIT are answered with
-              no-camera, and an AXI4-Lite transaction
-              in progress is dropped without a response. The core accepts no primitive while it lasts, and goes
+              no-camera, and reads and writes without a response
+              are dropped as given below. The core accepts no primitive while it lasts, and goes
               on with frames and with primitives already accepted.
 ============  ==================================================================
+
+A read or write is taken at the edge of its handshake. One that is taken at
+or before the edge at which the register domain enters reset, and whose
+response has not been taken by that edge, gets no response, and a write
+among them leaves the registers at their reset values. A response taken at
+that edge is complete. ``reg_rst_n`` is the reset of the AXI4-Lite
+interface, so the master and any monitor of this port must be reset with
+it. They drop every transaction that has no response, and the master keeps
+``s_axil_awvalid``, ``s_axil_wvalid`` and ``s_axil_arvalid`` low from the
+edge at which the domain enters reset until it leaves it. An address that
+a master nevertheless holds valid across the reset is taken after the
+domain leaves reset and answered by its own address.
 
 In release 1.3 the ready and valid outputs of the port slices are gated
 after their flops by the synchronizer outputs, as in earlier releases, so
@@ -333,6 +400,6 @@ The last row is for a primitive that clears at first look with nothing
 ahead of it and ``m_verdict_tready`` high, the shortest such latency in the
 testbench's workload run of each release. Back to back in a stream, where
 the primitives ahead hold the engine, the same primitives took 32 cycles in
-release 1.2 and 37 in release 1.3. Releases 1.0 and 1.1 have the
-latencies of release 1.2. A partner must not count on a fixed latency from
+release 1.2 and 37 in release 1.3. Releases 1.0, 1.1, 1.4 and 1.5 have
+the latencies of release 1.2. A partner must not count on a fixed latency from
 a primitive to its verdict, only on the order of the words.
