@@ -111,6 +111,26 @@ place: scan
 	$(call stage,$(BUILD_DIR)/place.stamp,$(BUILD_DIR)/scan.stamp $(SHIFT_SDC) $(KIT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SETTINGS),$(BUILD_DIR)/3_place.odb,$(PNR) -log $(BUILD_DIR)/place.log flow/place.tcl)
 
 # ----------------------------------------------------------------------------
+# Layer records
+# ----------------------------------------------------------------------------
+
+# The layout check reads the routing layers that a stage stored in its
+# database from a record beside the DEF. $(call layer_record,FOLDER,DATABASE,
+# STAGE) writes FOLDER/DATABASE_layers.txt from FOLDER/DATABASE.odb once the
+# stage whose stamp is FOLDER/STAGE.stamp has run.
+define layer_record
+	$(call stage,$(1)/$(3)_layers.stamp,$(1)/$(3).stamp flow/layers.tcl,$(1)/$(2)_layers.txt,LAYERS_DB=$(1)/$(2).odb LAYERS_RECORD=$(1)/$(2)_layers.txt $(PNR) -log $(1)/$(3)_layers.log flow/layers.tcl)
+endef
+
+.PHONY: place-layers finish-layers
+
+place-layers: place
+	$(call layer_record,$(BUILD_DIR),3_place,place)
+
+finish-layers: finish
+	$(call layer_record,$(BUILD_DIR),6_final,finish)
+
+# ----------------------------------------------------------------------------
 # Clock tree, routing and hand-off views
 # ----------------------------------------------------------------------------
 
@@ -254,11 +274,11 @@ test-model:
 	python3 -m pytest -q tests
 
 # The layout check must refuse each seeded fault and pass the real layout.
-test-layout: place
-	tests/cases/layout_faults.sh $(BUILD_DIR)/3_place.def build/cases
+test-layout: place-layers
+	tests/cases/layout_faults.sh $(BUILD_DIR)/3_place.def build/cases $(BUILD_DIR)/3_place_layers.txt
 
-check-layout: place
-	scripts/check_layout.py --placed $(BUILD_DIR)/3_place.def
+check-layout: place-layers
+	scripts/check_layout.py --placed $(BUILD_DIR)/3_place.def --layers $(BUILD_DIR)/3_place_layers.txt
 
 check-four-state:
 	scripts/check_four_state.sh
@@ -364,7 +384,9 @@ RELEASE_CHECKS := check-withdrawn check-clock check-clock-ff check-vt check-four
 check-scan-final: finish
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(BUILD_DIR)/6_final.v
 
-signoff-release: handoff
+# The sign-off plants a layout fault in a copy of the build that may lack the
+# placed database, so the placed layer record is written before it.
+signoff-release: handoff place-layers
 	$(call signoff_recipe,signoff,$(RELEASE_CHECKS),signoff/ccu.toml,$(SIGNOFF_LOG),$(BUILD_DIR),$(HANDOFF_DIR))
 
 clean:

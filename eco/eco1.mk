@@ -34,7 +34,7 @@ eco-synth: eco-src
 
 .PHONY: eco-edit eco-place eco-route eco-finish eco-views eco-handoff eco-release-views \
         eco-check-lef eco-check-withdrawn eco-check-clock eco-check-clock-ff eco-check-vt \
-        eco-check-four-state eco-check-scan eco-check-layout eco-drc-seed bench-ci-eco \
+        eco-check-four-state eco-check-scan eco-finish-layers eco-check-layout eco-drc-seed bench-ci-eco \
         check-release-sums
 
 ECO_ENV       := BUILD_DIR=$(ECO_BUILD_DIR) NETLIST=$(ECO_NETLIST) HANDOFF_DIR=$(ECO_HANDOFF)
@@ -117,8 +117,12 @@ eco-check-four-state: eco-src
 eco-check-scan: eco-finish
 	SCAN_NETLIST=$(ECO_BUILD_DIR)/6_final.v scripts/check_scan_shift.sh
 
-eco-check-layout: eco-finish
-	scripts/check_layout.py --placed $(ECO_BUILD_DIR)/6_final.def --floorplan $(BUILD_DIR)/1_floorplan.def
+eco-finish-layers: eco-finish
+	$(call layer_record,$(ECO_BUILD_DIR),6_final,finish)
+
+eco-check-layout: eco-finish-layers
+	scripts/check_layout.py --placed $(ECO_BUILD_DIR)/6_final.def --layers $(ECO_BUILD_DIR)/6_final_layers.txt \
+	  --floorplan $(BUILD_DIR)/1_floorplan.def
 
 # The sign-off's DRC reads a share of the die's windows in a run. This reads
 # the ECO layout once more with another seed.

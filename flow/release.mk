@@ -38,7 +38,7 @@ endef
 
 define release_targets
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-finish $(1)-handoff $(1)-release-views \
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-finish $(1)-finish-layers $(1)-handoff $(1)-release-views \
         $(1)-check-withdrawn $(1)-check-clock $(1)-check-clock-ff $(1)-check-vt $(1)-check-four-state \
         $(1)-check-scan $(1)-check-layout $(1)-check-gating-netlist $(1)-paths-gates $(1)-drc-seed \
         $(1)-drc-windows $(1)-pictures bench-ci-$(1) $(1)-equiv signoff-$(1)
@@ -50,7 +50,7 @@ define release_targets
 $(1)-synth: $$($(1)_SRC_TARGET)
 	$$($(1)_MAKE) synth
 
-$(1)-floorplan $(1)-place $(1)-cts $(1)-finish $(1)-handoff: $(1)-%: $$($(1)_SRC_TARGET) $$($(1)_PIN_TARGET)
+$(1)-floorplan $(1)-place $(1)-cts $(1)-finish $(1)-finish-layers $(1)-handoff: $(1)-%: $$($(1)_SRC_TARGET) $$($(1)_PIN_TARGET)
 	$$($(1)_MAKE) $$*
 
 $(1)-release-views: $(1)-handoff
@@ -80,9 +80,9 @@ $(1)-check-four-state: $$($(1)_SRC_TARGET)
 $(1)-check-scan: $(1)-finish
 	SCAN_NETLIST=$$($(1)_BUILD_DIR)/6_final.v scripts/check_scan_shift.sh
 
-$(1)-check-layout: $(1)-finish
-	scripts/check_layout.py --placed $$($(1)_BUILD_DIR)/6_final.def --floorplan $$($(1)_BUILD_DIR)/1_floorplan.def \
-	  $$($(1)_LAYOUT_ARGS)
+$(1)-check-layout: $(1)-finish-layers
+	scripts/check_layout.py --placed $$($(1)_BUILD_DIR)/6_final.def --layers $$($(1)_BUILD_DIR)/6_final_layers.txt \
+	  --floorplan $$($(1)_BUILD_DIR)/1_floorplan.def $$($(1)_LAYOUT_ARGS)
 
 $(1)-check-gating-netlist: $(1)-finish
 	scripts/check_gating.sh --src $$($(1)_SRC) --netlist $$($(1)_BUILD_DIR)/6_final.v --work $$(GATING_DIR)/$(1)_netlist

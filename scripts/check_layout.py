@@ -23,6 +23,7 @@ CHAIN_SPREAD = 2
 LATCH = re.compile(r"D[HL]Lx\d")
 LOCKUP = re.compile(r"DLLx\d")
 TOP_SIGNAL_LAYER = 7
+RECORD_KEYS = ("database", "signal", "clock")
 CLOCK_PIN_SPAN = 10.0
 SYNCHRONIZER = re.compile(r"u_(core|reg)_rst.sync_stage")
 
@@ -499,19 +500,42 @@ def check_chains(report, layout, lef):
     report.result("scan chains", not faults, f"{summary}; faults: {faults[:5]}")
 
 
-def check_layers(report, layout, settings):
-    text = open(settings).read()
-    faults = []
-    for variable in ("signal_layers", "clock_layers"):
-        match = re.search(rf"set\s+{variable}\s+M(\d)-M(\d)", text)
-        if not match:
-            faults.append(f"{variable} not set in {settings}")
-        elif int(match.group(2)) > TOP_SIGNAL_LAYER:
-            faults.append(f"{variable} reaches M{match.group(2)}")
+def read_layer_record(path):
+    # One key and value a line: the database read, then the signal and clock
+    # ranges as set_routing_layers takes them (signal M2-M7)
+    if not os.path.isfile(path):
+        return {}, f"{path} is missing"
+    values = {}
+    with open(path, errors="replace") as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if words and (len(words) != 2 or words[0] not in RECORD_KEYS or words[0] in values):
+                return {}, f"{path} line {number} unreadable: {line.strip()[:40]!r}"
+            if words:
+                values[words[0]] = words[1]
+    missing = [key for key in RECORD_KEYS if key not in values]
+    if missing:
+        return {}, f"{path} lacks {', '.join(missing)}"
+    ranges = {}
+    for name in RECORD_KEYS[1:]:
+        match = re.fullmatch(r"M(\d+)-M(\d+)", values[name])
+        if not match or int(match.group(1)) > int(match.group(2)):
+            return {}, f"{path} holds no {name} range: {values[name][:40]!r}"
+        ranges[name] = (int(match.group(1)), int(match.group(2)))
+    return ranges, None
+
+
+def check_layers(report, layout, record):
+    ranges, fault = read_layer_record(record)
+    faults = [fault] if fault else []
+    for name, (bottom, top) in ranges.items():
+        if top > TOP_SIGNAL_LAYER:
+            faults.append(f"{name} layers reach M{top}")
     high = [n for n, r in layout["nets"].items() if r["layers"] and max(r["layers"]) > TOP_SIGNAL_LAYER]
     if high:
         faults.append(f"{len(high)} nets routed above M{TOP_SIGNAL_LAYER}")
-    report.result("layers", not faults, f"signals up to M{TOP_SIGNAL_LAYER}; faults: {faults}")
+    stored = ", ".join(f"{name} M{bottom}-M{top}" for name, (bottom, top) in ranges.items())
+    report.result("layers", not faults, f"signals up to M{TOP_SIGNAL_LAYER}, stored {stored or 'none'}; faults: {faults}")
 
 
 # ----------------------------------------------------------------------------
@@ -523,14 +547,14 @@ def main():
     parser.add_argument("--placed", default="build/ccu/3_place.def")
     parser.add_argument("--floorplan", default="build/ccu/1_floorplan.def")
     parser.add_argument("--kit", default=os.environ.get("KIT_DIR", "build/kit/asap7"))
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--layers", help="record of the routing layers, beside the DEF unless given")
     parser.add_argument("--floorplan-script", default="flow/floorplan.tcl")
     parser.add_argument("--utilization", choices=("hold", "measure"), default="hold")
     parser.add_argument("--die", type=float, nargs=2, default=DIE, metavar=("WIDTH", "HEIGHT"),
                         help="expected die in um, release 1.0's unless given")
     args = parser.parse_args()
 
-    for path in (args.placed, args.floorplan, args.settings, args.floorplan_script):
+    for path in (args.placed, args.floorplan, args.floorplan_script):
         if not os.path.isfile(path):
             print(f"FAIL  input          {path} is missing")
             return 1
@@ -554,7 +578,7 @@ def main():
     check_macros(report, placed, lef)
     check_channel_taps(report, placed, lef)
     check_chains(report, placed, lef)
-    check_layers(report, placed, args.settings)
+    check_layers(report, placed, args.layers or re.sub(r"\.def$", "_layers.txt", args.placed))
     print("check_layout: " + ("passed" if report.failures == 0 else f"{report.failures} checks failed"))
     return 1 if report.failures else 0
 

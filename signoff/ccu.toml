@@ -160,7 +160,7 @@ name    = "flipped_macro"
 build   = "tests/cases/layout_faults.py flipped_macro build/ccu/3_place.def build/ccu/3_place.def"
 command = "make -o place check-layout"
 says    = "FAIL  macros"
-needs   = ["build/ccu/3_place.def", "build/ccu/1_floorplan.def"]
+needs   = ["build/ccu/3_place.def", "build/ccu/1_floorplan.def", "build/ccu/3_place_layers.txt"]
 
 [[fault]]
 name    = "scan_link_cut"

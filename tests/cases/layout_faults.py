@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # ============================================================================
-# layout_faults.py   Placed DEF with one seeded floorplan fault
+# layout_faults.py   Placed DEF or layer record with one seeded fault
 # ============================================================================
 
 import argparse
+import os
 import re
 import sys
 
@@ -235,6 +236,34 @@ def synchronizer_on_chain(lines):
     return True
 
 
+# ----------------------------------------------------------------------------
+# Layer record
+# ----------------------------------------------------------------------------
+
+def missing_layers(lines):
+    # The layer stage never ran, so the record is left out
+    lines.clear()
+    return True
+
+
+def truncated_layers(lines):
+    # Only the first line was written
+    if len(lines) < 2:
+        return False
+    del lines[1:]
+    return True
+
+
+def high_layers(lines):
+    # The signal range reaches M8, which carries the supply
+    for index, line in enumerate(lines):
+        match = re.match(r"(signal\s+M\d+-M)(\d+)\s*$", line)
+        if match:
+            lines[index] = f"{match.group(1)}{int(match.group(2)) + 1}\n"
+            return True
+    return False
+
+
 FAULTS = {
     "flipped_macro": flip_macro,
     "cell_in_halo": cell_in_halo,
@@ -246,13 +275,16 @@ FAULTS = {
     "high_lockup": high_lockup,
     "unbalanced_chains": unbalanced_chains,
     "synchronizer_on_chain": synchronizer_on_chain,
+    "missing_layers": missing_layers,
+    "truncated_layers": truncated_layers,
+    "high_layers": high_layers,
 }
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("fault", choices=sorted(FAULTS))
-    parser.add_argument("placed")
+    parser.add_argument("placed", help="placed DEF, or its layer record for a layer fault")
     parser.add_argument("output")
     args = parser.parse_args()
     with open(args.placed) as handle:
@@ -260,6 +292,11 @@ def main():
     if not FAULTS[args.fault](lines):
         print(f"layout_faults: no place for {args.fault} in {args.placed}", file=sys.stderr)
         return 1
+    # A fault that leaves nothing stands for a missing file
+    if not lines:
+        if os.path.exists(args.output):
+            os.remove(args.output)
+        return 0
     with open(args.output, "w") as handle:
         handle.writelines(lines)
     return 0
