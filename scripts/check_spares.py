@@ -46,6 +46,7 @@ KINDS = {
 }
 SPARE = re.compile(r"^spare_([a-z]+\d*_\d+)_(" + "|".join(KINDS) + r")(?:_(\d+))?$")
 UNIT_PREFIXES = [group[2] for group in GROUPS if group[2]]
+RECORD_HEADER = ("instance", "kind", "cluster", "target", "distance_um")
 
 
 # ----------------------------------------------------------------------------
@@ -79,6 +80,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--kit", default=os.environ.get("KIT_DIR", "build/kit/asap7"))
+    parser.add_argument("--record", metavar="FILE", help="spares that an ECO used, as a TSV")
     args = parser.parse_args()
     report = Report()
 
@@ -238,12 +240,16 @@ def main():
         driver = drivers.get(net)
         return driver is not None and driver[0] != "PIN" and components[driver[0]]["master"].startswith("TIELO")
 
+    recorded, record_faults = read_record(args.record, components) if args.record else ({}, [])
+
     faults = []
     gates = 0
     for kind, names in kinds.items():
         if kind in ("flop", "tie"):
             continue
         for name in names:
+            if name in recorded:
+                continue
             gates += 1
             for pin, record in lef[components[name]["master"]]["pins"].items():
                 if record["use"] in ("POWER", "GROUND"):
@@ -254,10 +260,11 @@ def main():
                 elif record["direction"] == "OUTPUT" and net is not None and len(layout["nets"][net]["terms"]) > 1:
                     faults.append(f"{name}/{pin} drives {net}")
     for name in kinds["flop"]:
-        if not on_tie(pin_net.get((name, "D"))):
+        if name not in recorded and not on_tie(pin_net.get((name, "D"))):
             faults.append(f"{name}/D on {pin_net.get((name, 'D'))}")
+    skipped = f", {len(recorded)} recorded spares left out" if args.record else ""
     report.result("tie and open", gates > 0 and not faults,
-                  f"{gates} gates with inputs tied low and outputs open, flop D tied; faults: {faults[:5]}")
+                  f"{gates} gates with inputs tied low and outputs open, flop D tied{skipped}; faults: {faults[:5]}")
 
     # ------------------------------------------------------------------------
     # Flop clocks and chains
@@ -303,7 +310,99 @@ def main():
                   f"{on_clock['core_clk']} on core_clk and {on_clock['reg_clk']} on reg_clk, {stage}; "
                   f"faults: {faults[:5]}")
 
+    # ------------------------------------------------------------------------
+    # Spares used by an ECO
+    # ------------------------------------------------------------------------
+
+    if args.record:
+        tie_nets = {}
+        for cluster, members in clusters.items():
+            for name in members["tie"]:
+                tie_nets[cluster] = pin_net.get((name, "L"))
+
+        # A gate is in use once any input leaves its own cluster's tie net or
+        # its output reaches another pin. A flop is in use once D leaves it.
+        def in_use(name, kind):
+            tie_net = tie_nets.get(SPARE.match(name).group(1))
+            if kind == "flop":
+                return tie_net is None or pin_net.get((name, "D")) != tie_net
+            for pin, record in lef[components[name]["master"]]["pins"].items():
+                net = pin_net.get((name, pin))
+                if record["use"] in ("POWER", "GROUND"):
+                    continue
+                if record["direction"] == "INPUT" and (tie_net is None or net != tie_net):
+                    return True
+                if record["direction"] == "OUTPUT" and net is not None and len(layout["nets"][net]["terms"]) > 1:
+                    return True
+            return False
+
+        connected = {name for kind, names in kinds.items() if kind != "tie" for name in names if in_use(name, kind)}
+
+        faults = list(record_faults)
+        faults += [f"{name} connected but not recorded" for name in sorted(connected - set(recorded))]
+        faults += [f"{name} recorded but tied and open" for name in sorted(set(recorded) - connected)]
+
+        # What is left, by kind and by region
+        print("      kind           spares   used   left")
+        for kind in KINDS:
+            if kind == "tie":
+                continue
+            used = sum(1 for name in kinds[kind] if name in connected)
+            print(f"      {kind:<14} {len(kinds[kind]):>6} {used:>6} {len(kinds[kind]) - used:>6}")
+        regions = defaultdict(lambda: [0, 0, 0])
+        for cluster, members in clusters.items():
+            region = regions[re.sub(r"_\d+$", "", cluster)]
+            region[0] += 1
+            for kind, names in members.items():
+                if kind == "tie":
+                    continue
+                region[1] += len(names)
+                region[2] += sum(1 for name in names if name in connected)
+        print("      region       clusters spares   used   left")
+        for region, (count, spares, used) in sorted(regions.items()):
+            print(f"      {region:<14} {count:>6} {spares:>6} {used:>6} {spares - used:>6}")
+        left = sum(len(names) for kind, names in kinds.items() if kind != "tie") - len(connected)
+        report.result("record", not faults,
+                      f"{len(connected)} spares connected, {len(recorded)} in {args.record}, {left} left; "
+                      f"faults: {faults[:5]}")
+
     return report.finish()
+
+
+def read_record(path, components):
+    recorded = {}
+    faults = []
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        return recorded, [f"{path} unreadable: {error.strerror}"]
+    if not lines or lines[0].split("\t") != list(RECORD_HEADER):
+        return recorded, [f"{path} does not start with the header {' '.join(RECORD_HEADER)}"]
+    for number, line in enumerate(lines[1:], start=2):
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) != len(RECORD_HEADER):
+            faults.append(f"line {number} has {len(fields)} fields")
+            continue
+        name, kind, cluster, target, distance = fields
+        match = SPARE.match(name)
+        if name not in components or not match or match.group(2) == "tie":
+            faults.append(f"line {number}: {name} is not a spare gate or flop of the layout")
+            continue
+        if (match.group(2), match.group(1)) != (kind, cluster):
+            faults.append(f"line {number}: {name} is not of kind {kind} in cluster {cluster}")
+        if name in recorded:
+            faults.append(f"line {number}: {name} recorded twice")
+        if not target:
+            faults.append(f"line {number}: no target")
+        try:
+            if not 0 <= float(distance) < math.inf:
+                raise ValueError
+        except ValueError:
+            faults.append(f"line {number}: distance {distance!r} is not a length")
+        recorded[name] = target
+    return recorded, faults
 
 
 if __name__ == "__main__":
