@@ -40,6 +40,7 @@ include grade/grade.mk
 include grade/port_reset.mk
 include grade/grade_compare.mk
 include compact/compact.mk
+include eco/eco2.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps
