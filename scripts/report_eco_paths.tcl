@@ -16,7 +16,12 @@ set spef_file   $build_dir/6_final.spef
 set record_file $build_dir/eco_cells.txt
 set sdc_file    [setting SDC constraints/ccu_func.sdc]
 set corner      [setting PATH_CORNER SS]
+set mode        [setting PATH_MODE ""]
+set each_cell   [setting EACH_CELL 0]
 set report_file $build_dir/eco_paths_[string tolower $corner].rpt
+if {$mode ne ""} {
+  set report_file $build_dir/eco_paths_${mode}_[string tolower $corner].rpt
+}
 
 proc fail {message} {
   puts "eco_paths: FAIL $message"
@@ -83,4 +88,42 @@ puts [format "eco_paths: %s at %s through %d added cells: worst %.1f ps, from %s
   [expr {$kind eq "max" ? "setup" : "hold"}] $corner $cells $slack $start $end]
 if {$slack < 0} {
   fail "a path through the added cells misses"
+}
+
+# Worst path through each added cell on its own. A flop is a start and an
+# end point, so its paths are taken into its data pin and from its clock.
+proc cell_path {kind corner handle name args} {
+  set paths [find_timing_paths -path_delay $kind {*}$args -group_path_count 1]
+  if {[llength $paths] == 0} {
+    fail "no timed path $args"
+  }
+  # A later search frees these paths, so the slack is read first.
+  set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
+  report_checks -path_delay $kind {*}$args -group_path_count 1 -digits 1 > $::report_file.cell
+  set cell_handle [open $::report_file.cell]
+  set text [read $cell_handle]
+  close $cell_handle
+  file delete $::report_file.cell
+  if {![regexp {Startpoint: (\S+)} $text -> start] || ![regexp {Endpoint: (\S+)} $text -> end]} {
+    fail "no path $args"
+  }
+  set line [format "eco_paths: %-36s %s %s worst %7.1f ps, from %s to %s" $name \
+    [expr {$kind eq "max" ? "setup" : "hold"}] $corner $slack $start $end]
+  puts $line
+  puts $handle $line
+}
+
+if {$each_cell} {
+  set handle [open $report_file a]
+  foreach pin $pins {
+    set cell [get_cells -of_objects $pin]
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$clock_pin ne ""} {
+      cell_path $kind $corner $handle [get_full_name $cell]/D -to [get_pins [get_full_name $cell]/D]
+      cell_path $kind $corner $handle [get_full_name $clock_pin] -from $clock_pin
+    } else {
+      cell_path $kind $corner $handle [get_full_name $pin] -through $pin
+    }
+  }
+  close $handle
 }
