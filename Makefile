@@ -306,10 +306,10 @@ bench-ci:
 # lanes share no files, so they run side by side, each in its own order and
 # with its own log: the release 1.0 bench, the benches of releases 1.1 and
 # 1.2, and the layout checks with release 1.3's bench.
-CI_BENCH_STEPS  := test-cases test-vt-share test-lef test-model bench-ci
+CI_BENCH_STEPS  := test-cases test-vt-share test-lef test-model bench-ci bench-ci-eco2
 CI_ECO_STEPS    := bench-ci-eco bench-ci-gated test-gating test-grade-compare
 CI_LAYOUT_STEPS := place check-layout test-layout equiv early check-scan bench-ci-grade test-port-reset \
-                   check-four-state compact-lock test-spares
+                   check-four-state compact-lock test-spares test-spares-record-ci
 CI_DIR          := build/ci
 
 # $(call ci_lane,STEPS,NAME) runs STEPS in order into CI_DIR/NAME.log
@@ -366,8 +366,8 @@ define signoff_recipe
 	(( failed == 0 ))
 endef
 
-# Releases 1.0, 1.1 (ECO 1), 1.2, 1.3 and 1.4, each with its own checks, one
-# sign-off at a time
+# Releases 1.0, 1.1 (ECO 1), 1.2, 1.3, 1.4 and 1.5 (ECO 2), each with its own
+# checks, one sign-off at a time
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-release || failed=$$((failed + 1)); \
@@ -375,7 +375,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-gated || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory signoff-grade || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory signoff-compact || failed=$$((failed + 1)); \
-	echo "signoff: releases 1.0, 1.1, 1.2, 1.3 and 1.4, $$failed of 5 failed"; \
+	$(MAKE) --no-print-directory signoff-eco2 || failed=$$((failed + 1)); \
+	echo "signoff: releases 1.0, 1.1, 1.2, 1.3, 1.4 and 1.5, $$failed of 6 failed"; \
 	(( failed == 0 ))
 
 RELEASE_CHECKS := check-withdrawn check-clock check-clock-ff check-vt check-four-state check-release-sums \

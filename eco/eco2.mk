@@ -227,3 +227,40 @@ test-spares-record-ci: compact-cts
 	  > $(SPARE_RECORD_CI)/eco.tsv
 	tests/spares/record_faults.sh $(SPARE_RECORD_CI)/eco.def $(SPARE_RECORD_CI)/eco.tsv $(COMPACT_BUILD_DIR)/4_cts.def \
 	  $(SPARE_RECORD_CI)/faults
+
+# ----------------------------------------------------------------------------
+# CI and whole sign-off
+# ----------------------------------------------------------------------------
+
+# CI runs the patched model's tests and the lock, design and bench checks of
+# the patched copy. Mutants and coverage run in the whole sign-off alone.
+bench-ci-eco2: eco2-src
+	cd $(ECO2_SRC) && python3 -m pytest -q tests
+	signoff run signoff/ccu_eco2.toml --only lock,design,bench --out build/signoff/ci_eco2
+
+# The project's own proof of the ECO netlist against the patched RTL,
+# outside CI
+eco2-equiv: eco2-finish eco2-synth
+	$(MAKE) --no-print-directory equiv SYNTH_DIR=$(ECO2_SYNTH_DIR) RTL_FILES="$(ECO2_RTL_FILES)" \
+	  EQUIV_NETLIST=$(ECO2_BUILD_DIR)/6_final.v EQUIV_DIR=$(ECO2_DIR)/equiv
+
+# The sign-off's DRC reads a share of the die's windows in a run. This reads
+# the ECO layout once more with each seed of DRC_SEED.
+eco2-drc-seed: eco2-finish
+	for seed in $(DRC_SEED); do \
+	  signoff run signoff/ccu_eco2.toml --only drc --seed $$seed --out build/signoff/eco2_drc_seed$$seed || exit 1; \
+	done
+
+# The DRC windows of the whole sign-off and of each further seed that hold
+# each spare that the ECO used
+eco2-drc-windows: eco2-finish eco2-cells
+	$(PYTHON_EXE) eco/drc_windows.py --each $(ECO2_BUILD_DIR)/eco_cells.txt $(ECO2_BUILD_DIR)/6_final.def \
+	  build/signoff/ccu_eco2/drc $(foreach seed,$(DRC_SEED),build/signoff/eco2_drc_seed$(seed)/drc)
+
+ECO2_CHECKS := eco2-check-withdrawn eco2-check-clock eco2-check-clock-ff eco2-check-vt eco2-check-four-state \
+               eco2-check-scan eco2-check-layout eco2-check-abstract eco2-paths-gates eco2-paths \
+               eco2-check-gating eco2-check-gating-netlist eco2-check-spares test-spares-record \
+               eco2-check-masks test-masks
+
+signoff-eco2: eco2-handoff eco2-finish-layers
+	$(call signoff_recipe,signoff-eco2,$(ECO2_CHECKS),signoff/ccu_eco2.toml,build/signoff/ccu_eco2.log,$(ECO2_BUILD_DIR),$(ECO2_HANDOFF))

@@ -157,3 +157,17 @@ min    = 0.0
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.0
+
+# ----------------------------------------------------------------------------
+# Fault for the four-state check
+# ----------------------------------------------------------------------------
+
+# The error flops have no reset, so bit 1 of a response is gated by its valid.
+# Without that gate the four-state check must refuse the copy. -o keeps make
+# from writing the copy again over the fault.
+[[fault]]
+name    = "response_ungated"
+build   = "sh -c 'patch -p1 -d build/eco2/src < tests/responses/response_ungated.patch'"
+command = "make -o eco2-src eco2-check-four-state"
+says    = "FOUR-STATE FAIL"
+needs   = ["build/eco2/src/design.json"]
