@@ -45,7 +45,9 @@ ECO2_ENV       := BUILD_DIR=$(ECO2_BUILD_DIR) NETLIST=$(ECO2_SYNTH_DIR)/ccu.v HA
 
 eco2-route: private THREADS := 8
 eco2-route: compact-finish
-	$(call stage,$(ECO2_BUILD_DIR)/route.stamp,$(COMPACT_BUILD_DIR)/finish.stamp $(BACKEND_SCRIPTS) eco/eco2_stage.tcl eco/eco2_nets.py $(ECO2_CHANGES) $(ECO_LAYERS_HOOK),$(ECO2_BUILD_DIR)/5_route.odb $(ECO2_BUILD_DIR)/eco_spares.tsv $(ECO2_BUILD_DIR)/eco_nets.tsv,\
+	$(call stage,$(ECO2_BUILD_DIR)/route.stamp,$(COMPACT_BUILD_DIR)/finish.stamp $(BACKEND_SCRIPTS) eco/eco2_stage.tcl eco/eco2_nets.py eco/check_changes.py $(ECO2_CHANGES) $(ECO_LAYERS_HOOK),$(ECO2_BUILD_DIR)/5_route.odb $(ECO2_BUILD_DIR)/eco_spares.tsv $(ECO2_BUILD_DIR)/eco_nets.tsv,\
+	  eco/check_changes.py $(COMPACT_BUILD_DIR)/6_final.v $(ECO2_CHANGES) '$(KIT_DIR)/lib/NLDM/*_SS_*.lib.gz' \
+	    > $(ECO2_BUILD_DIR)/check_changes.log && \
 	  cp $(COMPACT_BUILD_DIR)/6_final.odb $(ECO2_BUILD_DIR)/4_start.odb && \
 	  $(ECO2_ENV) ECO_CHANGES=$(ECO2_CHANGES) ECO_TOP_LAYER=$(ECO2_TOP_LAYER) ECO_LAYERS_HOOK=$(ECO_LAYERS_HOOK) \
 	    $(PNR) -log $(ECO2_BUILD_DIR)/eco2_stage.log eco/eco2_stage.tcl && \
@@ -56,6 +58,20 @@ eco2-route: compact-finish
 eco2-finish: eco2-route
 	$(call stage,$(ECO2_BUILD_DIR)/finish.stamp,$(ECO2_BUILD_DIR)/route.stamp $(BACKEND_SCRIPTS) flow/finish.tcl flow/check_scan_enable.tcl $(SHIFT_SDC) flow/merge_gds.py,$(ECO2_BUILD_DIR)/6_final.def $(ECO2_BUILD_DIR)/6_final.spef $(ECO2_BUILD_DIR)/6_final.gds,\
 	  $(ECO2_ENV) $(PNR) -log $(ECO2_BUILD_DIR)/finish.log flow/finish.tcl)
+
+# The change list is evaluated on release 1.4's routed netlist before the
+# stage edits anything, and a list with one input moved must be refused.
+.PHONY: test-changes
+
+test-changes: compact-finish
+	mkdir -p build/changes_faults
+	sed 's/^\(r_not_2_3 .*\)_0305_/\1_0306_/' $(ECO2_CHANGES) > build/changes_faults/moved_input.tsv
+	! cmp -s $(ECO2_CHANGES) build/changes_faults/moved_input.tsv
+	if eco/check_changes.py $(COMPACT_BUILD_DIR)/6_final.v build/changes_faults/moved_input.tsv \
+	     '$(KIT_DIR)/lib/NLDM/*_SS_*.lib.gz' > build/changes_faults/moved_input.log; then \
+	  echo "test-changes: a change list with one input moved was not refused"; exit 1; fi
+	grep 'r_error next state differs' build/changes_faults/moved_input.log
+	eco/check_changes.py $(COMPACT_BUILD_DIR)/6_final.v $(ECO2_CHANGES) '$(KIT_DIR)/lib/NLDM/*_SS_*.lib.gz' | tail -1
 
 eco2-finish-layers: eco2-finish
 	$(call layer_record,$(ECO2_BUILD_DIR),6_final,finish)
@@ -260,7 +276,7 @@ eco2-drc-windows: eco2-finish eco2-cells
 ECO2_CHECKS := eco2-check-withdrawn eco2-check-clock eco2-check-clock-ff eco2-check-vt eco2-check-four-state \
                eco2-check-scan eco2-check-layout eco2-check-abstract eco2-paths-gates eco2-paths \
                eco2-check-gating eco2-check-gating-netlist eco2-check-spares test-spares-record \
-               eco2-check-masks test-masks
+               eco2-check-masks test-masks test-changes
 
 signoff-eco2: eco2-handoff eco2-finish-layers
 	$(call signoff_recipe,signoff-eco2,$(ECO2_CHECKS),signoff/ccu_eco2.toml,build/signoff/ccu_eco2.log,$(ECO2_BUILD_DIR),$(ECO2_HANDOFF))
