@@ -407,7 +407,7 @@
 +
 +  // A response waits with its ready low while the next transfer of its
 +  // channel is offered and one of the other channel completes. The monitor
-+  // holds the waiting response and read data stable, and checks both codes.
++  // checks that the waiting code and read data hold, and checks both codes.
 +  task automatic held_response(input bit on_write, input logic [7:0] first,
 +                               input logic [7:0] next, input logic [7:0] other);
 +    logic [31:0] data;
