@@ -352,8 +352,8 @@ SoC                              Abstract                      Releases
 ===============================  ============================  =========================
 Slot of 256.608 x 160.380 um     ``views/ccu.lef`` (41,155     1.0, 1.1, 1.2 and 1.3,
                                  um2)                          one LEF for all four
-Slot of at most 34,980 um2,      ``views/1_4/ccu.lef``         1.4
-1.6:1                            (34,900 um2)
+Slot of at most 34,980 um2,      ``views/1_4/ccu.lef``         1.4 and 1.5, one LEF
+1.6:1                            (34,900 um2)                  for both
 ===============================  ============================  =========================
 
 The compact abstract keeps every port's name, layer, edge and order along
@@ -365,3 +365,21 @@ netlist and SPEF of ``build/compact/handoff``. The SDC files of section 5
 apply unchanged, and the clock trees meet the same insertion cap, so the
 top's clock balance of section 4 holds within the figures of the change
 notice.
+
+15 Release 1.5 (ECO 2)
+======================
+
+Release 1.5 is release 1.4 with SLVERR on every read or write of an
+unmapped register word and ID 0x0CC00003 (CCU interface specification,
+section 6.1), made in the metal layers alone with release 1.4's spare
+cells. Ports, pins, outline, LEF abstract, clock trees, scan chains and
+SDC files are release 1.4's. A top that changes from release 1.4 to
+release 1.5 keeps the abstract and takes the new GDS, netlist and SPEF,
+and the Liberty views of ``views/1_5``, from ``build/eco2/handoff``. The
+SoC's bus monitor can log unmapped accesses from this release on. The
+block decodes address bits 7:2 only, so its window on the register bus
+must be 256 bytes, or the interconnect must answer every address above it
+itself. The master and any monitor of the register port must be reset
+with ``reg_rst_n``, since a register reset drops transfers without a
+response (CCU interface specification, section 7). CCU change notice ECO
+2 gives the mask set and the figures.

@@ -995,6 +995,12 @@ the count by kind, the clusters by unit and the largest distance from any
 cell to each kind, with a limit of 22 um (the 20 um pitch plus the
 legalization spread).
 
+Release 1.5 (ECO 2) is the first change made with them: 22 gates and both
+register file flops, 19 of them from the two register file clusters and 5
+from ``channel2_3`` and ``north_3``, which leaves 564 spares (CCU change
+notice ECO 2, section 2). Its function is release 1.4's with the register
+responses of CCU interface specification, section 6.1 and ID 0x0CC00003.
+
 11 Test
 =======
 
