@@ -63,6 +63,22 @@ ccu_eco1,setup_slack_ns,0.031554
 ccu_eco1,synth_cells,37559
 ccu_eco1,timed_endpoints,48850
 ccu_eco1,wire_length_um,430729
+ccu_eco2,bench_clear_primitive_cycles,8
+ccu_eco2,bench_descent_step_cycles,4
+ccu_eco2,bench_queue_peak_entries,16
+ccu_eco2,cell_area_um2,7770.4
+ccu_eco2,core_area_um2,33635.4
+ccu_eco2,die_area_um2,34899.7
+ccu_eco2,excepted_endpoints,4
+ccu_eco2,exceptions,8
+ccu_eco2,hold_slack_ns,0.007446
+ccu_eco2,max_delays_ns,2.811
+ccu_eco2,period_ns,0.937
+ccu_eco2,power_mw,75.4799
+ccu_eco2,setup_slack_ns,0.051167
+ccu_eco2,synth_cells,37407
+ccu_eco2,timed_endpoints,49222
+ccu_eco2,wire_length_um,489202
 ccu_gated,bench_clear_primitive_cycles,8
 ccu_gated,bench_descent_step_cycles,4
 ccu_gated,bench_queue_peak_entries,16
