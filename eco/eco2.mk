@@ -254,6 +254,14 @@ bench-ci-eco2: eco2-src
 	cd $(ECO2_SRC) && python3 -m pytest -q tests
 	signoff run signoff/ccu_eco2.toml --only lock,design,bench --out build/signoff/ci_eco2
 
+# Hand-made mutants of the unmapped decode and the error flops on the patched
+# copy, since the sign-off's draw of 50 mutants put none there. Each must
+# fail some bench run, and the copy without a mutant must pass every run.
+.PHONY: eco2-hand-mutants
+eco2-hand-mutants: eco2-src
+	HAND_SOURCE=$(ECO2_SRC) HAND_PATCHES=tests/mutants_eco2 HAND_TOP=$(ECO2_DIR)/hand_mutants HAND_JOBS=7 \
+	  scripts/run_hand_mutants.sh
+
 # The project's own proof of the ECO netlist against the patched RTL,
 # outside CI
 eco2-equiv: eco2-finish eco2-synth

@@ -1,22 +1,26 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run_hand_mutants.sh   Release 1.1 testbench on hand-made ECO 1 mutants
+# run_hand_mutants.sh   A patched copy's testbench on hand-made mutants
 # ============================================================================
 # Usage: scripts/run_hand_mutants.sh [COPY...]
-#   COPY is base or a mutant (m1 to m5), all six by default. A mutant is the
-#   patched copy of make eco-src with one patch of tests/mutants_eco1 on top.
-#   HAND_TOP sets the folder of the copies (build/hand_mutants).
+#   COPY is base or a mutant (m1, m2, ...), all of them by default. A mutant
+#   is the patched copy with one patch of the mutant folder on top.
+#   HAND_SOURCE sets the patched copy (build/eco1/src, from make eco-src),
+#   HAND_PATCHES the mutant folder (tests/mutants_eco1), HAND_TOP the folder
+#   of the copies (build/hand_mutants) and HAND_JOBS the copies built at a
+#   time (2).
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-source_dir=build/eco1/src
-patch_dir=tests/mutants_eco1
+source_dir=${HAND_SOURCE:-build/eco1/src}
+patch_dir=${HAND_PATCHES:-tests/mutants_eco1}
 top=${HAND_TOP:-build/hand_mutants}
+parallel=${HAND_JOBS:-2}
 period_ns=0.937
 
 if [ ! -f "$source_dir/design.json" ]; then
-  echo "no patched copy in $source_dir, run make eco-src first"
+  echo "no patched copy in $source_dir, run its make target (eco-src, eco2-src) first"
   exit 1
 fi
 
@@ -122,11 +126,11 @@ for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
 }
 
 # ----------------------------------------------------------------------------
-# Two copies at a time, each building with two jobs
+# HAND_JOBS copies at a time, each building with two jobs
 # ----------------------------------------------------------------------------
 
 for name in "${copies[@]}"; do
-  while [ "$(jobs -rp | wc -l)" -ge 2 ]; do
+  while [ "$(jobs -rp | wc -l)" -ge "$parallel" ]; do
     wait -n
   done
   echo "started $name"
