@@ -164,4 +164,11 @@ The patch edits these expectations of release 1.4's bench and model:
   every word of ``zero_invalid_regs``, expect SLVERR on each unmapped word.
 - The model's ``ID_VALUE`` and its test expect 0x0CC00003.
 - The bench run ``+test=registers,zero_invalid_regs`` also runs the new
-  ``responses`` test.
+  ``responses``, ``reset_edges`` and ``core_reads`` tests.
+
+The patch adds these checks, which edit no expectation of release 1.4:
+each response is checked in every register cycle, OKAY while its valid is
+low and the code of its channel's oldest transfer while it is high; the
+``workload`` test checks release 1.2's 29 core cycles from a clear
+primitive's last beat to its verdict; and the new tests cover the cases of
+the review of this specification (CCU design review, cases SR-1 to SR-7).

@@ -31,3 +31,11 @@ compact_attempt4_queue_read_mux,global_route,0.0389,0.0,,11,,22820
 compact_no_spares_no_clones,finish,0.0246,,,83,0,23281
 release_1_4_5d495cf,finish,0.0512,0.0,0.0074,83,0,23402
 release_1_4_89df95d,finish,0.0512,0.0,0.0074,83,0,23402
+eco2_attempt1_top_m4,route,,,,,128411,23402
+eco2_attempt2_guides_m2_m4,finish,0.0512,0.0,0.0074,,0,23402
+eco2_attempt3_hold_m2_m3,finish,0.0512,0.0,0.0074,,0,23402
+eco2_attempt4_keep_gained,finish,,,,,0,23402
+eco2_attempt5_low_nets,finish,,,,,0,23402
+eco2_release_layout,finish,0.0512,0.0,0.0074,,0,23402
+release_1_5_record_078cd87,finish,0.0512,0.0,0.0074,,0,23402
+release_1_5_release_bc38f5d,finish,0.0512,0.0,0.0074,,0,23402
