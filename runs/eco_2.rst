@@ -81,34 +81,34 @@ is the mean of the pins that it joins, the new gates among them, found
 over 20 rounds. The following table gives the record that the stage wrote
 (``build/eco2/ccu/eco_spares.tsv``).
 
-========================  =====  ==========  ==================================  ========
-Spare                     Kind   Cluster     Target                              Distance
-========================  =====  ==========  ==================================  ========
-spare_regfile_0_flop      flop   regfile_0   r_error                              10.0 um
-spare_regfile_0_inv_1     inv    regfile_0   r_bit_1                               9.1 um
-spare_regfile_0_nand2_1   nand2  regfile_0   r_not_2_3                             9.5 um
-spare_regfile_1_and2_0    and2   regfile_1   r_mapped_low                          6.9 um
-spare_regfile_0_nand2_0   nand2  regfile_0   r_not_0_or_10                        10.4 um
-spare_channel2_3_nor2_1   nor2   channel2_3  r_word_10                            27.5 um
-spare_channel2_3_or2_0    or2    channel2_3  r_mapped                             27.2 um
-spare_regfile_0_inv_0     inv    regfile_0   r_fire                               17.0 um
-spare_regfile_1_aoi22_0   aoi22  regfile_1   r_next                                4.8 um
-spare_regfile_0_nor2_0    nor2   regfile_0   port:s_axil_rresp[1]                  4.9 um
-spare_channel2_3_nand2_0  nand2  channel2_3  r_not_id                             28.1 um
-spare_regfile_1_nor2_1    nor2   regfile_1   r_id_fire                             5.3 um
-spare_regfile_0_or2_0     or2    regfile_0   pin:u_regs.read_data[0]$_DFFE_PP_/D   8.0 um
-spare_regfile_1_flop      flop   regfile_1   w_error                               4.5 um
-spare_regfile_1_nand2_1   nand2  regfile_1   w_bits_3_2_nonzero                    3.5 um
-spare_regfile_1_nand2_0   nand2  regfile_1   w_bits_1_0_nonzero                    3.0 um
-spare_regfile_1_nor2_0    nor2   regfile_1   w_bits_3_0_zero                       2.6 um
-spare_regfile_1_or2_0     or2    regfile_1   w_not_2_3                             3.0 um
-spare_regfile_1_inv_1     inv    regfile_1   w_high                                3.1 um
-spare_north_3_aoi22_0     aoi22  north_3     w_unmapped_lower                     22.5 um
-spare_north_3_nor2_0      nor2   north_3     w_mapped                              5.3 um
-spare_regfile_1_inv_0     inv    regfile_1   w_fire                                3.1 um
-spare_regfile_0_aoi22_0   aoi22  regfile_0   w_next                               18.5 um
-spare_regfile_0_nor2_1    nor2   regfile_0   port:s_axil_bresp[1]                  7.1 um
-========================  =====  ==========  ==================================  ========
+========================  =====  ==========  ======================================  ========
+Spare                     Kind   Cluster     Target                                  Distance
+========================  =====  ==========  ======================================  ========
+spare_regfile_0_flop      flop   regfile_0   r_error                                  10.0 um
+spare_regfile_0_inv_1     inv    regfile_0   r_bit_1                                   9.1 um
+spare_regfile_0_nand2_1   nand2  regfile_0   r_not_2_3                                 9.5 um
+spare_regfile_1_and2_0    and2   regfile_1   r_mapped_low                              6.9 um
+spare_regfile_0_nand2_0   nand2  regfile_0   r_not_0_or_10                            10.4 um
+spare_channel2_3_nor2_1   nor2   channel2_3  r_word_10                                27.5 um
+spare_channel2_3_or2_0    or2    channel2_3  r_mapped                                 27.2 um
+spare_regfile_0_inv_0     inv    regfile_0   r_fire                                   17.0 um
+spare_regfile_1_aoi22_0   aoi22  regfile_1   r_next                                    4.8 um
+spare_regfile_0_nor2_0    nor2   regfile_0   port:s_axil_rresp[1]                      4.9 um
+spare_channel2_3_nand2_0  nand2  channel2_3  r_not_id                                 28.1 um
+spare_regfile_1_nor2_1    nor2   regfile_1   r_id_fire                                 5.3 um
+spare_regfile_0_or2_0     or2    regfile_0   pin:u_regs.read_data[0]$_DFFE_PP_/D       8.0 um
+spare_regfile_1_flop      flop   regfile_1   w_error                                   4.5 um
+spare_regfile_1_nand2_1   nand2  regfile_1   w_bits_3_2_nonzero                        3.5 um
+spare_regfile_1_nand2_0   nand2  regfile_1   w_bits_1_0_nonzero                        3.0 um
+spare_regfile_1_nor2_0    nor2   regfile_1   w_bits_3_0_zero                           2.6 um
+spare_regfile_1_or2_0     or2    regfile_1   w_not_2_3                                 3.0 um
+spare_regfile_1_inv_1     inv    regfile_1   w_high                                    3.1 um
+spare_north_3_aoi22_0     aoi22  north_3     w_unmapped_lower                         22.5 um
+spare_north_3_nor2_0      nor2   north_3     w_mapped                                  5.3 um
+spare_regfile_1_inv_0     inv    regfile_1   w_fire                                    3.1 um
+spare_regfile_0_aoi22_0   aoi22  regfile_0   w_next                                   18.5 um
+spare_regfile_0_nor2_1    nor2   regfile_0   port:s_axil_bresp[1]                      7.1 um
+========================  =====  ==========  ======================================  ========
 
 The register file clusters gave 19 spares. The read decode's NOR2, OR2 and
 a NAND2 came from ``channel2_3``, 27 to 28 um away, because both register
@@ -273,6 +273,7 @@ workload run, which makes few register accesses. Spares left by kind, from
     regfile             2     28     19      9
     south               5     70      0     70
     west                4     56      0     56
+
 7 Paths through the new gates
 =============================
 
