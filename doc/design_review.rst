@@ -421,7 +421,8 @@ RTL of the depth-48 netlist.
        unmapped register word with SLVERR and reads ID 0x0CC00003 (CCU
        interface specification, section 6.1), and the changed specification
        was reviewed before the ECO was designed (cases SR-1 to SR-7).
-     - ``+test=responses`` (pass in the record run of ``ccu_eco2``, run record ECO 2, section 12).
+     - ``+test=responses`` (pass in the record run of ``ccu_eco2``, run record
+       ECO 2, section 12).
    * - EC-2
      - An ungated ID term ORed at read data bit 0's flop input changes RDATA
        while RVALID is high, when the next address offered is 0x00.
@@ -430,10 +431,12 @@ RTL of the depth-48 netlist.
        held form (``eco/eco_2_changes.tsv``: ``r_id_fire``,
        ``r_data0_next``, ``r_next``, ``w_next``).
      - The sign-off's equivalence of the ECO netlist against the synthesis
-       of the patched RTL (pass, build/signoff/eco2_dev_final). The
+       of the patched RTL (pass in the record run of ``ccu_eco2``). The
        ``responses`` test holds a read of INVALID with RREADY low while a
        read of 0x00 is offered, and an unmapped read while 0x00 is offered,
-       with RDATA and RRESP checked stable (pass in the record run; the hand mutant ``m6`` of ``make eco2-hand-mutants``, which loads the read error flop in every cycle, is caught by the register run).
+       with RDATA and RRESP checked stable (pass in the record run; the hand
+       mutant ``m6`` of ``make eco2-hand-mutants``, which loads the read error
+       flop in every cycle, is caught by the register run).
    * - EC-3
      - The bench's port rules fail any response but OKAY, the unmapped case
        expects OKAY and every ID check expects 0x0CC00002, so values edited
@@ -443,15 +446,19 @@ RTL of the depth-48 netlist.
        transfer, extends the stability rule to RRESP and BRESP, keeps the
        unmapped case with SLVERR expected and lists every edit in CCU
        change notice ECO 2, section 6.
-     - The patched bench (12 runs pass in the record run of ``ccu_eco2``) and the sign-off's mutants on the patched
-       copy (96.7 % and 95 %, the survivors those of release 1.4; the draw put none into the ECO's lines, so ``make eco2-hand-mutants`` judges six mutants of the decode and error flops: 6 of 6 caught).
+     - The patched bench (12 runs pass in the record run of ``ccu_eco2``) and
+       the sign-off's mutants on the patched
+       copy (96.7 % and 95 %, the survivors those of release 1.4; the draw put
+       none into the ECO's lines, so ``make eco2-hand-mutants`` judges six
+       mutants of the decode and error flops: 6 of 6 caught).
    * - EC-4
      - The hand-off left out the kit set-up script and the macro map.
      - low
      - ``make eco2-handoff`` copies ``flow/setup_kit.sh`` and
        ``doc/macro_map.rst`` with the views, and the manifest lists them.
      - ``build/eco2/handoff`` holds 11 files with the manifest; the release
-       run of ``ccu_eco2`` (``SIGNOFF PASS ccu_eco2: 32 passed; not applicable: antenna, levels``, release true, nothing not run).
+       run of ``ccu_eco2`` (``SIGNOFF PASS ccu_eco2: 32 passed; not applicable:
+       antenna, levels``, release true, nothing not run).
    * - SR-1
      - The error flops have no reset, so a response that merely holds its
        flop is unknown from power-up until the first transfer of its
@@ -464,7 +471,11 @@ RTL of the depth-48 netlist.
        6.1; two NOR2 spares on the inverted valids in the ECO).
      - ``make eco2-check-four-state`` passes; the fault
        ``response_ungated`` of ``signoff/ccu_eco2.toml`` (the gate removed)
-       makes it fail with 68 unknown response cycles. The bench checks both responses in every register cycle, OKAY while their valid is low (``+test=registers,...,core_reads``, pass in the record run); on the same ungated variant the register run fails with ``BRESP not OKAY while BVALID is low``.
+       makes it fail with 68 unknown response cycles. The bench checks both
+       responses in every register cycle, OKAY while their valid is low
+       (``+test=registers,...,core_reads``, pass in the record run); on the
+       same ungated variant the register run fails with ``BRESP not OKAY while
+       BVALID is low``.
    * - SR-2
      - Which transfers a register reset drops, and what a master must do
        across it, could not be decided: a handshake at the entry edge, an
@@ -474,7 +485,11 @@ RTL of the depth-48 netlist.
      - CCU interface specification, section 7 gives the boundary edge, the
        master's and monitor's reset with ``reg_rst_n`` and the answer to an
        address held across the reset.
-     - ``+test=reset_edges``: a write taken at the entry edge gets no response and changes no register, a read offered before the entry edge and held across the reset is answered once by its own address, and SLVERR responses waiting at the entry edge are dropped, with the pin falling in either phase of ``reg_clk`` (pass in the record run of ``ccu_eco2``).
+     - ``+test=reset_edges``: a write taken at the entry edge gets no response
+       and changes no register, a read offered before the entry edge and held
+       across the reset is answered once by its own address, and SLVERR
+       responses waiting at the entry edge are dropped, with the pin falling in
+       either phase of ``reg_clk`` (pass in the record run of ``ccu_eco2``).
    * - SR-3
      - The interface specification did not say what releases 1.4 and 1.5
        are outside section 6.1 (slices, latencies, clocks).
@@ -482,7 +497,9 @@ RTL of the depth-48 netlist.
      - Section 1 says both have release 1.2's ports, clocks, function and
        latencies, and section 9 lists them with release 1.2's latencies.
      - The patched bench runs release 1.2's latency and timing expectations
-       unchanged on release 1.5 (pass in the record run: 8 cycles a clear primitive and 4 a descent step, and the workload test checks the 29 core cycles from a clear primitive's last beat to its verdict).
+       unchanged on release 1.5 (pass in the record run: 8 cycles a clear
+       primitive and 4 a descent step, and the workload test checks the 29 core
+       cycles from a clear primitive's last beat to its verdict).
    * - SR-4
      - The block decodes eight address bits, so in a larger SoC window an
        address above 0xFF aliases onto a mapped word and is answered OKAY.
@@ -500,14 +517,19 @@ RTL of the depth-48 netlist.
      - CCU interface specification, section 6 gives when a transfer is
        taken and the second edge after reset; the integration notes,
        section 7 give the register port's second edge.
-     - ``+test=reset_edges``: ready is low in the first cycle after a register reset and high in the second, and the handshake is taken at the second edge, for mapped and unmapped words (pass in the record run).
+     - ``+test=reset_edges``: ready is low in the first cycle after a register
+       reset and high in the second, and the handshake is taken at the second
+       edge, for mapped and unmapped words (pass in the record run).
    * - SR-6
      - A write with no strobe was listed among the OKAY accesses without
        saying "to a mapped word".
      - low
      - Section 6.1 says mapped words answer OKAY with any strobes, none
        included, and unmapped words SLVERR with any strobes.
-     - ``+test=responses``: writes with no strobe and with partial strobes to 0x08, 0xFC and 0x0B answer SLVERR, to 0x10, 0x28, 0x04 and 0x41 OKAY, and FX, STATUS, INVALID and VERDICTS are checked after them (pass in the record run).
+     - ``+test=responses``: writes with no strobe and with partial strobes to
+       0x08, 0xFC and 0x0B answer SLVERR, to 0x10, 0x28, 0x04 and 0x41 OKAY,
+       and FX, STATUS, INVALID and VERDICTS are checked after them (pass in the
+       record run).
    * - SR-7
      - "A core reset does not touch the responses" was true only of the
        response code, since reads of STATUS and the counters change, within
@@ -515,4 +537,8 @@ RTL of the depth-48 netlist.
      - low
      - Section 6.1 gives the response codes unchanged and the read data
        before or after the reset within that cycle.
-     - ``+test=core_reads``: back-to-back reads of DONE, STATUS and 0x44 with the core reset falling at four offsets; every read more than two core cycles from the entry edge gives the value before or after as the model holds it, and the response codes do not change; VERDICTS read at and one cycle after its handshake edge (pass in the record run).
+     - ``+test=core_reads``: back-to-back reads of DONE, STATUS and 0x44 with
+       the core reset falling at four offsets; every read more than two core
+       cycles from the entry edge gives the value before or after as the model
+       holds it, and the response codes do not change; VERDICTS read at and one
+       cycle after its handshake edge (pass in the record run).
