@@ -122,7 +122,7 @@ eco2-release-views: eco2-handoff
 
 ECO2_REPORT_ENV := BUILD_DIR=$(ECO2_BUILD_DIR)
 
-eco2-check-withdrawn: eco2-finish
+eco2-check-withdrawn: eco2-finish eco2-synth
 	scripts/check_withdrawn.sh $(ECO2_SYNTH_DIR)/ccu.v $(ECO2_BUILD_DIR)/6_final.v
 
 eco2-check-clock: eco2-finish
@@ -286,5 +286,6 @@ ECO2_CHECKS := eco2-check-withdrawn eco2-check-clock eco2-check-clock-ff eco2-ch
                eco2-check-gating eco2-check-gating-netlist eco2-check-spares test-spares-record \
                eco2-check-masks test-masks test-changes
 
-signoff-eco2: eco2-handoff eco2-finish-layers
+# The sign-off reads the synthesis of the patched copy as files.synth.
+signoff-eco2: eco2-handoff eco2-finish-layers eco2-synth
 	$(call signoff_recipe,signoff-eco2,$(ECO2_CHECKS),signoff/ccu_eco2.toml,build/signoff/ccu_eco2.log,$(ECO2_BUILD_DIR),$(ECO2_HANDOFF))
