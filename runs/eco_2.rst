@@ -410,7 +410,9 @@ seed's windows were read by the runs on the release layout, and ``make
 eco2-drc-seed DRC_SEED="2 3 4"`` read three further seeds, each with its
 own ``--out``. Every run found 0 violations. The record and release runs of
 section 12 read the default seed again, which makes six DRC runs on this
-layout. The following table gives the share of each touched net's wire in
+layout, and ``make signoff-eco2`` at 1aacc73 a seventh with the default
+seed, since the sign-off always reads DRC. Four seeds were read in all.
+The following table gives the share of each touched net's wire in
 the windows read, from ``eco/drc_windows.py --nets``.
 
 =========================  ======  =======  ======  ======  ======  ========
@@ -525,13 +527,55 @@ antenna, levels``, with ``release: true`` and nothing not run, in about 28
 minutes; its record check compared the 16 figures with ``runs/signoff.csv``
 and passed.
 
-A clean ``make signoff`` of bc38f5d, from a fresh clone with the lock
-beside it and an empty build folder, started at 03:43 UTC and had not
-ended when this section was written.
+``make signoff`` from a fresh clone of bc38f5d, with the lock beside the
+checkout and an empty build folder, signed off
+releases 1.0 to 1.4 again in 144 minutes and failed release 1.5's own
+checks (``runs/reports/release_1_5.txt``)::
+
+    SIGNOFF PASS ccu: 31 passed; not applicable: frozen, antenna, levels
+    signoff: 8 passed, 0 failed
+    SIGNOFF PASS ccu_eco1: 31 passed; not applicable: antenna, levels, faults
+    signoff-eco1: 9 passed, 0 failed
+    SIGNOFF PASS ccu_gated: 32 passed; not applicable: antenna, levels
+    signoff-gated: 12 passed, 0 failed
+    SIGNOFF PASS ccu_1200: 32 passed; not applicable: antenna, levels
+    signoff-grade: 14 passed, 0 failed
+    SIGNOFF PASS ccu_compact: 32 passed; not applicable: antenna, levels
+    signoff-compact: 13 passed, 0 failed
+    signoff-eco2: eco2-check-withdrawn failed
+
+Release 1.0's hand-off equalled its sums, and the final DEFs of releases
+1.1 (cdfc7f74...), 1.2 (a0b7d1d9...), 1.3 (a9939777...) and 1.4
+(58b979d6...) their records. Release 1.5's withdrawn-view check found no
+synthesis of the patched copy (``build/eco2/synth/ccu.v``), and the
+sign-off run of ``ccu_eco2`` that followed reported ``error run:
+files.synth: there is no file build/eco2/synth/ccu.v`` in its size and
+equiv checks; it was stopped there, since it could not pass. Only ``make
+eco2-synth`` writes that file, and no prerequisite of ``signoff-eco2``
+asked for it; the working build had it from an earlier run. Commit 1aacc73
+makes the check and ``signoff-eco2`` depend on it. In the same clone, at
+1aacc73, ``make signoff-eco2`` then gave::
+
+    SIGNOFF PASS ccu_eco2: 32 passed; not applicable: antenna, levels
+    signoff-eco2: 18 passed, 0 failed
+
+in 33 minutes, with every own check of release 1.5 passing, the hand-off
+manifest taking the verdict line of a clean tree, and the final DEF
+(dfb4702d...), GDS (af582203...) and netlist (a06d4cd1...) equal to those
+of the layout that the record and release runs read. Releases 1.0 to 1.4
+were not run again on 1aacc73, which changes only ``eco/eco2.mk``. A clean
+``make signoff`` of all six releases on 1aacc73 has not run, so release 1.5
+is not named.
 
 13 What failed or went unchecked
 ================================
 
+- The clean ``make signoff`` of bc38f5d failed release 1.5: no target of
+  ``signoff-eco2`` built the synthesis of the patched copy, so the
+  withdrawn-view check and the sign-off's size and equiv checks found no
+  ``build/eco2/synth/ccu.v`` (section 12). Commit 1aacc73 adds the
+  prerequisite. No clean ``make signoff`` of all six releases ran on it,
+  so release 1.5 is not named.
 - The first run of the sign-off's logic group on the ECO layout failed its
   equivalence check, on a synthesis of the patched copy older than the
   patch; the synthesis was run again and the check passed. The electrical
@@ -545,7 +589,8 @@ ended when this section was written.
 - The router moved 10 nets beside the touched ones, among them the
   ``reg_clk`` leaf net ``clknet_leaf_1_reg_clk``.
 - Three nets lie partly outside every DRC window read (section 11), and no
-  further seed ran, to keep to six DRC runs on this layout.
+  further seed ran, to keep to six DRC runs on this layout (the sign-off of
+  ``make signoff-eco2`` read the default seed a seventh time).
 - The sign-off's mutant draw put none into ECO 2's lines; the hand mutants
   of section 12 stand in. The tests ``reset_edges`` and ``core_reads`` were
   seen to fail on no planted bug aimed at them alone.
