@@ -2762,12 +2762,12 @@ module ccu_tb;
     send_exact(pole_prim(), verdict_flags(1'b1, 3));
     drain();
 
-    // Register reset alone at its minimum length, with primitives and the
-    // first lines of a frame streaming. The frame stays open until the core
-    // reset below drops it.
+    // Register reset alone at its minimum length, with primitives and a
+    // frame streaming. The core goes on with the frame, and the primitives
+    // after the next COMMIT use it.
     no_camera_seen = stat_no_camera;
     fork
-      send_lines(0, 200, 1'b1);
+      send_frame();
       send_random_prims(40);
       begin
         core_wait(200);
@@ -2800,6 +2800,8 @@ module ccu_tb;
     expect_camera_bit(1'b1, "STATUS camera bit after the next COMMIT");
     send_exact(pole_prim(), verdict_flags(1'b1, 3));
     drain();
+    if (newest_frame != 2 || !frames_in_verdicts.exists(2))
+      error("no verdict used the frame completed across the register reset");
 
     // A core reset alone keeps the committed camera
     pulse_resets(1'b1, 1'b0);
