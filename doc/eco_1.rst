@@ -24,9 +24,9 @@ Address   Register      Release 1.0  Release 1.1  Change
 ========  ============  ===========  ===========  ==========================================
 
 With ZERO_INVALID at 1 a pixel equal to 0 counts as 255. The bit is sampled
-with bits 7:0 at each start of frame and holds for that frame, so a write
-during a frame takes effect at the next one. With ZERO_INVALID at 0 the
-block behaves exactly as release 1.0 at every port. Release 1.0 reads bit 8
+with bits 7:0 when the builder takes the first beat of a frame and holds for
+that frame (CCU interface specification, section 2). With ZERO_INVALID at 0
+the block behaves exactly as release 1.0 at every port. Release 1.0 reads bit 8
 as 0 and ignores a write to it, so software can tell the releases apart by
 ID.
 

@@ -71,28 +71,33 @@ line, the leftmost in bits 7:0. ``s_disp_tuser`` marks the first beat of a
 frame and ``s_disp_tlast`` the 160th beat of every line. A pixel equal to the
 INVALID register counts as 255. With ZERO_INVALID (INVALID bit 8) at 1, a
 pixel equal to 0 counts as 255 as well, for stereo engines that mark an
-unmatched pixel with disparity 0. INVALID, bit 8 included, is sampled at each
-start of frame and holds for that frame, so a write during a frame takes
-effect at the next one. With ZERO_INVALID at 0 the block behaves exactly as
-release 1.0. Release 1.0 has no bit 8: it reads 0 and a write to it is
-ignored.
+unmatched pixel with disparity 0. INVALID, bit 8 included, is sampled at the
+edge at which the builder takes the first beat of a frame (in release 1.3 one
+cycle after the port accepts it) and holds for that frame. A write taken at
+an earlier edge applies to that frame, and one taken at that edge or later
+to the next. With ZERO_INVALID at 0 the block behaves exactly as release
+1.0. Release 1.0 has no bit 8: it reads 0 and a write to it is ignored.
 
 - A frame is complete at the ``s_disp_tlast`` of its 800th line. It is then
   counted in FRAMES_DONE and given the next frame number (1 for the first
   complete frame after a core reset).
-- A line whose ``s_disp_tlast`` is not on its 160th beat aborts the frame.
-  A beat with ``s_disp_tuser`` before the frame is complete aborts the frame
-  in progress and starts a new one. An aborted frame is counted in
-  FRAMES_DROPPED and never becomes readable.
+- A line whose ``s_disp_tlast`` is not on its 160th beat aborts the frame at
+  the first beat that breaks the rule, an ``s_disp_tlast`` before the 160th
+  beat or a 160th beat without one. The beats after it, up to the next
+  ``s_disp_tuser``, are outside a frame.
+- A beat with ``s_disp_tuser`` aborts the frame in progress, also on the last
+  beat of its 800th line, and starts a new one. An aborted frame is counted
+  in FRAMES_DROPPED and never becomes readable.
 - A beat without ``s_disp_tuser`` outside a frame (after a complete or aborted
   frame, or after a core reset) is dropped and counted in BEATS_DROPPED. A
   complete frame stays readable.
 - ``s_disp_tready`` is high within a frame. Outside a frame it is high while
   a pyramid copy is free for writing and the last tile row of the previous
   frame has been written, and low during a core reset. It comes from
-  registers and never depends on the current beat. When primitives leave the
-  read copy free, as they do while the verdict port is stalled, ready is low
-  for at most 16 cycles after the last beat of a complete frame.
+  registers and never depends on the current beat. When no undecided
+  primitive is bound to a copy from the last beat of a complete frame on, as
+  while the verdict port is stalled, ready is low for at most 16 cycles after
+  that beat.
 
 In release 1.3 a register slice stands between the port and the builder,
 and the builder takes each beat one cycle after the port accepts it. The
@@ -103,9 +108,11 @@ following differences:
 - Outside a frame, ``s_disp_tready`` rises one cycle after a pyramid copy
   becomes free for writing, where release 1.2 raised it in the same cycle.
   It is low in the cycle after a beat that completes a frame or breaks its
-  line framing, even while a copy is free. After a core reset, and once the
-  last tile row of a frame has been written, it rises in the same cycle as
-  the builder's own ready, as in release 1.2.
+  line framing, even while a copy is free, except after a beat with both
+  ``s_disp_tuser`` and ``s_disp_tlast`` outside a frame, which takes no copy.
+  After a core reset, and once the last tile row of a frame has been
+  written, it rises in the same cycle as the builder's own ready, as in
+  release 1.2.
 - The frame events (FRAMES_DONE, the frame number and the switch of the read
   copy) come one cycle later after the port beat than in release 1.2, so
   ready is low for at most 17 cycles after the last beat of a complete frame
@@ -241,9 +248,11 @@ INVALID bits 7:0 are written under strobe bit 0 and bit 8 under strobe bit 1.
 Bits 31:9 read 0. A register reset clears bit 8 with the rest of INVALID.
 
 FX to NEAR form the staging set. A write of 1 to COMMIT bit 0 copies the whole
-staging set into the committed set at one reg_clk edge. Each primitive uses
-the committed set as it stands in the cycle in which the primitive's first
-beat is accepted, and all eight of its spheres use that set. Later writes to
+staging set into the committed set at the edge that takes the write, so a
+primitive whose first beat is accepted at that edge uses the set before it.
+Each primitive uses the committed set as it stands in the cycle in which the
+primitive's first beat is accepted, and all eight of its spheres use that
+set. Later writes to
 the staging set never reach a commit that was already made. STATUS bit 2 is
 set by a write of 1 to COMMIT bit 0 and cleared by a register reset, and while it is 0
 every primitive is answered with no-camera. STATUS bit 1 is
@@ -396,10 +405,9 @@ Projection pipeline                             10            13
 Last primitive beat to its verdict at the port  29            34
 ==============================================  ============  ===========
 
-The last row is for a primitive that clears at first look with nothing
-ahead of it and ``m_verdict_tready`` high, the shortest such latency in the
-testbench's workload run of each release. Back to back in a stream, where
-the primitives ahead hold the engine, the same primitives took 32 cycles in
+The last row is the latency of a primitive that clears at first look with
+nothing ahead of it and ``m_verdict_tready`` high. Back to back in a stream,
+where the primitives ahead hold the engine, the same primitives took 32 cycles in
 release 1.2 and 37 in release 1.3. Releases 1.0, 1.1, 1.4 and 1.5 have
 the latencies of release 1.2. A partner must not count on a fixed latency from
 a primitive to its verdict, only on the order of the words.

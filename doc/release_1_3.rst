@@ -150,10 +150,9 @@ Projection, sphere in to rectangle out                 10            13
 Last beat of a primitive to its verdict, clear         29            34
 =====================================================  ============  ============
 
-The last row is the shortest latency of a primitive that clears at first
-look in the testbench's workload run of each release. A verdict slot comes
-round every 32 cycles at 8 cycles a primitive. In
-release 1.3 a slot is held 31 cycles from its allocation to the word's hand
+The last row is defined in CCU interface specification, section 9. A
+verdict slot comes round every 32 cycles at 8 cycles a primitive. In release
+1.3 a slot is held 31 cycles from its allocation to the word's hand
 over to the verdict slice, so four primitives in flight cover the longer
 round trip exactly, with no cycle to spare (CCU specification, section 2.5).
 
