@@ -41,6 +41,7 @@ include grade/port_reset.mk
 include grade/grade_compare.mk
 include compact/compact.mk
 include eco/eco2.mk
+include tests/sram_latency/sram_latency.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -306,7 +307,7 @@ bench-ci:
 # lanes share no files, so they run side by side, each in its own order and
 # with its own log: the release 1.0 bench, the benches of releases 1.1 and
 # 1.2, and the layout checks with release 1.3's bench.
-CI_BENCH_STEPS  := test-cases test-vt-share test-lef test-model bench-ci bench-ci-eco2
+CI_BENCH_STEPS  := test-cases test-vt-share test-lef test-model test-sram-latency bench-ci bench-ci-eco2
 CI_ECO_STEPS    := bench-ci-eco bench-ci-gated test-gating test-grade-compare
 CI_LAYOUT_STEPS := place check-layout test-layout equiv early check-scan bench-ci-grade test-port-reset \
                    check-four-state compact-lock test-spares test-spares-record-ci
