@@ -270,6 +270,17 @@ test-cases:
 # Project checks
 # ----------------------------------------------------------------------------
 
+BENCH_FAULT_DIR := build/bench_fault
+
+# The released bench's run across a register reset must refuse a frame lost
+# in that reset, and pass on a clean copy of release 1.0.
+.PHONY: test-bench-frame-fault
+test-bench-frame-fault:
+	@rm -rf $(BENCH_FAULT_DIR)/src; mkdir -p $(BENCH_FAULT_DIR)/src
+	@cp -r design.json rtl tb $(BENCH_FAULT_DIR)/src/
+	tests/seeded_faults.sh --check scripts/check_bench_run.sh --src $(BENCH_FAULT_DIR)/src --work $(BENCH_FAULT_DIR)/seeded \
+	  --fault tests/faults/frame_lost_in_reg_reset.patch '^BENCH RUN FAIL: test=camera_reset,reg_reset .*s_disp_tready low outside a frame'
+
 .PHONY: test-model test-layout check-layout check-four-state check-scan check-scan-final bench-ci signoff signoff-release
 
 test-model:
