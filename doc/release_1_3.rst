@@ -137,8 +137,10 @@ section 6.
 ===========
 
 The following table gives the latencies that change, in core cycles. The
-throughput of 8 cycles a primitive, the one-cycle SRAM read and the
-four-cycle descent step are unchanged, as the released testbench measures.
+throughput of 8 cycles a primitive and the four-cycle descent step are
+unchanged, as the released testbench measures, and so is the one-cycle SRAM
+read, which the pyramid memory's own testbench measures at the memory's
+ports (``make check-sram-latency``).
 
 =====================================================  ============  ============
 Path                                                   Release 1.2   Release 1.3

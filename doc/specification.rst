@@ -91,7 +91,8 @@ are given in CCU interface specification, section 4.
 --------------
 
 The following table gives the throughput and latency figures that the
-testbench measures.
+testbenches measure. The SRAM read is measured at the pyramid memory's own
+ports, the other two at the block's ports.
 
 ====================================  ==========  ==================================
 Figure                                Limit       Condition
