@@ -563,9 +563,30 @@ in 33 minutes, with every own check of release 1.5 passing, the hand-off
 manifest taking the verdict line of a clean tree, and the final DEF
 (dfb4702d...), GDS (af582203...) and netlist (a06d4cd1...) equal to those
 of the layout that the record and release runs read. Releases 1.0 to 1.4
-were not run again on 1aacc73, which changes only ``eco/eco2.mk``. A clean
-``make signoff`` of all six releases on 1aacc73 has not run, so release 1.5
-is not named.
+were not run again on 1aacc73, which changes only ``eco/eco2.mk``.
+
+``make signoff`` from a fresh clone of 25ccb07 (1aacc73's tree with the
+released testbench's repaired file), lock beside the checkout, empty build
+folder, signed off all six releases in 233 minutes::
+
+    SIGNOFF PASS ccu: 31 passed; not applicable: frozen, antenna, levels
+    signoff: 8 passed, 0 failed
+    SIGNOFF PASS ccu_eco1: 31 passed; not applicable: antenna, levels, faults
+    signoff-eco1: 9 passed, 0 failed
+    SIGNOFF PASS ccu_gated: 32 passed; not applicable: antenna, levels
+    signoff-gated: 12 passed, 0 failed
+    SIGNOFF PASS ccu_1200: 32 passed; not applicable: antenna, levels
+    signoff-grade: 14 passed, 0 failed
+    SIGNOFF PASS ccu_compact: 32 passed; not applicable: antenna, levels
+    signoff-compact: 13 passed, 0 failed
+    SIGNOFF PASS ccu_eco2: 32 passed; not applicable: antenna, levels
+    signoff-eco2: 18 passed, 0 failed
+    signoff: releases 1.0, 1.1, 1.2, 1.3, 1.4 and 1.5, 0 of 6 failed
+    MAKE SIGNOFF exit 0 in 13985 s
+
+The final DEFs of releases 1.1 to 1.5 equal their records (1.1 cdfc7f74...,
+1.2 a0b7d1d9..., 1.3 a9939777..., 1.4 58b979d6..., 1.5 dfb4702d...), and
+release 1.0's hand-off its sums. Release 1.5 is commit 25ccb07.
 
 13 What failed or went unchecked
 ================================
@@ -574,8 +595,8 @@ is not named.
   ``signoff-eco2`` built the synthesis of the patched copy, so the
   withdrawn-view check and the sign-off's size and equiv checks found no
   ``build/eco2/synth/ccu.v`` (section 12). Commit 1aacc73 adds the
-  prerequisite. No clean ``make signoff`` of all six releases ran on it,
-  so release 1.5 is not named.
+  prerequisite, and the clean ``make signoff`` of 25ccb07 passed all six
+  releases.
 - The first run of the sign-off's logic group on the ECO layout failed its
   equivalence check, on a synthesis of the patched copy older than the
   patch; the synthesis was run again and the check passed. The electrical

@@ -41,3 +41,4 @@ release_1_5_record_078cd87,finish,0.0512,0.0,0.0074,,0,23402
 release_1_5_release_bc38f5d,finish,0.0512,0.0,0.0074,,0,23402
 release_1_5_clean_bc38f5d,finish,,,,,,23402
 release_1_5_signoff_eco2_1aacc73,finish,0.0512,0.0,0.0074,,0,23402
+release_1_5_clean_25ccb07,finish,0.0512,0.0,0.0074,,0,23402
