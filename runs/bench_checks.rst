@@ -59,7 +59,9 @@ the copy being written, swapped level-1 bank addresses, the level-2/3 macro
 enabled on a level-4 read, a shifted level-4 row select and mirrored
 level-5 rows. The check script refuses a missing file list, a missing
 source, a build error and a time-out with a FAIL line. CI runs
-``test-sram-latency``, which holds both checks.
+``test-sram-latency``, which holds both checks: ``.ci/run`` in a fresh
+clone of f08c34e (empty HOME, cleared environment, alone) gave ``ci: 23
+passed, 0 failed`` in 1,041 s, with the three lines above from that run.
 
 3 Frame across a register reset
 ===============================
