@@ -61,7 +61,8 @@ level-5 rows. The check script refuses a missing file list, a missing
 source, a build error and a time-out with a FAIL line. CI runs
 ``test-sram-latency``, which holds both checks: ``.ci/run`` in a fresh
 clone of f08c34e (empty HOME, cleared environment, alone) gave ``ci: 23
-passed, 0 failed`` in 1,041 s, with the three lines above from that run.
+passed, 0 failed`` in 1,041 s, and its seeded-fault lines were those
+above.
 
 3 Frame across a register reset
 ===============================
