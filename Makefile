@@ -270,15 +270,20 @@ test-cases:
 # Project checks
 # ----------------------------------------------------------------------------
 
-BENCH_FAULT_DIR := build/bench_fault
+# Faults are seeded into copies of their source, so release 1.0 gets a small
+# copy of its own rather than the whole checkout. Only one target that makes
+# it may run at a time.
+RELEASE_1_0_SRC := build/release_1_0/src
+
+.PHONY: release-1-0-src test-bench-frame-fault
+release-1-0-src:
+	@rm -rf $(RELEASE_1_0_SRC); mkdir -p $(RELEASE_1_0_SRC)
+	@cp -r design.json rtl tb $(RELEASE_1_0_SRC)/
 
 # The released bench's run across a register reset must refuse a frame lost
 # in that reset, and pass on a clean copy of release 1.0.
-.PHONY: test-bench-frame-fault
-test-bench-frame-fault:
-	@rm -rf $(BENCH_FAULT_DIR)/src; mkdir -p $(BENCH_FAULT_DIR)/src
-	@cp -r design.json rtl tb $(BENCH_FAULT_DIR)/src/
-	tests/seeded_faults.sh --check scripts/check_bench_run.sh --src $(BENCH_FAULT_DIR)/src --work $(BENCH_FAULT_DIR)/seeded \
+test-bench-frame-fault: release-1-0-src
+	tests/seeded_faults.sh --check scripts/check_bench_run.sh --src $(RELEASE_1_0_SRC) --work build/bench_fault \
 	  --fault tests/faults/frame_lost_in_reg_reset.patch '^BENCH RUN FAIL: test=camera_reset,reg_reset .*s_disp_tready low outside a frame'
 
 .PHONY: test-model test-layout check-layout check-four-state check-scan check-scan-final bench-ci signoff signoff-release

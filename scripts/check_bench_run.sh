@@ -32,16 +32,14 @@ fail() {
 for item in design.json rtl tb/run.sh tb/ccu_tb.sv; do
   [[ -e $src/$item ]] || fail "missing $src/$item"
 done
-
-# The runner works from the folder above its own, so it gets a copy.
-project=$work/project
-rm -rf "$project" && mkdir -p "$project" || fail "cannot make $project"
-cp -r "$src/design.json" "$src/rtl" "$src/tb" "$project/" || fail "cannot copy $src"
+mkdir -p "$work" || fail "cannot make $work"
 echo "check_bench_run: $runs on the RTL and testbench of $src"
 
+# The runner works from the folder above its own, so its build folder is
+# given as an absolute path.
 log=$work/run.log
 start=$(date +%s)
-TB_BUILD=$(realpath "$work")/tb TB_JOBS=${TB_JOBS:-4} timeout 3600 "$project/tb/run.sh" "$runs" > "$log" 2>&1
+TB_BUILD=$(realpath "$work")/tb TB_JOBS=${TB_JOBS:-4} timeout 3600 "$src/tb/run.sh" "$runs" > "$log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
 grep -E '^(PASS|FAIL) ' "$log"
